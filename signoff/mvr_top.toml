@@ -1,0 +1,8 @@
+include = "signoff/mvr_top.limits.toml"
+design = "design.json"
+
+[[macro]]
+name = "RM_IHPSG13_1P_2048x64_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
