@@ -175,9 +175,11 @@ Write beats
 ~~~~~~~~~~~
 
 A beat is one cycle with ``wr_valid`` high. The partition holds a credit
-count that is 4 after reset and after a flush, sends a beat only when the
-count is above zero, subtracts one per beat and adds one for each cycle with
-``wr_credit`` high. The top returns one credit for each beat, in a later cycle.
+count that is 4 after ``core_rst_n``, sends a beat only when the count is
+above zero, subtracts one per beat and adds one for each cycle with
+``wr_credit`` high. The top returns one credit for each beat, in a later
+cycle. A flush of the link crossing leaves the count as it is, because the
+top can still hold beats of that link and returns their credits later.
 
 The beats of a window frame come in index order. The first has ``wr_first``
 and index 0. A good frame has exactly 2,400 beats and its last beat has index
@@ -215,7 +217,8 @@ once it sees ``crop_req`` low.
 
 A link reset returns the link's settings to x0 = 0, y0 = 0, S = 1. The top
 sends its held settings again after every link reset, so the first container
-after the reset already uses them.
+after the reset already uses them. After ``core_rst_n`` the top sends every
+link its reset settings (x0 = 0, y0 = 0, S = 1) in the same way.
 
 A span code above log2(``SPAN_MAX``) is taken as log2(``SPAN_MAX``).
 
@@ -227,8 +230,10 @@ its FIFO that the core side has not read, a configuration packet that has
 not been sent, or a flush in progress, and while the link side is in reset.
 The top keeps the partition's ``core_clk`` running while the synchronised
 ``wake_rx`` is high, while ``rx_rst_n_N`` is low, while it holds a beat of
-that link or owes it a credit, while a crop or packet transfer with it is in
-progress, and for 16 cycles after all of these end.
+that link or owes it a credit, while a packet transfer with it is in
+progress, and for 16 cycles after all of these end. The crop handshake needs
+no core clock in the partition, because ``crop_req`` and ``crop_ack`` are
+handled by its link side.
 
 Link protocol
 -------------
@@ -407,7 +412,9 @@ Pixel FIFO
 
 The reader sends the raster one entry for each 8-pixel group of each active
 line, 80 a line, already zoomed, with the first entry of line 0 flagged as
-the frame start. At the first clock of each group the raster takes the next
+the frame start. When the active set has no window enabled, the reader sends
+no entries and stays idle, and the raster shows the background level for the
+whole output frame from its own copy of the active BACK register. At the first clock of each group the raster takes the next
 entry. If the FIFO is empty then, the group shows 0 and no entry is taken (an
 underrun). During lines 480 to 524 the raster discards any entry that is not
 flagged, so every output frame starts aligned.
