@@ -121,20 +121,21 @@ module mvr_top (
     wire [3:0]   front_buffer;
     wire [3:0]   release_bar;
 
+    wire [3:0]   link_rx_clk;
+    wire [3:0]   link_core_clk;
+    wire [3:0]   link_wake_rx;
+    wire [3:0]   link_crop_req;
+    wire [3:0]   link_crop_ack;
+    wire [43:0]  link_crop_x0;
+    wire [43:0]  link_crop_y0;
+    wire [7:0]   link_crop_span;
+
     genvar n;
     generate
         for (n = 0; n < 4; n = n + 1) begin : g_link
-            wire        rx_root_clk;
-            wire        partition_clk;
-            wire        wake_rx;
             wire        wake_rx_sync;
             wire        partition_wake;
             wire        partition_hold;
-            wire        crop_req;
-            wire        crop_ack;
-            wire [10:0] crop_x0;
-            wire [10:0] crop_y0;
-            wire [1:0]  crop_span;
             wire        queue_busy;
             wire        frame_start;
             wire        frame_accept;
@@ -146,7 +147,7 @@ module mvr_top (
                 .func_clk(rx_clk_pin[n]),
                 .scan_clk(scan_clk),
                 .scan_mode(scan_mode),
-                .clk(rx_root_clk)
+                .clk(link_rx_clk[n])
             );
 
             // see the link's reset and wake flag on the spine
@@ -160,7 +161,7 @@ module mvr_top (
             mvr_sync2 u_wake_sync (
                 .clk(core_root_clk),
                 .rst_n(core_sync_rst_n),
-                .d(wake_rx),
+                .d(link_wake_rx[n]),
                 .q(wake_rx_sync)
             );
 
@@ -183,39 +184,7 @@ module mvr_top (
                 .rst_n(core_sync_rst_n),
                 .wake(partition_hold),
                 .scan_en(scan_en),
-                .gated_clk(partition_clk)
-            );
-
-            mvr_link u_link (
-                .rx_clk(rx_root_clk),
-                .rx_rst_n(rx_rst_n_pin[n]),
-                .rx_data(rx_data_pin[32*n +: 32]),
-                .rx_ctrl(rx_ctrl_pin[6*n +: 6]),
-                .core_clk(partition_clk),
-                .core_rst_n(core_rst_n),
-                .wr_valid(wr_valid[n]),
-                .wr_data(wr_data[64*n +: 64]),
-                .wr_index(wr_index[12*n +: 12]),
-                .wr_first(wr_first[n]),
-                .wr_last(wr_last[n]),
-                .wr_good(wr_good[n]),
-                .wr_credit(wr_credit[n]),
-                .cfg_pending(cfg_pending[n]),
-                .cfg_take(cfg_take[n]),
-                .cfg_valid(cfg_valid[n]),
-                .cfg_data(cfg_data[32*n +: 32]),
-                .cfg_last(cfg_last[n]),
-                .cfg_good(cfg_good[n]),
-                .crop_req(crop_req),
-                .crop_ack(crop_ack),
-                .crop_x0(crop_x0),
-                .crop_y0(crop_y0),
-                .crop_span(crop_span),
-                .wake_rx(wake_rx),
-                .scan_mode(scan_mode),
-                .scan_en(scan_en),
-                .scan_in(scan_in[8*n +: 8]),
-                .scan_out(scan_out[8*n +: 8])
+                .gated_clk(link_core_clk[n])
             );
 
             mvr_writer_queue #(
@@ -263,14 +232,143 @@ module mvr_top (
                 .commit(crop_commit[n]),
                 .commit_value(crop_value[24*n +: 24]),
                 .link_running(link_running[n]),
-                .crop_ack(crop_ack),
-                .crop_req(crop_req),
-                .crop_x0(crop_x0),
-                .crop_y0(crop_y0),
-                .crop_span(crop_span)
+                .crop_ack(link_crop_ack[n]),
+                .crop_req(link_crop_req[n]),
+                .crop_x0(link_crop_x0[11*n +: 11]),
+                .crop_y0(link_crop_y0[11*n +: 11]),
+                .crop_span(link_crop_span[2*n +: 2])
             );
         end
     endgenerate
+
+    // link partitions, by link number
+    mvr_link u_link0 (
+        .rx_clk(link_rx_clk[0]),
+        .rx_rst_n(rx_rst_n_pin[0]),
+        .rx_data(rx_data_pin[31:0]),
+        .rx_ctrl(rx_ctrl_pin[5:0]),
+        .core_clk(link_core_clk[0]),
+        .core_rst_n(core_rst_n),
+        .wr_valid(wr_valid[0]),
+        .wr_data(wr_data[63:0]),
+        .wr_index(wr_index[11:0]),
+        .wr_first(wr_first[0]),
+        .wr_last(wr_last[0]),
+        .wr_good(wr_good[0]),
+        .wr_credit(wr_credit[0]),
+        .cfg_pending(cfg_pending[0]),
+        .cfg_take(cfg_take[0]),
+        .cfg_valid(cfg_valid[0]),
+        .cfg_data(cfg_data[31:0]),
+        .cfg_last(cfg_last[0]),
+        .cfg_good(cfg_good[0]),
+        .crop_req(link_crop_req[0]),
+        .crop_ack(link_crop_ack[0]),
+        .crop_x0(link_crop_x0[10:0]),
+        .crop_y0(link_crop_y0[10:0]),
+        .crop_span(link_crop_span[1:0]),
+        .wake_rx(link_wake_rx[0]),
+        .scan_mode(scan_mode),
+        .scan_en(scan_en),
+        .scan_in(scan_in[7:0]),
+        .scan_out(scan_out[7:0])
+    );
+
+    mvr_link u_link1 (
+        .rx_clk(link_rx_clk[1]),
+        .rx_rst_n(rx_rst_n_pin[1]),
+        .rx_data(rx_data_pin[63:32]),
+        .rx_ctrl(rx_ctrl_pin[11:6]),
+        .core_clk(link_core_clk[1]),
+        .core_rst_n(core_rst_n),
+        .wr_valid(wr_valid[1]),
+        .wr_data(wr_data[127:64]),
+        .wr_index(wr_index[23:12]),
+        .wr_first(wr_first[1]),
+        .wr_last(wr_last[1]),
+        .wr_good(wr_good[1]),
+        .wr_credit(wr_credit[1]),
+        .cfg_pending(cfg_pending[1]),
+        .cfg_take(cfg_take[1]),
+        .cfg_valid(cfg_valid[1]),
+        .cfg_data(cfg_data[63:32]),
+        .cfg_last(cfg_last[1]),
+        .cfg_good(cfg_good[1]),
+        .crop_req(link_crop_req[1]),
+        .crop_ack(link_crop_ack[1]),
+        .crop_x0(link_crop_x0[21:11]),
+        .crop_y0(link_crop_y0[21:11]),
+        .crop_span(link_crop_span[3:2]),
+        .wake_rx(link_wake_rx[1]),
+        .scan_mode(scan_mode),
+        .scan_en(scan_en),
+        .scan_in(scan_in[15:8]),
+        .scan_out(scan_out[15:8])
+    );
+
+    mvr_link u_link2 (
+        .rx_clk(link_rx_clk[2]),
+        .rx_rst_n(rx_rst_n_pin[2]),
+        .rx_data(rx_data_pin[95:64]),
+        .rx_ctrl(rx_ctrl_pin[17:12]),
+        .core_clk(link_core_clk[2]),
+        .core_rst_n(core_rst_n),
+        .wr_valid(wr_valid[2]),
+        .wr_data(wr_data[191:128]),
+        .wr_index(wr_index[35:24]),
+        .wr_first(wr_first[2]),
+        .wr_last(wr_last[2]),
+        .wr_good(wr_good[2]),
+        .wr_credit(wr_credit[2]),
+        .cfg_pending(cfg_pending[2]),
+        .cfg_take(cfg_take[2]),
+        .cfg_valid(cfg_valid[2]),
+        .cfg_data(cfg_data[95:64]),
+        .cfg_last(cfg_last[2]),
+        .cfg_good(cfg_good[2]),
+        .crop_req(link_crop_req[2]),
+        .crop_ack(link_crop_ack[2]),
+        .crop_x0(link_crop_x0[32:22]),
+        .crop_y0(link_crop_y0[32:22]),
+        .crop_span(link_crop_span[5:4]),
+        .wake_rx(link_wake_rx[2]),
+        .scan_mode(scan_mode),
+        .scan_en(scan_en),
+        .scan_in(scan_in[23:16]),
+        .scan_out(scan_out[23:16])
+    );
+
+    mvr_link u_link3 (
+        .rx_clk(link_rx_clk[3]),
+        .rx_rst_n(rx_rst_n_pin[3]),
+        .rx_data(rx_data_pin[127:96]),
+        .rx_ctrl(rx_ctrl_pin[23:18]),
+        .core_clk(link_core_clk[3]),
+        .core_rst_n(core_rst_n),
+        .wr_valid(wr_valid[3]),
+        .wr_data(wr_data[255:192]),
+        .wr_index(wr_index[47:36]),
+        .wr_first(wr_first[3]),
+        .wr_last(wr_last[3]),
+        .wr_good(wr_good[3]),
+        .wr_credit(wr_credit[3]),
+        .cfg_pending(cfg_pending[3]),
+        .cfg_take(cfg_take[3]),
+        .cfg_valid(cfg_valid[3]),
+        .cfg_data(cfg_data[127:96]),
+        .cfg_last(cfg_last[3]),
+        .cfg_good(cfg_good[3]),
+        .crop_req(link_crop_req[3]),
+        .crop_ack(link_crop_ack[3]),
+        .crop_x0(link_crop_x0[43:33]),
+        .crop_y0(link_crop_y0[43:33]),
+        .crop_span(link_crop_span[7:6]),
+        .wake_rx(link_wake_rx[3]),
+        .scan_mode(scan_mode),
+        .scan_en(scan_en),
+        .scan_in(scan_in[31:24]),
+        .scan_out(scan_out[31:24])
+    );
 
     // The stitching flow fills the top's own chains.
     assign scan_out[43:32] = 12'd0;
