@@ -1,5 +1,88 @@
 include = "signoff/mvr_link.limits.toml"
 design = "designs/mvr_link.json"
 
+[files]
+synth = "build/mvr_link/1_synth.v"
+odb = "build/mvr_link/final.odb"
+gds = "build/mvr_link/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["flow/mvr_link/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["flow/mvr_link/shift.sdc"]
+
+# Port budgets derived from the top's: its link pins plus its port buffer and scan mux, and its core-side share
+[[timing.port]]
+name = ["rx_data", "rx_ctrl"]
+modes = ["func"]
+input_ns = [-0.4, 8.8]
+against = "pin"
+driver = "sg13g2_buf_4"
+load_ff = 20.0
+
+[[timing.port]]
+name = ["wr_credit", "cfg_take", "crop_req", "crop_x0", "crop_y0", "crop_span"]
+modes = ["func"]
+input_ns = [0.0, 6.0]
+driver = "sg13g2_buf_4"
+
+[[timing.port]]
+name = ["wr_valid", "wr_data", "wr_index", "wr_first", "wr_last", "wr_good", "cfg_pending", "cfg_valid", "cfg_data", "cfg_last", "cfg_good"]
+modes = ["func"]
+output_ns = [0.0, 6.0]
+load_ff = 20.0
+
+[[timing.port]]
+name = ["*"]
+modes = ["shift"]
+input_ns = [0.0, 16.0]
+output_ns = [0.0, 16.0]
+driver = "sg13g2_buf_4"
+load_ff = 20.0
+
+[[timing.port]]
+name = ["*"]
+driver = "sg13g2_buf_4"
+load_ff = 20.0
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["*write_gray*", "*read_gray*", "*start_gray*", "*end_gray*", "*frame_gray*"]
+modes = ["func"]
+reason = "Gray-coded FIFO and frame queue pointers, one bit changing a step"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["crop_req", "*taken_toggle*", "*held_toggle*", "*acknowledge*", "*request*"]
+modes = ["func"]
+reason = "crop request, configuration and flush handshake flags, each held until the other side answers"
+
+[[crossing]]
+scheme = "qualified"
+from = ["crop_x0", "crop_y0", "crop_span"]
+modes = ["func"]
+reason = "crop settings held from request to acknowledge and taken after the synchronised request"
+
+[[crossing]]
+scheme = "reset"
+from = ["rx_rst_n", "core_rst_n"]
+modes = ["func"]
+reason = "asynchronous resets, each released through a synchroniser in its own domain"
+
+[[crossing]]
+scheme = "other"
+from = ["rx_rst_n", "core_rst_n"]
+modes = ["shift"]
+reason = "in shift mode scan_mode routes the pin resets straight to every register, and the tester holds them"
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan registers and the clock gates' test pins are joined after synthesis"
+
 [[macro]]
 name = "RM_IHPSG13_2P_256x32_c2_bm_bist"

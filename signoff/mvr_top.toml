@@ -1,8 +1,84 @@
 include = "signoff/mvr_top.limits.toml"
 design = "design.json"
 
+[vars]
+partition = "build/mvr_link"
+
+[files]
+synth = "build/mvr_top/synth.v"
+odb = "build/mvr_top/final.odb"
+gds = "build/mvr_top/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["flow/mvr_top/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["flow/mvr_top/shift.sdc"]
+
+# Scan ports idle in functional mode, held by the tester against core_clk
+[[timing.port]]
+name = ["scan_in", "scan_out"]
+modes = ["func"]
+input_ns = [0.0, 6.0]
+output_ns = [0.0, 6.0]
+driver = "sg13g2_buf_4"
+load_ff = 20.0
+
+# Scan ports follow the tester on scan_clk in shift mode
+[[timing.port]]
+name = ["*"]
+modes = ["shift"]
+input_ns = [0.0, 16.0]
+output_ns = [0.0, 16.0]
+driver = "sg13g2_buf_4"
+load_ff = 20.0
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["*write_gray*", "*read_gray*"]
+modes = ["func"]
+reason = "Gray-coded pixel FIFO pointers, one bit changing a step"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["*crop_ack*", "*wake_rx*", "*frame_toggle*", "*settings_toggle*", "*read_state*", "*write_flush*"]
+modes = ["func"]
+reason = "partition acknowledge and wake flags, output frame start, settings and pixel FIFO flush flags, each held until seen"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["rx_rst_n_0", "rx_rst_n_1", "rx_rst_n_2", "rx_rst_n_3"]
+modes = ["func"]
+reason = "each link reset is sampled into the core domain as the link's running flag"
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n", "pix_rst_n"]
+modes = ["func"]
+reason = "asynchronous resets, each released through a synchroniser in its own domain"
+
+[[crossing]]
+scheme = "other"
+from = ["core_rst_n", "pix_rst_n", "rx_rst_n_0", "rx_rst_n_1", "rx_rst_n_2", "rx_rst_n_3"]
+modes = ["shift"]
+reason = "in shift mode scan_mode routes the pin resets straight to every register, and the tester holds them"
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan registers and the clock gates' test pins are joined after synthesis"
+
 [[macro]]
 name = "RM_IHPSG13_1P_2048x64_c2_bm_bist"
 
 [[macro]]
 name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
+
+[[macro]]
+name = "mvr_link"
+lef = "$partition/mvr_link.lef"
+gds = "$partition/final.gds"
+lib = { slow = "$partition/mvr_link_slow.lib", fast = "$partition/mvr_link_fast.lib", typical = "$partition/mvr_link_typ.lib" }

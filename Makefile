@@ -1,0 +1,41 @@
+# dolerite-mvr build and checks
+
+SHELL := /bin/bash
+BUILD := build
+PYTHON ?= python3
+SIGNOFF ?= signoff
+
+.PHONY: help ci ci-link ci-top ci-xbar ci-flow ci-early ci-floorplan cases check-cases model signoff
+
+help:
+	@echo "make ci         the checks that CI runs (about 20 minutes)"
+	@echo "make model      the Murphi model of the buffer handshake (needs rumur)"
+	@echo "make cases      regenerate the bench inputs in tests/cases from the model"
+	@echo "make signoff    rebuild every level and run the whole sign-off"
+
+-include flow/flow.mk
+
+# Run the partition's and the top's benches and mutants
+ci-link:
+	$(SIGNOFF) run signoff/mvr_link.toml --only lock,design,bench,mutants --out $(BUILD)/ci/link_function
+
+ci-top:
+	$(SIGNOFF) run signoff/mvr_top.toml --only lock,design,bench,mutants --out $(BUILD)/ci/top_function
+
+# Measure the crossbar's access rate
+ci-xbar:
+	$(MAKE) -C tests/xbar
+
+# Regenerate the bench inputs and compare them with the committed ones
+check-cases: cases
+	git diff --exit-code --stat -- tests/cases
+
+cases:
+	$(PYTHON) model/gen_link_cases.py
+	$(PYTHON) model/gen_top_cases.py
+
+model:
+	model/murphi/run_model.sh
+	model/murphi/run_model.sh --selftest
+
+ci: check-cases ci-link ci-top ci-xbar ci-flow ci-early ci-floorplan

@@ -1,0 +1,22 @@
+# Global placement stage
+
+source flow/common/setup.tcl
+open_stage 4_pdn.odb
+read_constraints func
+
+# Route signals on the level's own layers, and keep the setting in the database for the floorplan check
+set_routing_layers -signal $::env(SIGNAL_LAYERS)
+odb::dbStringProperty_create [ord::get_db_block] signal_layers $::env(SIGNAL_LAYERS)
+
+# Buffer every port that switches
+buffer_ports -inputs -outputs
+
+if {[file exists $block_dir/place.tcl]} {
+    source $block_dir/place.tcl
+}
+
+set start [clock seconds]
+global_placement -density $::env(PLACE_DENSITY) -timing_driven -routability_driven -pad_left 1 -pad_right 1
+puts "FLOW global placement took [expr {[clock seconds] - $start}] s"
+
+save_stage 5_gpl.odb

@@ -1,0 +1,72 @@
+# Common flow setup
+
+set design $::env(DESIGN)
+set build $::env(BUILD)
+set block_dir flow/$design
+set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
+set sram_views $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+set_thread_count $::env(THREADS)
+
+# Stop at the first error that a command only warns about
+proc fail {message} {
+    puts "FLOW FAIL: $message"
+    exit 1
+}
+
+# Read technology, cells and macro abstracts
+read_lef $platform/lef/sg13g2_tech.lef
+read_lef $platform/lef/sg13g2_stdcell.lef
+foreach macro $::env(MACROS) {
+    read_lef $sram_views/lef/$macro.lef
+}
+foreach block $::env(BLOCKS) {
+    read_lef build/$block/$block.lef
+}
+
+# Read timing views for the slow and fast corners, and the typical one where a stage asks for it
+set corners [expr {[info exists ::env(CORNERS)] ? $::env(CORNERS) : "slow fast"}]
+set cell_corner {slow slow_1p08V_125C fast fast_1p32V_m40C typ typ_1p20V_25C}
+set sram_corner {slow slow_1p08V_125C fast fast_1p32V_m55C typ typ_1p20V_25C}
+define_corners {*}$corners
+foreach corner $corners {
+    read_liberty -corner $corner $platform/lib/sg13g2_stdcell_[dict get $cell_corner $corner].lib
+    foreach macro $::env(MACROS) {
+        read_liberty -corner $corner $sram_views/lib/${macro}_[dict get $sram_corner $corner].lib
+    }
+    foreach block $::env(BLOCKS) {
+        read_liberty -corner $corner build/$block/${block}_$corner.lib
+    }
+}
+
+# Open the previous stage, or link the netlist for the first one
+proc open_stage {name} {
+    global build design
+    if {[string match *.v $name]} {
+        read_verilog $build/$name
+        link_design $design
+    } else {
+        read_db $build/$name
+    }
+    source $::platform/setRC.tcl
+}
+
+# Read the functional constraints with every warning counted as a failure
+proc read_constraints {mode} {
+    global block_dir
+    set log [sta::redirect_string_begin]
+    set failed [catch {read_sdc $block_dir/$mode.sdc} message]
+    set text [sta::redirect_string_end]
+    puts -nonewline $text
+    if {$failed} {
+        fail "reading $mode.sdc: $message"
+    }
+    if {[regexp -line {^\[WARNING[^\n]*} $text line]} {
+        fail "reading $mode.sdc gave a warning: $line"
+    }
+}
+
+proc save_stage {name} {
+    global build
+    write_db $build/$name
+    puts "FLOW saved $build/$name"
+}

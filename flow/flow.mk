@@ -1,0 +1,108 @@
+# Physical flow rules, run from the project root
+
+SHELL := /bin/bash
+.DELETE_ON_ERROR:
+.SHELLFLAGS := -o pipefail -c
+THREADS ?= 6
+YOSYS ?= yosys
+OPENROAD ?= openroad -no_init -no_splash -threads $(THREADS) -exit
+
+# Sources of each level
+LINK_RTL ?= $(sort $(wildcard rtl/common/*.v rtl/link/*.v))
+LINK_PORTS ?= rtl/link/mvr_link.v
+TOP_RTL ?= $(sort $(wildcard rtl/common/*.v rtl/top/*.v))
+
+include flow/mvr_link/config.mk flow/mvr_top/config.mk
+
+LINK_BUILD := build/mvr_link
+TOP_BUILD := build/mvr_top
+
+LINK_ENV := DESIGN=mvr_link BUILD=$(LINK_BUILD) THREADS=$(THREADS) \
+    MACROS="$(LINK_MACROS)" BLOCKS="$(LINK_BLOCKS)" \
+    RTL_FILES="$(LINK_RTL)" ABC_PERIOD_PS=$(LINK_PERIOD_PS) \
+    SIGNAL_LAYERS=$(LINK_SIGNAL_LAYERS) PLACE_DENSITY=$(LINK_PLACE_DENSITY)
+TOP_ENV := DESIGN=mvr_top BUILD=$(TOP_BUILD) THREADS=$(THREADS) \
+    MACROS="$(TOP_MACROS)" BLOCKS="$(TOP_BLOCKS)" \
+    BLOCK_PORTS_mvr_link="$(LINK_PORTS)" \
+    RTL_FILES="$(TOP_RTL)" ABC_PERIOD_PS=$(TOP_PERIOD_PS) \
+    SIGNAL_LAYERS=$(TOP_SIGNAL_LAYERS) PLACE_DENSITY=$(TOP_PLACE_DENSITY)
+
+STAGES := floorplan scan pdn gpl place
+
+.PHONY: link-synth top-synth link-check top-check link-abstract \
+    $(foreach stage,$(STAGES),link-$(stage) top-$(stage))
+
+# Synthesis
+$(LINK_BUILD)/1_synth.v: $(LINK_RTL) flow/common/synth.tcl flow/mvr_link/config.mk
+	mkdir -p $(LINK_BUILD)
+	$(LINK_ENV) $(YOSYS) -c flow/common/synth.tcl > $(LINK_BUILD)/1_synth.log 2>&1 || (tail -20 $(LINK_BUILD)/1_synth.log; exit 1)
+	grep -E "cells$$|Chip area" $(LINK_BUILD)/synth_stat.txt | tail -2
+
+$(TOP_BUILD)/1_synth.v: $(TOP_RTL) $(LINK_PORTS) flow/common/synth.tcl flow/mvr_top/config.mk $(wildcard $(LINK_BUILD)/mvr_link_slow.lib)
+	mkdir -p $(TOP_BUILD)
+	$(TOP_ENV) $(YOSYS) -c flow/common/synth.tcl > $(TOP_BUILD)/1_synth.log 2>&1 || (tail -20 $(TOP_BUILD)/1_synth.log; exit 1)
+	cp $(TOP_BUILD)/1_synth.v $(TOP_BUILD)/synth.v
+	grep -E "cells$$|Chip area" $(TOP_BUILD)/synth_stat.txt | tail -2
+
+link-synth: $(LINK_BUILD)/1_synth.v
+top-synth: $(TOP_BUILD)/1_synth.v
+
+# Physical stages, each from the database of the one before
+$(LINK_BUILD)/2_floorplan.odb $(TOP_BUILD)/2_floorplan.odb: %/2_floorplan.odb: %/1_synth.v flow/common/floorplan.tcl
+$(LINK_BUILD)/3_scan.odb $(TOP_BUILD)/3_scan.odb: %/3_scan.odb: %/2_floorplan.odb flow/common/scan.tcl
+$(LINK_BUILD)/4_pdn.odb $(TOP_BUILD)/4_pdn.odb: %/4_pdn.odb: %/3_scan.odb flow/common/pdn.tcl
+$(LINK_BUILD)/5_gpl.odb $(TOP_BUILD)/5_gpl.odb: %/5_gpl.odb: %/4_pdn.odb flow/common/gpl.tcl
+$(LINK_BUILD)/6_place.odb $(TOP_BUILD)/6_place.odb: %/6_place.odb: %/5_gpl.odb flow/common/place.tcl
+
+$(LINK_BUILD)/2_floorplan.odb: flow/mvr_link/floorplan.tcl flow/mvr_link/func.sdc flow/mvr_link/shift.sdc
+$(TOP_BUILD)/2_floorplan.odb: flow/mvr_top/floorplan.tcl flow/mvr_top/func.sdc flow/mvr_top/shift.sdc $(LINK_BUILD)/mvr_link.lef
+$(LINK_BUILD)/4_pdn.odb: flow/mvr_link/pdn.tcl
+$(TOP_BUILD)/4_pdn.odb: flow/mvr_top/pdn.tcl
+$(LINK_BUILD)/5_gpl.odb: $(wildcard flow/mvr_link/place.tcl)
+$(TOP_BUILD)/5_gpl.odb: $(wildcard flow/mvr_top/place.tcl)
+
+stage_of = $(word 2,$(subst _, ,$(basename $(notdir $(1)))))
+
+# Check both modes' constraints on the floorplan and on the scan-inserted netlist
+check_modes = $(if $(filter floorplan scan,$(call stage_of,$(2))),\
+    for mode in func shift; do \
+        $(1) MODE=$$mode STAGE=$(notdir $(2)) $(OPENROAD) flow/common/constraints.tcl 2>&1 | tee $(basename $(2))_$$mode.log || exit 1; \
+    done)
+
+$(LINK_BUILD)/%.odb:
+	rm -f $@
+	$(LINK_ENV) $(OPENROAD) flow/common/$(call stage_of,$@).tcl 2>&1 | tee $(basename $@).log
+	test -f $@
+	$(call check_modes,$(LINK_ENV),$@)
+
+$(TOP_BUILD)/%.odb:
+	rm -f $@
+	$(TOP_ENV) $(OPENROAD) flow/common/$(call stage_of,$@).tcl 2>&1 | tee $(basename $@).log
+	test -f $@
+	$(call check_modes,$(TOP_ENV),$@)
+
+link-floorplan: $(LINK_BUILD)/2_floorplan.odb
+link-scan: $(LINK_BUILD)/3_scan.odb
+link-pdn: $(LINK_BUILD)/4_pdn.odb
+link-gpl: $(LINK_BUILD)/5_gpl.odb
+link-place: $(LINK_BUILD)/6_place.odb
+top-floorplan: $(TOP_BUILD)/2_floorplan.odb
+top-scan: $(TOP_BUILD)/3_scan.odb
+top-pdn: $(TOP_BUILD)/4_pdn.odb
+top-gpl: $(TOP_BUILD)/5_gpl.odb
+top-place: $(TOP_BUILD)/6_place.odb
+
+# Abstract of the placed partition for the top
+$(LINK_BUILD)/mvr_link.lef $(LINK_BUILD)/mvr_link_slow.lib $(LINK_BUILD)/mvr_link_fast.lib $(LINK_BUILD)/mvr_link_typ.lib &: $(LINK_BUILD)/6_place.odb flow/common/abstract.tcl
+	$(LINK_ENV) CORNERS="slow fast typ" $(OPENROAD) flow/common/abstract.tcl 2>&1 | tee $(LINK_BUILD)/7_abstract.log
+	test -f $(LINK_BUILD)/mvr_link_typ.lib
+
+link-abstract: $(LINK_BUILD)/mvr_link.lef
+
+# Floorplan and scan targets
+link-check: $(LINK_BUILD)/5_gpl.odb
+	scripts/check_floorplan.sh mvr_link $<
+	scripts/check_floorplan.sh mvr_link $< --selftest
+top-check: $(TOP_BUILD)/5_gpl.odb
+	scripts/check_floorplan.sh mvr_top $<
+	scripts/check_floorplan.sh mvr_top $< --selftest

@@ -1,0 +1,7 @@
+# Partition flow settings
+
+LINK_MACROS := RM_IHPSG13_2P_256x32_c2_bm_bist
+LINK_BLOCKS :=
+LINK_PERIOD_PS := 11428
+LINK_SIGNAL_LAYERS := Metal2-Metal5
+LINK_PLACE_DENSITY := 0.62

@@ -1,0 +1,7 @@
+# Top flow settings
+
+TOP_MACROS := RM_IHPSG13_1P_2048x64_c2_bm_bist
+TOP_BLOCKS := mvr_link
+TOP_PERIOD_PS := 11428
+TOP_SIGNAL_LAYERS := Metal2-TopMetal1
+TOP_PLACE_DENSITY := 0.45

@@ -1,0 +1,100 @@
+# Top floorplan
+
+# Width from five bank columns with halos, height for 3:2
+set die_width 4240.00
+set die_height 2826.67
+set margin 30.0
+initialize_floorplan -site CoreSite \
+    -die_area [list 0 0 $die_width $die_height] \
+    -core_area [list $margin $margin [expr {$die_width - $margin}] [expr {$die_height - $margin}]]
+
+# Lay tracks on the cell grid
+foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {
+    make_tracks $layer -x_offset 0.0 -x_pitch 0.48 -y_offset 0.0 -y_pitch 0.42
+}
+make_tracks TopMetal1 -x_offset 1.46 -x_pitch 2.28 -y_offset 1.46 -y_pitch 2.28
+make_tracks TopMetal2 -x_offset 2.0 -x_pitch 4.0 -y_offset 2.0 -y_pitch 4.0
+
+set block [ord::get_db_block]
+set core [$block getCoreArea]
+set core_x [expr {[$core xMin] / 1000.0}]
+set core_y [expr {[$core yMin] / 1000.0}]
+set core_top [expr {[$core yMax] / 1000.0}]
+set row 3.78
+set site 0.48
+set halo 20.0
+
+# Number each partition and bank pair by the index in its instance name
+proc index_of {inst} {
+    regexp {\[(\d+)\]|(\d+)} [$inst getName] -> bracketed plain
+    return [expr {$bracketed ne "" ? $bracketed : $plain}]
+}
+set partitions {}
+set banks {}
+foreach inst [$block getInsts] {
+    switch [[$inst getMaster] getName] {
+        mvr_link {
+            dict set partitions [index_of $inst] $inst
+        }
+        RM_IHPSG13_1P_2048x64_c2_bm_bist {
+            set pair [index_of $inst]
+            set bank [expr {[string match *u_high* [$inst getName]] ? $pair + 5 : $pair}]
+            dict set banks $bank $inst
+        }
+    }
+}
+if {[dict size $partitions] != 4 || [dict size $banks] != 10} {
+    fail "expected 4 partitions and 10 banks, found [dict size $partitions] and [dict size $banks]"
+}
+
+# Place partitions at the south edge in the I/O block's link order, with 40 um channels or less
+set partition_master [[dict get $partitions 0] getMaster]
+set partition_width [expr {[$partition_master getWidth] / 1000.0}]
+set partition_height [expr {[$partition_master getHeight] / 1000.0}]
+set slot_pitch [expr {floor(($partition_width + 40.0) / $site) * $site}]
+set slot_x [expr {$core_x + 42 * $site}]
+set slots {}
+foreach link {2 0 3 1} {
+    set inst [dict get $partitions $link]
+    place_macro -macro_name [$inst getName] -location [list $slot_x $core_y] -orientation R0 -exact
+    dict set slots $link $slot_x
+    set slot_x [expr {$slot_x + $slot_pitch}]
+}
+set pixel_x [expr {$slot_x - $slot_pitch + $partition_width}]
+
+# Place bank row A (MX, pins up) 40 um above the partitions and row B (R0, pins down) under the north halo
+set bank_master [[dict get $banks 0] getMaster]
+set bank_width [expr {[$bank_master getWidth] / 1000.0}]
+set bank_height [expr {[$bank_master getHeight] / 1000.0}]
+set bank_pitch 838.56
+set row_a_y [expr {$core_y + ceil(($partition_height + 40.0) / $row) * $row}]
+set row_b_y [expr {$core_y + floor(($core_top - $halo - $bank_height - $core_y) / $row) * $row}]
+foreach pair {0 1 2 3 4} {
+    set x [expr {$core_x + 42 * $site + $pair * $bank_pitch}]
+    place_macro -macro_name [[dict get $banks $pair] getName] -location [list $x $row_a_y] -orientation MX -exact
+    place_macro -macro_name [[dict get $banks [expr {$pair + 5}]] getName] -location [list $x $row_b_y] -orientation R0 -exact
+}
+puts [format "FLOW spine between bank rows: %.2f um" [expr {$row_b_y - $row_a_y - $bank_height}]]
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        $inst setPlacementStatus FIRM
+    }
+}
+
+# Keep cells 20 um away from every macro, so the channels stay plain
+cut_rows -halo_width_x $halo -halo_width_y $halo
+
+# Place each link's pins under its partition, then the pixel pins, on the south edge
+foreach link {2 0 3 1} {
+    set x [dict get $slots $link]
+    set_io_pin_constraint -pin_names [get_ports [list rx_clk_$link rx_rst_n_$link rx_data_$link* rx_ctrl_$link*]] \
+        -region bottom:[expr {$x + 0.2 * $partition_width}]-[expr {$x + 0.8 * $partition_width}]
+}
+set_io_pin_constraint -pin_names [get_ports {pix_clk pix_rst_n pix_data* pix_line_valid pix_frame_valid}] \
+    -region bottom:[expr {$pixel_x + 20.0}]-[expr {$die_width - $margin}]
+
+# Place core pins at the north edge centre and test pins beside them
+set centre [expr {$die_width / 2}]
+set_io_pin_constraint -pin_names [get_ports {core_clk core_rst_n}] -region top:[expr {$centre - 20.0}]-[expr {$centre + 20.0}]
+set_io_pin_constraint -pin_names [get_ports {scan_clk scan_mode scan_en scan_in* scan_out*}] -region top:[expr {$centre + 40.0}]-[expr {$centre + 240.0}]
+place_pins -hor_layers Metal3 -ver_layers {Metal2 Metal4} -min_distance 2 -min_distance_in_tracks
