@@ -352,8 +352,9 @@ Word    Bits         Content
 1 to N  [23:0]       register value
 ======= ============ =====================================================
 
-The partition forwards a packet only if its SOFi3 frame is good, word 0 is
-valid and the ancillary object holds all N + 1 words. It forwards words 1 to
+The partition forwards a packet only if its container starts (the SOFi3
+frame is good and the header fields are in range), word 0 is valid and the
+ancillary object holds all N + 1 words. It forwards words 1 to
 N. Words after the packet are ignored.
 
 Registers
