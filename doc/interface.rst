@@ -63,19 +63,27 @@ Crossings
 
 Each crossing between two domains (the link FIFO, the frame queue and the
 configuration buffer of a partition, and the pixel FIFO of the top) has a
-flush handshake with one request flag on the reading side and one
-acknowledge flag on the writing side, each passed through a two-stage
-synchroniser.
+flush handshake with three flags, each passed through a two-stage
+synchroniser: a request from the reading side, and a reset flag and an
+acknowledge from the writing side. The writing side's pointers and toggles
+change only on its clock and only while the reading side has stopped, so the
+reading side never samples a pointer that a reset is changing.
 
-1. The reading side raises its request when it comes out of reset, and when it
-   sees the acknowledge rise while it is running. It then stops reading and
-   clears its own side.
-2. The writing side raises its acknowledge when it is in reset, and when it
-   sees the request. It then stops writing and clears its own side.
-3. The reading side drops its request once it sees the acknowledge.
-4. The writing side drops its acknowledge once it sees the request low and it
+1. The writing side's reset sets its reset flag at once. While the flag is
+   set the writing side writes nothing.
+2. The reading side raises its request when its own reset asserts, and when it
+   sees the reset flag while it is running. From then on it ignores the
+   writing side's pointers, stops reading and clears its own side.
+3. The writing side, once it sees the request, clears its pointers and
+   toggles on its clock, clears its reset flag and raises its acknowledge.
+4. The reading side drops its request once it sees the acknowledge.
+5. The writing side drops its acknowledge once it sees the request low and it
    is out of reset.
-5. The reading side runs again once it sees the acknowledge low.
+6. The reading side runs again once it sees the acknowledge low.
+
+The writing side's pointer, toggle and acknowledge registers, and its
+synchroniser of the request, have no asynchronous reset. The writing side's clock must run during its reset, and
+the reset's minimum length gives it time to clear them.
 
 A frame or packet that was in flight when the flush began is discarded. After
 a flush the link side of a partition starts writing at its next container

@@ -1,0 +1,223 @@
+Design review
+=============
+
+Before design work the plan was given, with the requirements alone, to
+reviewers who had no part in it. Each worked concrete cases through the plan
+and reported only faults that it could show. A second review did the same
+for the plan as fixed. The table keeps every fault with its failing case, its
+severity, the fix or the reason for none, and the test or run that covers it.
+Rows R1 to R10 come from the first review and S1 to S6 from the second, and
+rows P1 to P6 are faults found while the specification was written.
+
+Partition bench runs are named by their plusargs (``test=NAME``) in the
+partition's design file, and top bench runs likewise in the top's.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 9 28 25
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Test or run
+   * - R1
+     - With swaps only at output frame start, a 60 Hz source on the
+       59.94 Hz raster finds its back still being written at most frame
+       starts, so the next frame is dropped and the display shows k, k,
+       k + 2, k + 2 for seconds at a time.
+     - serious
+     - A COMPLETE back swaps at once unless the window's bar holds it, and a
+       frame is COMPLETE as soon as its checks pass. The loss that remains
+       with two copies is given in the Frame-rate conversion section of the
+       specification.
+     - ``make model`` (Murphi, buffer handshake), ``test=rate`` (top)
+   * - R2
+     - When the crop reaches past a 1,024-wide source at span 8, the
+       partial-sum lanes turn 32 times a line instead of 40, and every later
+       line adds into the wrong columns with no error shown.
+     - serious
+     - Each lane's length is set at container start to its columns inside
+       the source, and pack supplies zero for the rest.
+     - ``test=r2_sources`` (partition)
+   * - R3
+     - A core reset alone in mid-window leaves the link side writing the
+       rest of the frame, and the core side, which counts words to find
+       frames, never realigns. Every later frame is shown shifted with good
+       status.
+     - serious
+     - A frame queue carries each frame's first-word position and status,
+       and after a crossing flush the link side waits for its next
+       container start.
+     - ``test=reset_core``, ``test=sweep_core`` (partition),
+       ``test=core_reset`` (top)
+   * - R4
+     - With the link idle and the core-side gate closed, a link reset
+       clears the write pointer while the read pointer stays, and on wake
+       the core side reads about 400 stale entries.
+     - serious
+     - The flush handshake of the Crossings section of the interface, with
+       the far side's reset in the gate's wake term.
+     - ``test=reset_rx``, ``test=sweep_rx`` (partition),
+       ``test=link_reset`` (top, link 2 idle with its gate closed)
+   * - R5
+     - With no window enabled the reader's gate is closed, so enabling a
+       window takes effect at a frame start on which the reader has no
+       clock edge. The reader keeps an old front, which the writer then
+       fills.
+     - serious
+     - The manager, on the ungated spine, keeps the only record of each
+       front, and the reader asks for it at every window line.
+     - ``test=gate_enable`` (top)
+   * - R6
+     - Configuration applied word by word tears a move of a window across
+       output frame start, and packets from two links interleave into a
+       position that neither sent.
+     - serious
+     - Whole packets are staged and committed in one cycle, a packet cut by
+       a reset is discarded, and the later commit stands.
+     - ``test=cfg_packets`` (partition), ``test=config_conflict`` (top)
+   * - R7
+     - If output frame start were the first active line, the frame-start
+       crossing, the swap, a 7-cycle read and the FIFO pointer crossing
+       would make line 0 underrun.
+     - serious
+     - Output frame start is the end of line 479, so swaps and line 0's
+       prefetch fall in vertical blanking.
+     - ``test=workload`` (top, figure ``pixel_underruns``)
+   * - R8
+     - Enable registers clocked from the early root would miss the skew
+       target by about 3 ns and fail hold by 1.3 to 2.9 ns where they meet
+       leaf registers.
+     - serious
+     - Enable registers sit beside their gates but are clocked at the
+       common latency L, which leaves 7.6 ns on the register-to-gate path.
+     - not yet covered
+   * - R9
+     - Timing the link inputs from the mean clock arrival hides a hold
+       requirement of up to the rx tree's insertion on all 152 link inputs,
+       so sign-off would pass while every link captured the wrong word.
+     - serious
+     - Link inputs and pixel outputs are budgeted from the clock pin, and
+       the hold delay cells are counted in the partition's size.
+     - not yet covered
+   * - R10
+     - In the first floorplan bank 4 ended 0.08 um outside the core and the
+       bands filled the core height exactly, so snapping a macro to the row
+       grid pushed row B out.
+     - moderate
+     - The bank pitch is about 838.8 um with origins on the grid, the die
+       has slack in both directions, and the spine is about 440 um or more.
+     - the macro check of the floorplan stage at both levels, and
+       ``make link-check`` and ``make top-check``
+   * - S1
+     - A link reset that falls just before a core edge clears the core-side
+       FIFO pointer and frame queue while the credit counter samples them.
+       A credit is spent with no word sent, and after four such events the
+       link never writes again.
+     - serious
+     - No raw reset clears another domain's registers. The flush handshake
+       of the interface clears each side synchronously.
+     - ``test=reset_edge``, ``test=reset_min`` (partition)
+   * - S2
+     - The reader fetches a window's first words in vertical blanking, a
+       newer frame then swaps in because the raster is outside the window,
+       and the writer overwrites the old front while its line 0 is still
+       being read.
+     - serious
+     - The swap is barred from the reader's first-line front request until
+       its last read of that output frame has returned.
+     - ``make model`` (seeded fault ``bad_display_bar``),
+       ``test=swap_prefetch`` (top)
+   * - S3
+     - A second crop setting committed while the first awaits its
+       acknowledge is either lost or stalls the decoder, and with camera 0
+       unplugged the acknowledge never comes, so all configuration hangs.
+     - serious
+     - Commits go to a pending register per link, which is copied to the
+       held register when the handshake is idle. Commits never wait.
+     - ``test=crop_handshake`` (partition), ``test=crop_twice`` (top,
+       camera 3 unplugged)
+   * - S4
+     - A packet that moves a window in mid-frame cuts the window or starves
+       the raster, because reader, raster and manager would each follow
+       committed settings at different times.
+     - serious
+     - The display settings are copied into one active set at output frame
+       start, and the three units use only that set.
+     - ``make model`` (seeded fault ``bad_unlatched``),
+       ``test=window_move`` (top)
+   * - S5
+     - A bit error in the SOF of one video line means the frame never
+       opens, so nothing aborts. Later lines move up by one and the window
+       frame is marked COMPLETE with a wrong picture.
+     - serious
+     - The partition checks that SEQ_CNT is continuous from the container's
+       first frame, and a gap marks the window frame bad.
+     - ``test=errors_container`` (damaged SOFn) and ``test=errors_frame``
+       (wrong SEQ_CNT) (partition), ``test=errors`` (top)
+   * - S6
+     - After a pixel reset alone, the reader still pushes the rest of its
+       old line into the emptied pixel FIFO, and every later line is shifted
+       by those words.
+     - serious
+     - The pixel FIFO is flushed, the reader discards its line and its reads
+       in flight, the first entry of line 0 is flagged, and the raster
+       discards unflagged entries in vertical blanking.
+     - ``test=pix_reset`` (top)
+   * - P1
+     - A writing side whose Gray pointer is cleared at the start of its reset
+       changes several bits at once while the reading side still samples it.
+       Before it sees the acknowledge, the core side can read stale entries
+       and a stale frame status.
+     - serious
+     - The writing side's pointers hold through its reset and are cleared
+       at release, after the reading side has stopped. The reset's minimum
+       length is derived from that.
+     - not yet covered. An RTL bench sees a pointer change at once, so it
+       needs an assertion that each synchronised pointer changes in at most
+       one bit per cycle, resets included.
+   * - P2
+     - If a regional gate's enable reset to closed, a partition's core side
+       would get no clock after a core reset. Its reset would never release,
+       it would never request its flush, and the link would never write
+       again.
+     - serious
+     - Enable registers reset to open, and the 16-cycle hold runs from the
+       release of ``core_rst_n``.
+     - ``test=core_reset`` (top)
+   * - P3
+     - After a core reset the committed CROP n returns to its reset value
+       while the link keeps its old crop, so the window shows a crop that
+       no register holds.
+     - moderate
+     - The top raises ``crop_req`` with its held settings after every core
+       reset, as after every link reset.
+     - not yet covered
+   * - P4
+     - Output frame start reaches the core side as a toggle, and a reset of
+       either side can move the toggle. Taken as a frame start in mid-frame,
+       it would restart the reader and push a second flagged entry, which
+       shifts the rest of the output frame.
+     - moderate
+     - A change is taken one cycle late and only while neither flush flag of
+       the pixel FIFO is high. After a core reset every window is off, so a
+       change seen then only copies the reset settings.
+     - partly, by ``test=pix_reset`` and ``test=resets_together`` (top),
+       which do not choose the toggle's value
+   * - P5
+     - A window at line 0 is barred from output frame start, 45 lines
+       before it is shown. With the 60 Hz source of the worked example its
+       half-rate stretch lasts 3.6 s at 1x and 7.4 s at 2x of every 16.8 s.
+     - moderate
+     - None. A third copy would need 960 more rows in every bank, and the
+       banks have 128 spare. The loss is stated in the specification.
+     - not yet covered
+   * - P6
+     - The core side sees output frame start a few core cycles late through
+       its synchroniser, so a packet that commits in that interval applies
+       one output frame later than a literal reading of the interface says.
+     - minor
+     - None in the design. The interface should give that interval as the
+       tolerance of the active-set copy.
+     - not yet covered

@@ -1,0 +1,702 @@
+Specification
+=============
+
+dolerite-mvr receives four ARINC 818 camera links, crops and box-averages
+each picture to a 160 x 120 window, keeps two copies of every window in a
+banked frame store, and scans a 640 x 480, 60 Hz mosaic out on the display
+clock. It is built in IHP SG13G2 with an 87.5 MHz core clock as one top
+level, ``mvr_top``, that holds four placements of one hardened partition,
+``mvr_link``.
+
+What is seen at the ports and registers is given in the
+`Interface <interface.html>`_ page, and the swap rules of the frame store in
+the `Buffer manager <buffer_manager.html>`_ page. This page gives the design
+behind them, its clocks, resets, floorplan, power, budgets and scan.
+
+========== ============ ============================== ==================================================
+Level      Module       Instances                      Contents
+========== ============ ============================== ==================================================
+partition  ``mvr_link`` ``u_link0`` to ``u_link3``     one link: framing, CRC, ADVB parse, crop and
+                                                       span, partial sums, packing, the two-port SRAM
+                                                       FIFO and its core-side writer
+top        ``mvr_top``  one                            four partitions, writer queues, crossbar, ten
+                                                       banks, buffer manager, reader, raster,
+                                                       configuration, clock roots and regional gates
+========== ============ ============================== ==================================================
+
+The partition is instantiated four times with no parameter override, so it
+carries no link number. The top adds the source number where it is needed
+(frame-store rows and bank offset, configuration target). Instance
+``u_linkN`` serves link N.
+
+
+Data flow
+---------
+
+Each camera's words arrive on its link clock ``rx_clk_N`` at one 32-bit word
+per cycle. The link cannot be stalled, so no stage of the partition stalls.
+The partition reduces the picture to window words of eight pixels and carries
+them to the core clock through a two-port SRAM FIFO. On the core side each
+partition sends its window words as write beats to a queue in the top. The
+crossbar grants the queues access to the ten banks, the buffer manager tells
+each writer which buffer to fill and the reader which buffer to show, and the
+reader fetches the mosaic into the pixel FIFO, from which the raster shows it
+on ``pix_clk``.
+
+Link partition
+~~~~~~~~~~~~~~
+
+The stages below run on ``rx_clk`` unless noted.
+
+===== ============== ==========================================================================
+Stage Unit           Work
+===== ============== ==========================================================================
+1     input          port registers for ``rx_data`` and ``rx_ctrl``
+2     framing        ordered-set decode (SOFi3, SOFn3, EOFn, EOFt, idle), frame state, CRC-32
+                     at one word per cycle, payload length check, abort on a code error, a
+                     stray K flag or loss of sync
+3     ADVB parse     SEQ_CNT continuity from the container's first frame, container header,
+                     ancillary object and its configuration packet, line and pixel position
+                     of every video word
+4     crop and span  crop window of 160·S by 120·S source pixels at (x0, y0), horizontal sum
+                     of S pixels (S = 1, 2, 4 or 8), with a carry for groups split across words
+5     partial sums   one window line of vertical sums in flops, as four lanes of 40 entries
+                     (column modulo 4), each a rotating register that shifts when its next
+                     column completes and is clock gated by lane
+6     pack           rounded average (shift by 2·log2 S), eight pixels to one 64-bit word,
+                     2,400 words for every started window frame
+7     FIFO           two ``RM_IHPSG13_2P_256x32_c2_bm_bist`` as one 256 x 64 FIFO, written on
+                     ``rx_clk`` and read on ``core_clk``, with Gray pointers, and beside it a
+                     4-entry frame queue in flops with each window frame's first-word position
+                     and final status
+8     core side      read-ahead register after the SRAM, write beats with word index, first
+                     and last markers and status, credit counter (``core_clk``)
+===== ============== ==========================================================================
+
+The partial-sum registers are ``8 + 2·log2(SPAN_MAX)`` bits wide, 14 bits at
+the planned ``SPAN_MAX`` of 8. At container start each lane's length is set
+to the number of its columns that lie inside the source line, so each lane
+turns exactly once per line even where the crop reaches past the source. The
+pack stage supplies zero for columns and lines that the source does not
+have, and after the source's last line it sends the missing lines at one word
+per cycle.
+
+A window frame is good only if every FC frame that carries one of its lines
+passed its checks and no such frame is missing. Stage 3 catches a missing
+frame from a gap in SEQ_CNT, because a frame whose SOF is damaged never opens
+and so is never checked. The frame queue carries the status with the frame's
+last word, so a frame boundary never rests on a word count alone.
+
+Configuration packets are checked with their SOFi3 frame and are offered on
+``cfg_`` only after that frame's CRC has passed. The configuration buffer
+holds one packet.
+
+Writer queues, crossbar and banks
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each writer has a 4-entry queue in the spine where its bus arrives. The four
+credits of the partition match the four entries, and the round trip from
+queue to partition and back takes less than four cycles, so credits never
+hold back a partition whose queue the crossbar drains every cycle.
+
+The banks are ten ``RM_IHPSG13_1P_2048x64_c2_bm_bist``. Word (source s,
+buffer b, line i, column c) lies in bank (c + 3·s) mod 10 at row
+240·(2·s + b) + 2·i + c div 10. One window line of 20 words fills two rows
+across all ten banks, consecutive words of a line fall on consecutive banks,
+and the four sources are staggered by three banks. Rows 1,920 to 2,047 are
+unused.
+
+Per bank, the reader's request wins, then the writers in round-robin order.
+Arbitration and the grant back to the queue complete in the cycle in which
+the requests are presented, and the winner is captured in the bank's input
+register. Four writes and one read complete in one cycle when they address
+five different banks.
+
+Buffer manager
+~~~~~~~~~~~~~~
+
+The manager keeps two buffers per source, the front for the reader and the
+back for the writer, and the only record of each front. It sits on the
+ungated spine. Its states, its swap bar and its model check are given in the
+`Buffer manager <buffer_manager.html>`_ page. The bar holds a window's front
+from the reader's first-line request of an output frame to the end of that
+output frame for the window, so no output frame mixes two source frames.
+
+Reader and raster
+~~~~~~~~~~~~~~~~~
+
+At output frame start BACK and every WIN n are copied into the active set,
+which sits on the ungated spine like the manager, and the manager, reader and
+raster use only that set for the whole output frame. The reader composes each active line as 80 entries of
+eight pixels, already zoomed and with the background filled in, and writes
+them into an 8-entry pixel FIFO (written on ``core_clk``, read on
+``pix_clk``). The first entry of line 0 carries the frame-start flag. Window
+x positions are on 8-pixel columns and y on any line, zoom is 1x or 2x, and
+the lowest window number is on top. When no window is enabled in the active
+set, the reader sends nothing and the raster shows the background level by
+itself. The raster takes the background level and that blank flag from the
+active set through a toggle of its own, which changes at each copy.
+
+The raster runs 800 x 525 timing with 640 x 480 active and registered
+outputs. Output frame start is the end of line 479, so the swap decisions and
+line 0's prefetch fall in vertical blanking. The raster passes output frame
+start to the core side as a toggle through a two-stage synchroniser on the
+ungated ``core_clk``. A change of the toggle is taken one cycle late and only
+while neither flag of the pixel FIFO's flush is high, so the reset that moved
+the toggle is never taken for a frame start. The start copies the active set
+and stays pending on the ungated spine until the reader takes it. A reader
+that still runs a frame then gives it up, waits until its discarded reads
+have left the read pipeline, and starts the new frame.
+
+A bank read reaches the pixel FIFO in 7 core cycles at most when nothing
+contends with it.
+
+===== ==========================================================================
+Cycle Stage
+===== ==========================================================================
+0     reader request register (bank, row)
+1     arbitration, bank input register
+2     SRAM samples the address
+3     capture register at DOUT
+4     pair select register between the two banks of a pair
+5     spine collection register at the reader
+6     pixel FIFO write
+===== ==========================================================================
+
+Configuration
+~~~~~~~~~~~~~
+
+A decoder takes one whole packet from one link before it serves the next,
+with round robin between links. It stages the packet's words and commits
+them all in one cycle after the last word. A packet cut short by a flush or a
+reset is discarded. Where two links write one register, the packet committed
+later stands.
+
+Each link has two crop registers in the top. The commit always writes the
+pending register, and never waits. Whenever the link's crop handshake is idle
+and a newer committed value waits in the pending register, the top copies it
+to the held register, which drives ``crop_x0``, ``crop_y0`` and ``crop_span``, and
+raises ``crop_req``. The last committed value therefore always reaches the
+link, and an unplugged camera that never acknowledges cannot stall the
+decoder. The top also raises ``crop_req`` again after every link reset and
+after every core reset, so the link and the committed register always agree
+from the next container start on.
+
+
+Frame-rate conversion
+---------------------
+
+At every output frame start each front is the newest complete frame of its
+source. A source slower than the raster has its frames repeated, and a
+source faster than the raster has a frame left unshown whenever two frames
+complete within one output frame. Beyond that, two copies lose a frame as
+follows.
+
+Take a window's bar interval B, from the reader's first-line request to its
+end of output frame, and a source's gap G, from the last word of one window
+frame to the first word of the next. Source frame k + 1 is dropped when the
+completion of frame k and the start of frame k + 1 both fall inside one bar
+interval, because frame k waits in the back and frame k + 1 then has no
+buffer. No frame is dropped when G is at least B. When G is less than B,
+the frames are dropped while the gap's phase against the raster lies inside
+the bar, and during that stretch every second source frame is dropped, so
+the window shows k, k, k + 2, k + 2.
+
+B is (n + a) raster lines of 31.778 us, where n is the number of displayed
+lines (120 at 1x, 240 at 2x, fewer where the window passes line 479) and a is
+how many lines early the reader makes its first-line request. For a window at
+line 0 the request comes at output frame start, so a is 45. For any other
+window it comes less than one line ahead, so a is 1. The gap's phase moves by
+\|Ts - m·To\| per source frame, where Ts is the source period, To is the
+output frame of 16.683 ms and m is Ts / To rounded, so a stretch lasts
+(B - G) / \|Ts - m·To\| source frames.
+
+A 60 Hz source against the 59.94 Hz raster moves by 0.01655 ms per frame and
+comes back to the same phase every 16.8 s. The table takes a source whose
+window frame fills 90% of its period, so G is 1.67 ms. Its figures follow from
+the assumed G and are estimates.
+
+================== ====== ========= ============================= ==================
+Window             a      B         Half-rate stretch             Share of the time
+================== ====== ========= ============================= ==================
+1x, from line 1    1      3.85 ms   132 frames, 2.2 s in 16.8 s   13%
+2x, from line 1    1      7.66 ms   362 frames, 6.0 s in 16.8 s   36%
+1x, at line 0      45     5.24 ms   216 frames, 3.6 s in 16.8 s   21%
+2x, at line 0      45     9.06 ms   446 frames, 7.4 s in 16.8 s   44%
+================== ====== ========= ============================= ==================
+
+A third copy would remove this loss but does not fit. Each copy of the four
+windows takes 960 rows in every bank, and the banks have 2,048.
+
+
+Clocks and modes
+----------------
+
+============= ============= ============ ==============================================
+Clock         Period        Setup        Domain
+                            uncertainty
+============= ============= ============ ==============================================
+``core_clk``  11.42857 ns   0.343 ns     top logic, banks, each partition's core side
+``rx_clk_N``  18.82353 ns   0.565 ns     link side of partition N (port ``rx_clk``)
+``pix_clk``   39.72195 ns   1.192 ns     raster and the read side of the pixel FIFO
+``scan_clk``  40.0 ns       1.2 ns       every register, shift mode only
+============= ============= ============ ==============================================
+
+Hold uncertainty is 0.05 ns on every clock. The functional clocks are
+asynchronous to each other. Targets apply at the slow corner (1.08 V, 125 C)
+with 5% derates, and hold also at the fast corner.
+
+====== ============== =========== ========================================================
+Mode   ``scan_mode``  ``scan_en`` Clocks
+====== ============== =========== ========================================================
+func   0              0           every root passes its functional clock
+shift  1              1           every root passes ``scan_clk`` and every gate is open
+====== ============== =========== ========================================================
+
+A clock-mux wrapper at each root selects ``scan_clk`` when ``scan_mode`` is
+high. The ``core_clk`` mux is at the root in the spine centre, each
+``rx_clk_N`` mux is next to its pin on the south edge, and the ``pix_clk``
+mux is at its root at the spine's east end. The partition has no scan-clock
+pin. Its ``rx_clk`` and ``core_clk`` pins carry ``scan_clk`` in shift mode,
+and its shift constraints create ``scan_clk`` on both. Capture with
+``scan_mode`` high and ``scan_en`` low is clocked by ``scan_clk`` but is not
+a sign-off mode. In scan mode every reset synchroniser passes its pin reset
+straight through, so the tester controls the resets.
+
+
+Clock structure
+---------------
+
+The ``core_clk`` pin is at the centre of the north edge. The root (scan mux
+and root buffer) sits in the spine centre, and the ten regional gates stand
+next to it: one for each partition's core side, one for the reader and one
+for each bank pair. Each gate is ``sg13g2_slgcp_1`` behind the clock-gate
+wrapper. From each gate, and from the root for the ungated regions, a trunk
+runs to its tap on Metal5 and TopMetal1 under a double-width, double-space
+rule (0.40 um lines at 0.42 um space on Metal5, 3.28 um at 3.28 um on
+TopMetal1). The tree builder works only below the taps, and each gated
+branch is balanced by buffers on its trunk.
+
+Every sink is planned at one latency L, 4.0 ns at the slow corner in the
+first plan, which keeps 1.1 ns below the 5.1 ns insertion limit. A tap's
+planned latency is L less the insertion below it. For a partition that is
+its own tree from the ``core_clk`` pin. The planned latencies below rest on
+an estimate of each tree below its tap and are replaced by L less the
+measured tree once that tree is built.
+
+======= ============== ================================================= ================== ========== ===============
+Tap     Gate           Sinks                                             Trunk (estimate)   Planned    Measured
+======= ============== ================================================= ================== ========== ===============
+P2      link 2         ``u_link2`` ``core_clk`` pin                      2.2 mm, M5 + TM1   3.1 ns     not yet measured
+P0      link 0         ``u_link0`` ``core_clk`` pin                      1.2 mm, M5 + TM1   3.1 ns     not yet measured
+P3      link 3         ``u_link3`` ``core_clk`` pin                      1.7 mm, M5 + TM1   3.1 ns     not yet measured
+P1      link 1         ``u_link1`` ``core_clk`` pin                      2.7 mm, M5 + TM1   3.1 ns     not yet measured
+R       reader         reader and pixel FIFO write side                  1.9 mm, M5         3.2 ns     not yet measured
+B0..B4  pair k         SRAM clock pins of banks k and k + 5, capture     up to 1.7 mm, M5   3.3 ns     not yet measured
+                       registers, pair select
+S0..S4  none           crossbar and bank input registers of pair k, any  up to 1.7 mm, M5   3.2 ns     not yet measured
+                       writer queue above it
+C       none           manager, configuration, synchronisers, the ten    0.1 mm             3.2 ns     not yet measured
+                       gate enable registers
+======= ============== ================================================= ================== ========== ===============
+
+Column k of the spine lies under bank k, and each writer queue sits in the
+column where its partition's north pins arrive. The trunk lengths are
+Manhattan distances from the root in the spine centre. Every tap must come within 0.3 ns of its planned
+latency. Every register group below an ungated tap (writer queues, crossbar
+and bank input registers, manager, configuration) has its own local gate,
+because the idle ratio cannot be met otherwise.
+
+Regional gates
+~~~~~~~~~~~~~~
+
+Every gate's enable is registered and reaches the gate in one cycle. The
+enable register is placed beside its gate but clocked at L like every other
+sink, because an early clock there would break the skew target and hold
+where it meets leaf registers. It launches at about 4.0 ns, and its gate next
+to the root captures at about 1.0 ns, so the register-to-gate path keeps
+11.43 + 1.0 - 4.0 - 0.34 - 0.3 - 0.19 = 7.6 ns (period, gate latency,
+launch, uncertainty, setup of the gate, derate). The wake logic before the
+register is an ordinary leaf-to-leaf path.
+
+Each wake term comes from logic that is not behind its gate.
+
+========== ============================================================================
+Gate       Opens while
+========== ============================================================================
+link N     as the Wake flag section of the interface states, including the
+           synchronised ``wake_rx`` and ``rx_rst_n_N`` low, then 16 more cycles
+reader     free space in the pixel FIFO during an output frame, an output frame start
+           event, the pixel FIFO flush request, a read in flight, then 16 more cycles
+pair k     a grant to bank k or k + 5 in this cycle, a read or write in flight there
+========== ============================================================================
+
+A grant in cycle 0 opens the pair gate for the SRAM's edge in cycle 2 and
+its capture edge in cycle 3. A gate closes only when its region has nothing
+in flight: no queued word, no credit owed, no configuration word pending and
+no read outstanding. The enable registers reset to open and the 16-cycle
+hold runs from the release of ``core_rst_n``, so every region is clocked
+while its reset synchroniser releases and its crossings raise their flush
+requests.
+
+Link and pixel clocks
+~~~~~~~~~~~~~~~~~~~~~
+
+``rx_clk_N`` enters at the south edge under its partition, passes its scan
+mux and is built inside the partition (4.6 ns at most, skew 0.5 ns). The
+link words are timed from the ``rx_clk`` pin, as the PHY launches them, so
+the tree's insertion is a hold requirement on every link input. The tree is
+kept short and the hold delay cells on the 38 link inputs are counted in the
+partition's size. ``pix_clk`` is built in the spine's east end (2.7 ns at
+most, skew 0.5 ns).
+
+With links sending idles and no window enabled, only the roots, the ungated
+trunks, each link's input and ordered-set detector, and the raster counters
+are clocked.
+
+
+Resets
+------
+
+Each domain has an active-low reset, asserted asynchronously and released
+through a two-stage synchroniser in its own domain: ``core_rst_n``,
+``rx_rst_n_N`` (partition ``rx_rst_n``) and ``pix_rst_n``. What each reset
+does at the ports, and the flush handshake of every crossing, are given in
+the Clocks and resets and Crossings sections of the interface. A register is
+cleared only by the reset of its own domain, and a crossing learns of a reset
+on the other side through the flush handshake.
+
+Each reset alone acts as follows inside the block.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 34 24 28
+
+   * - Reset
+     - Cleared
+     - Left running
+     - After release
+   * - ``rx_rst_n_N``
+     - the link side of partition N, its crop settings included (its
+       crossing pointers at release)
+     - the core side, the top, the other links, the window's buffers (the
+       front stays shown)
+     - after the flush, link N writes from its next container start with the
+       settings that the top sends again
+   * - ``core_rst_n``
+     - the top's core logic, every partition's core side, configuration,
+       the manager (both buffers FREE), the reader
+     - every link side, which keeps receiving and writes nothing, and the
+       raster, which holds at line 480
+     - every crossing flushes, each link writes from its next container
+       start, windows show the background until a frame is complete, and the
+       raster restarts
+   * - ``pix_rst_n``
+     - the raster and the read side of the pixel FIFO
+     - the reader, the manager and every buffer
+     - the reader discards its line and its reads in flight, and reader and
+       raster restart at the next output frame start
+
+Two rules inside the crossings keep a reset from reaching the other domain as
+a corrupt value.
+
+* A pointer or flag that the other side samples never changes in more than
+  one bit at a time. The writing side's Gray pointers hold their value
+  through its reset and are cleared at its release, when the reading side has
+  already stopped reading (see the minimum length below). The reading side
+  clears its own pointers when it raises its request. That jump can reach
+  the writing side before the request does, but it can only make the FIFO
+  look fuller or emptier than it is, and everything written before the flush
+  is discarded.
+* The quasi-static crop settings change only while the crop handshake is
+  idle. The settings that a link may sample during a core reset belong to a
+  window frame that the flush discards, and the settings sent again after the
+  reset apply from the first container after the flush.
+
+Crossings while one side is in reset
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 42 42
+
+   * - Crossing
+     - Writing side in reset
+     - Reading side in reset
+   * - link FIFO and frame queue (rx to core)
+     - Link N ignores its words and raises its acknowledge. The core side,
+       woken by ``rx_rst_n_N``, sees it, stops reading, ends the frame in
+       flight with a bad last beat and requests. After release the link
+       clears its pointers, drops the acknowledge and writes from its next
+       container start.
+     - The core side sends no beat and its pointers hold. The link side
+       keeps filling the FIFO until it sees the request after release, then
+       acknowledges and clears it. It writes again from its next container
+       start after the flush.
+   * - configuration buffer (rx to core)
+     - The held packet is discarded. A packet on ``cfg_`` ends with
+       ``cfg_last`` high and ``cfg_good`` low. ``cfg_pending`` stays low
+       until the flush ends.
+     - The top's decoder drops its staged packet. The partition discards its
+       held packet in the flush.
+   * - crop handshake (core to rx and back)
+     - ``crop_ack`` is low and the link returns to x0 = 0, y0 = 0, S = 1.
+       The top sees ``rx_rst_n_N`` and raises ``crop_req`` again once the
+       handshake is idle.
+     - ``crop_req`` is low and the held settings return to their reset
+       values. After release the top raises ``crop_req`` with them.
+   * - wake flag (rx to core)
+     - ``wake_rx`` is high.
+     - The top's synchroniser is cleared, and the gate is open by reset.
+   * - pixel FIFO (core to pix)
+     - The reader writes nothing and raises its acknowledge. The raster sees
+       it, stops taking entries, holds at line 480 and requests. After
+       release the reader clears its pointers and drops the acknowledge, and
+       the raster then gives output frame start.
+     - The raster holds at line 480 with both valid outputs low, and its
+       pointers hold. The reader stops when the FIFO is full. After release
+       the raster requests, the reader discards its line and its reads in
+       flight, and both restart at the output frame start that follows the
+       flush.
+   * - output frame start (pix to core)
+     - The toggle is cleared, which can move it. The flush request rises
+       with it, so the core side does not take the change.
+     - The core-side synchroniser is cleared, which can show one change
+       after release. Every window is then off, so the start only copies
+       the reset settings and the reader sends nothing.
+   * - display settings (core to pix)
+     - The toggle is cleared, which can move it, and the raster takes the
+       reset settings (blank, background 0) while it holds at line 480.
+     - The raster's copy returns to blank with background 0 until the next
+       copy, at the output frame start that follows the flush.
+
+Minimum reset length
+~~~~~~~~~~~~~~~~~~~~
+
+A flush that the writing side starts rests on the reading side seeing the
+acknowledge while the writer is in reset. The writer drops it soon after
+release, and it clears its pointers at release, so the reset must last until
+the reading side has seen the acknowledge and stopped reading. A flush that
+the reading side starts needs no length, because its request stands until the
+handshake completes. The cases that set the length are below, with t_su the
+setup time of the first synchroniser stage.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 46 20 12
+
+   * - Reset and crossing
+     - Far side must
+     - Time
+     - Need
+   * - ``rx_rst_n_N``, link crossings
+     - wake its gate and stop reading, in six core edges (one lost in the
+       setup window, two synchroniser stages, the enable register, two
+       acknowledge stages behind the gate)
+     - 5 · 11.43 ns + t_su
+     - 57 ns
+   * - ``rx_rst_n_N``, top
+     - capture the reset in the top's synchroniser (wake term, crop resend)
+     - 11.43 ns + t_su
+     - 12 ns
+   * - ``core_rst_n``, pixel FIFO
+     - stop reading, in three ``pix_clk`` edges (one lost in the setup
+       window, two acknowledge stages)
+     - 2 · 39.72 ns + t_su
+     - 80 ns
+   * - ``core_rst_n``, link crossings
+     - nothing, because the core side requests after release
+     - 0
+     - 0
+   * - ``pix_rst_n``, pixel FIFO
+     - nothing, because the raster requests after release
+     - 0
+     - 0
+
+The slowest clock sets the length. Two periods of ``pix_clk`` give 80 ns,
+and the rule of the interface doubles that to four periods, 158.9 ns rounded
+up to 160 ns. The factor of two is margin, not a need of the present
+design. The same length applies to every reset, alone or together, and a
+test holds each reset at exactly 160 ns.
+
+
+Floorplan
+---------
+
+The outline is a 3:2 rectangle whose long south edge faces the I/O block.
+Its width is set by the five bank columns and its height by the ratio. From
+the south come the partitions, bank row A, the spine and bank row B.
+
+Partition
+~~~~~~~~~
+
+The two FIFO SRAMs (702.83 x 136.97 um) are stacked face to face in the
+north-west corner, the upper one R0 and the lower one MX, so their pins face
+a channel of about 80 um that holds the FIFO and the core side. The channel
+is two 20 um halos and 40 um of rows. East of the SRAMs a corridor of about
+217 um carries the link stream north, and the ``wr_``, ``cfg_``, ``crop_``,
+``wake_``, core and scan pins leave the north edge above it. The link side
+fills the south part, with its 40 pins in the middle 60% of the south edge.
+
+Starting utilization is 52%, counted as synthesised cell area over the core
+less macros and halos. The first synthesis of the partition gives
+295,535 um² in 13,956 standard cells, so the rows must offer 568,300 um². The
+outline is 960.00 x 884.52 um (2,000 sites by 234 rows) with its core
+10.08 um and 11.34 um inside. Its core of 810,000 um² less 243,500 um² of
+SRAMs and halos leaves 566,500 um², which gives 52.2%.
+
+Top
+~~~
+
+Bank k of row A has its origin at x = 50.40 + 838.56·k um (1,747 sites
+apart, the plan's 838.8 um snapped to the site grid), and bank k + 5 of
+row B stands above it, so the two face each other across the spine and form
+pair k. The columns begin one 20 um halo inside the core (42 sites) and the
+last bank ends at 4,189.12 um, one halo and 0.64 um short of the core edge.
+The core is therefore about 4,180 um wide and the die, with 30 um margins
+(30.24 um on the site grid), 4,240 um. The ratio makes the die 2,826.67 um
+high. The figures below are those that the top's floorplan stage placed.
+
+============== ==================== ==================================================================
+Band           Height               Contents
+============== ==================== ==================================================================
+margin         30 um                core edge
+partitions     884.52 um            ``u_link2``, ``u_link0``, ``u_link3``, ``u_link1`` from the west at
+                                    x = 50.40, 1,050.24, 2,050.08 and 3,049.92 um with 39.84 um
+                                    channels, then the pixel pins east of ``u_link1``
+channel        41.58 um             partitions to row A, rounded up to whole rows
+bank row A     626.7 um             banks 0 to 4, MX, pins on top facing the spine
+spine          560.22 um            bank-pair logic under each bank's pin edge, crossbar, writer
+                                    queues, manager, configuration, clock root and gates in the
+                                    centre, reader and pix domain at the east end
+bank row B     626.7 um             banks 5 to 9, R0, pins at the bottom facing the spine
+margin         56.71 um             a 20 um halo, slack to the row grid, and the 30 um core margin
+============== ==================== ==================================================================
+
+The spine needs at least 440 um. Each bank's capture registers must lie
+within 100 um of its DOUT pins (see Budgets), which takes a 100 um band under
+row A and another over row B, and the central 240 um holds the crossbar, the
+queues, the manager and the east-west buses. The partition band and the
+spine share 1,444.74 um, so the partition could grow to about 1,000 um
+high before the die must widen. The first synthesis of the top gives
+340,700 um² in 13,083 standard cells, with the partitions and banks as
+macros. The spine less its two bank halos offers 2.17 mm², so the top's
+cells use about 16% of it and the spine height is set by the capture bands
+and the routing, not by area.
+
+============================ ========= ==============================================================
+Channel or margin            Width     Reason
+============================ ========= ==============================================================
+between partitions           39.84 um  the plain-channel limit of 40 um on the site grid
+partitions to row A          41.58 um  40 um rounded up to rows, where the writer buses turn north
+between bank columns         54.08 um  838.56 less 784.48, two 20 um halos and 14.08 um of rows
+macro halos                  20 um     SRAM pin escape and no cells against the macro edge
+SRAM channel (partition)     82.27 um  two halos and about 40 um of rows, rounded to rows
+============================ ========= ==============================================================
+
+Each partition sends about 165 signals north across row A (81 ``wr_``, 37
+``cfg_``, 26 ``crop_``, ``wake_rx``, core clock and reset, 18 scan). They
+cross on TopMetal1 over the banks, where every other 2.28 um track is free
+(about 172 a bank), and on Metal2 and Metal4 in the gaps between banks. The
+Metal5 straps over the banks reach TopMetal2 through TopMetal1 landings,
+which take tracks as well. The tightest crossing is over banks 3 and 4, which
+is why the pix domain sits at the spine's east end and only the pixel outputs,
+``pix_clk`` and ``pix_rst_n`` cross row A.
+
+Pins
+~~~~
+
+All wide interfaces are on the south edge in the I/O block's order. Each
+link's pins sit under its own partition, so the partitions are placed in
+that order and the interleave is resolved in the spine, where every writer
+reaches every bank anyway.
+
+====== ====================================================================================
+Edge   Pins, from the west
+====== ====================================================================================
+south  link 2, link 0, link 3, link 1 (each ``rx_clk_N``, ``rx_rst_n_N``,
+       ``rx_data_N[31:0]``, ``rx_ctrl_N[5:0]`` in the middle 60% of its partition's
+       width), then ``pix_clk``, ``pix_rst_n``, ``pix_data[7:0]``, ``pix_line_valid``,
+       ``pix_frame_valid`` from 20 um east of ``u_link1``
+north  ``core_clk`` and ``core_rst_n`` within 20 um of the centre, with ``scan_clk``,
+       ``scan_mode``, ``scan_en``, ``scan_in[43:0]`` and ``scan_out[43:0]`` from 40 to
+       240 um east of it
+====== ====================================================================================
+
+North and south pins are on Metal4 in the partition and on Metal2 and
+Metal4 at the top.
+
+
+Power
+-----
+
+The supply is 1.2 V. The partition's grid is Metal1 rails fed by TopMetal1
+straps (2.2 um wide, 50.16 um apart), which are its power pins. Over each
+SRAM, Metal5 straps cross the SRAM's Metal4 supply pins and land on the
+TopMetal1 straps.
+
+The top adds Metal1 rails, TopMetal1 straps (2.2 um at 75.6 um) and TopMetal2
+straps (4.5 um at 60 um) over the core, joined to the partitions' TopMetal1
+pins, and a 4.5 um ring on TopMetal1 and TopMetal2. Over each bank, Metal5
+straps (2.0 um at 25 um) cross its Metal4 supply pins and reach TopMetal2
+through TopMetal1 landings. TopMetal2 is for power only.
+
+The kit's TM2.bR asks for 5 um between TopMetal2 lines where one is wider
+than 5 um and they run side by side for over 50 um. No TopMetal2 line of the
+grid is wider than 4.5 um, so the rule never applies, and the widths and
+spacings are measured on the final layout.
+
+Static IR drop is 3% per rail, shared as 1.0% in the partition and 2.0% at
+the top, because the two drops add (12 mV and 24 mV of the nominal supply).
+
+
+Budgets
+-------
+
+=================== ============================================================================
+Item                Budget
+=================== ============================================================================
+bank read           SRAM clock to DOUT is 9.05 to 9.18 ns at slow, 9.6 ns derated, against an
+                    11.43 ns period. The capture register lies within 100 um of DOUT, and the
+                    bank's clock pin is no later than its capture registers.
+bank write hold     SRAM DIN hold is 1.06 ns slow and 0.41 ns fast, met by one to three delay
+                    cells on each of about 780 bank input pins, counted in the top's size.
+crossbar loop       Writer queue head to bank input register, and the grant back, each in one
+                    cycle over up to 4.2 mm.
+link input          8.5 ns input delay from the ``rx_clk`` pin (min 0.0), port register first,
+                    hold delay cells counted in the partition's size.
+pixel output        16 ns output delay to the ``pix_clk`` pin (min 0.0), output register last.
+insertion           ``core_clk`` 5.1 ns at every sink, SRAM clock pins included, ``rx_clk``
+                    4.6 ns, ``pix_clk`` 2.7 ns.
+skew                ``core_clk`` 0.6 ns within a partition or region and 0.8 ns across the
+                    block, ``rx_clk`` and ``pix_clk`` 0.5 ns.
+taps                every tap within 0.3 ns of its planned latency.
+idle power          standard-cell power idle at most 18% of full load, from the full-load and
+                    idle windows of the top's sustained workload.
+cells               about 16,000 per partition and 16,000 at the top in the plan, 13,956 and
+                    13,083 in the first synthesis, at most 32,000 per level.
+=================== ============================================================================
+
+
+Scan
+----
+
+Scan is full, and every clock gate opens in shift mode. A chain never mixes
+clock domains, holds at most 600 flops, and never ends on the first stage of
+a synchroniser.
+
+============ ========= ================== ==================================================
+Level        Chains    Domain             Top chain
+============ ========= ================== ==================================================
+partition    0 to 6    ``rx_clk``         8·N + j for partition N, chain j
+partition    7         ``core_clk``       8·N + 7
+top          32 to 42  ``core_clk``       same
+top          43        ``pix_clk``        same
+============ ========= ================== ==================================================
+
+The top's 44 chains have their own ``scan_in`` and ``scan_out`` pins.
+Chains 0 to 31 pass through the partitions' ``scan_in`` and ``scan_out``
+ports. The eleven core chains hold up to 6,600 flops and the seven link chains
+of a partition up to 4,200. The first synthesis has 4,165 flops in a
+partition and 5,197 in the top, within the 4,800 and 7,200 that their chains
+hold. Their split between the domains is not yet counted.
