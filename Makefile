@@ -38,4 +38,15 @@ model:
 	model/murphi/run_model.sh
 	model/murphi/run_model.sh --selftest
 
+# Take the partition through global placement with its stage checks
+ci-flow: link-gpl
+
+# Hold both levels' constraints to their limits before routing
+ci-early: link-gpl top-synth
+	$(SIGNOFF) run signoff/mvr_link.toml --early $(BUILD)/mvr_link/5_gpl.odb --out $(BUILD)/ci/link_early
+	$(SIGNOFF) run signoff/mvr_top.toml --early $(BUILD)/mvr_top/synth.v --out $(BUILD)/ci/top_early
+
+# Hold the placed partition to the floorplan and scan targets
+ci-floorplan: link-check
+
 ci: check-cases ci-link ci-top ci-xbar ci-flow ci-early ci-floorplan
