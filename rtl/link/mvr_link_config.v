@@ -21,8 +21,10 @@ module mvr_link_config (
 
     // stage the words until the frame's CRC is known
     always @(posedge clk) begin
-        if (packet_write) begin
-            staged_words[32*packet_index +: 32] <= packet_data;
+        for (integer k = 0; k < 8; k = k + 1) begin
+            if (packet_write & (packet_index == k[2:0])) begin
+                staged_words[32*k +: 32] <= packet_data;
+            end
         end
     end
 

@@ -145,11 +145,13 @@ module mvr_link_crop #(
         route_valid = 4'd0;
         route_value = {4*BOX_WIDTH{1'b0}};
         route_first = 4'd0;
-        for (integer i = 0; i < 4; i = i + 1) begin
-            if (a_done[i]) begin
-                route_valid[a_lane[2*i +: 2]] = 1'b1;
-                route_value[BOX_WIDTH*a_lane[2*i +: 2] +: BOX_WIDTH] = segment[i];
-                route_first[a_lane[2*i +: 2]] = first_done[i];
+        for (integer l = 0; l < 4; l = l + 1) begin
+            for (integer i = 0; i < 4; i = i + 1) begin
+                if (a_done[i] & (a_lane[2*i +: 2] == l[1:0])) begin
+                    route_valid[l] = 1'b1;
+                    route_value[BOX_WIDTH*l +: BOX_WIDTH] = segment[i];
+                    route_first[l] = first_done[i];
+                end
             end
         end
     end

@@ -107,37 +107,53 @@ module mvr_link_pack #(
     reg [6:0]  row;
     reg [4:0]  word_in_row;
     reg        tail_active;
+    reg        tail_first;
+    reg [63:0] queue_head;
+    reg [63:0] queue_next;
+    reg [1:0]  queue_count;
     reg        lines_ok;
     reg [8:0]  write_pointer;
     reg [2:0]  start_index;
     reg [2:0]  end_index;
 
-    // place up to four means after the columns already held
+    // count the means that arrive
     wire [2:0]  mean_count = {2'b00, mean_valid[0]} + {2'b00, mean_valid[1]} + {2'b00, mean_valid[2]} + {2'b00, mean_valid[3]};
     wire [3:0]  position_sum = {1'b0, column_position} + {1'b0, mean_count};
+
+    // choose the word to write
+    // The row tail is filled first, and a real word that completes meanwhile
+    // waits in the queue. Only the window's last row can follow a row tail at
+    // once (spans 2 to 8, two lines per FC frame, the last source line starting
+    // the row), and then at most two of its words complete before the tail ends.
+    wire running = (state == RUN);
+    wire real_ready = running & position_sum[3];
+    wire fill_emit = (running & tail_active) | (state == FILL);
+    wire queue_emit = running & ~tail_active & (queue_count != 2'd0);
+    wire real_emit = real_ready & ~fill_emit & ~queue_emit;
+    wire enqueue = real_ready & (fill_emit | queue_emit);
+    wire emit = fill_emit | queue_emit | real_emit;
+
+    // place up to four means after the columns already held
+    // The first fill word carries the row's last columns, and the next row's
+    // first columns can arrive with it, so they are placed over an empty word.
+    wire [63:0] kept = tail_first ? 64'd0 : assembly;
+    // Slot j takes the mean of lane j modulo 4. Each slot is written at a fixed
+    // index, because a variable part-select write reads back wrong through Yosys.
     reg  [95:0] extended;
-    reg  [1:0]  slot_lane;
-    reg  [3:0]  slot_position;
+    reg  [3:0]  slot_offset;
 
     always @(*) begin
-        extended = {32'd0, assembly};
-        for (integer i = 0; i < 4; i = i + 1) begin
-            slot_lane = column_position[1:0] + i[1:0];
-            slot_position = {1'b0, column_position} + i[3:0];
-            if (i < mean_count) begin
-                extended[8*slot_position +: 8] = mean_bytes[8*slot_lane +: 8];
+        extended = {32'd0, kept};
+        for (integer j = 0; j < 11; j = j + 1) begin
+            slot_offset = j[3:0] - {1'b0, column_position};
+            if ((j[3:0] >= {1'b0, column_position}) & (slot_offset < {1'b0, mean_count})) begin
+                extended[8*j +: 8] = mean_bytes[8*(j%4) +: 8];
             end
         end
     end
 
-    // choose the word to write
-    // A fill word never meets a real word: at span 1 the next row's first word is
-    // at least twice as many cycles away as the row tail has words to fill.
-    wire running = (state == RUN);
-    wire real_emit = running & position_sum[3];
-    wire fill_emit = ((running & tail_active) | (state == FILL)) & ~real_emit;
-    wire emit = real_emit | fill_emit;
-    wire [63:0] emit_word = real_emit ? extended[63:0] : assembly;
+    wire [63:0] fill_word = tail_first ? assembly : 64'd0;
+    wire [63:0] emit_word = fill_emit ? fill_word : (queue_emit ? queue_head : extended[63:0]);
 
     // judge the window frame
     wire [2:0] frame_sync;
@@ -198,10 +214,14 @@ module mvr_link_pack #(
             row <= 7'd0;
             word_in_row <= 5'd0;
             tail_active <= 1'b0;
+            tail_first <= 1'b0;
+            queue_count <= 2'd0;
             lines_ok <= 1'b0;
         end else if (flushing) begin
             state <= IDLE;
             tail_active <= 1'b0;
+            tail_first <= 1'b0;
+            queue_count <= 2'd0;
         end else if (begin_window) begin
             state <= RUN;
             column_position <= 3'd0;
@@ -209,10 +229,14 @@ module mvr_link_pack #(
             row <= 7'd0;
             word_in_row <= 5'd0;
             tail_active <= 1'b0;
+            tail_first <= 1'b0;
+            queue_count <= 2'd0;
             lines_ok <= setting_no_lines;
         end else if (finish) begin
             state <= IDLE;
             tail_active <= 1'b0;
+            tail_first <= 1'b0;
+            queue_count <= 2'd0;
         end else begin
             if (final_word) begin
                 state <= DONE;
@@ -229,10 +253,13 @@ module mvr_link_pack #(
                     column_position <= position_sum[2:0];
                 end
             end
-            if (fill_emit) begin
-                assembly <= 64'd0;
-            end else if (running) begin
-                assembly <= real_emit ? {32'd0, extended[95:64]} : extended[63:0];
+            if (running) begin
+                assembly <= real_ready ? {32'd0, extended[95:64]} : extended[63:0];
+            end
+            if (enqueue & ~queue_emit) begin
+                queue_count <= queue_count + 2'd1;
+            end else if (queue_emit & ~enqueue) begin
+                queue_count <= queue_count - 2'd1;
             end
             if (write) begin
                 if (word_in_row == 5'd19) begin
@@ -246,6 +273,21 @@ module mvr_link_pack #(
             if (running & mean_line_end & ~full_width) begin
                 tail_active <= 1'b1;
             end
+            tail_first <= running & mean_line_end & ~full_width;
+        end
+    end
+
+    // hold the words that wait for the row tail
+    wire enqueue_head = enqueue & ((queue_count == 2'd0) | ((queue_count == 2'd1) & queue_emit));
+
+    always @(posedge clk) begin
+        if (enqueue_head) begin
+            queue_head <= extended[63:0];
+        end else if (queue_emit) begin
+            queue_head <= queue_next;
+        end
+        if (enqueue & ~enqueue_head) begin
+            queue_next <= extended[63:0];
         end
     end
 
@@ -295,12 +337,14 @@ module mvr_link_pack #(
             end_positions <= 36'd0;
             end_goods <= 4'd0;
         end else begin
-            if (begin_window) begin
-                start_positions[9*start_index[1:0] +: 9] <= write_pointer;
-            end
-            if (finish) begin
-                end_positions[9*end_index[1:0] +: 9] <= write_after;
-                end_goods[end_index[1:0]] <= end_good;
+            for (integer k = 0; k < 4; k = k + 1) begin
+                if (begin_window & (start_index[1:0] == k[1:0])) begin
+                    start_positions[9*k +: 9] <= write_pointer;
+                end
+                if (finish & (end_index[1:0] == k[1:0])) begin
+                    end_positions[9*k +: 9] <= write_after;
+                    end_goods[k] <= end_good;
+                end
             end
         end
     end

@@ -155,7 +155,7 @@ module mvr_link_parse #(
     assign packet_write = frame_word & current_initial & packet_ok & (frame_count >= 10'd29) & (frame_count <= 10'd36);
     assign packet_index = frame_count[2:0] + 3'd3;
     assign packet_data = frame_data;
-    assign packet_commit = frame_end & initial_good & packet_ok & (ancillary_words > {1'b0, packet_count});
+    assign packet_commit = container_ok & packet_ok & (ancillary_words > {1'b0, packet_count});
 
     // capture the SOFi3 fields
     always @(posedge clk or negedge rst_n) begin
