@@ -43,6 +43,8 @@ EVENT_BOTH_RESET = 3
 EVENT_CROP = 4
 EVENT_CFG = 5
 EVENT_ACCESS = 6
+EVENT_CREDIT_ACCESS = 7
+EVENT_CREDIT_HOLD = 8
 
 CFG_HOLD_OFF = 0
 CFG_HOLD_ON = 1
@@ -127,6 +129,14 @@ def cfg_piece(action):
 
 def access_piece(x0, y0, span_code):
     return ("e", EVENT_ACCESS, 0, crop_code(x0, y0, span_code))
+
+
+def credit_access_piece():
+    return ("e", EVENT_CREDIT_ACCESS, 0, 0)
+
+
+def credit_hold_piece(core_cycles):
+    return ("e", EVENT_CREDIT_HOLD, 0, core_cycles)
 
 
 class Build:
@@ -255,22 +265,24 @@ class Build:
             if frame.reset_cut or self.near_reset(frame.sofi_cycle - 5, end + DRAIN_WORDS):
                 source = self.source_at(frame.sofi_cycle)
                 words = m.window_words(source.pixels(), source.width, source.height, *frame.crop)
-                records.append([KIND_MAYBE, 0, words, frame.sofi_cycle, frame])
+                records.append([KIND_MAYBE, 0, words, frame.sofi_cycle, frame, 0xFFFF])
             elif frame.good is None:
                 raise ValueError("%s: window %d never ends" % (self.case.name, frame.number))
             elif frame.good:
-                records.append([KIND_GOOD, m.WINDOW_WORDS, frame.words, frame.sofi_cycle, frame])
+                records.append([KIND_GOOD, m.WINDOW_WORDS, frame.words, frame.sofi_cycle, frame, m.WINDOW_WORDS])
             else:
                 source = self.source_at(frame.sofi_cycle)
                 words = m.window_words(source.pixels(), source.width, source.height, *frame.crop)
                 if words[:frame.safe] != frame.words[:frame.safe]:
                     raise ValueError("%s: window %d prefix differs from its source" % (self.case.name, frame.number))
-                records.append([KIND_BAD, frame.safe, words, frame.sofi_cycle, frame])
+                if frame.upper < frame.safe:
+                    raise ValueError("%s: window %d limit below its prefix" % (self.case.name, frame.number))
+                records.append([KIND_BAD, frame.safe, words, frame.sofi_cycle, frame, frame.upper])
         for start in self.case.absent:
             source = self.source_at(start)
             crop = self.absent_crops[start]
             words = m.window_words(source.pixels(), source.width, source.height, *crop)
-            records.append([KIND_ABSENT, 0, words, start, None])
+            records.append([KIND_ABSENT, 0, words, start, None, 0xFFFF])
         records.sort(key=lambda record: record[3])
         for index, record in enumerate(records):
             if record[0] not in (KIND_MAYBE, KIND_ABSENT):
@@ -336,12 +348,12 @@ def write_case(case):
     word_blocks = []
     block_index = {}
     frame_rows = []
-    for kind, safe, words, cycles, _ in frames:
+    for kind, safe, words, cycles, _, upper in frames:
         key = tuple(words)
         if key not in block_index:
             block_index[key] = len(word_blocks)
             word_blocks.append(words)
-        frame_rows.append(((kind << 60) | (safe << 32) | (block_index[key] * m.WINDOW_WORDS), cycles))
+        frame_rows.append(((kind << 60) | (safe << 32) | (block_index[key] * m.WINDOW_WORDS), (upper << 32) | cycles))
 
     packet_rows = []
     for kind, packet in packets:
@@ -357,10 +369,11 @@ def write_case(case):
               crop_code(*case.initial_crop), 1 if case.figure else 0]
 
     lines = [HEADER, "// expected results of run %s" % case.name]
-    for kind, safe, words, cycles, frame in frames:
+    for kind, safe, words, cycles, frame, upper in frames:
         name = ["good", "bad", "maybe", "absent"][kind]
         reason = " (%s)" % frame.reason if frame is not None and frame.reason else ""
-        lines.append("// window %s, %d words checked%s" % (name, safe if kind == KIND_BAD else 2400, reason))
+        limit = ", at most %d sent" % upper if kind == KIND_BAD else ""
+        lines.append("// window %s, %d words checked%s%s" % (name, safe if kind == KIND_BAD else 2400, limit, reason))
     lines.append("@0")
     lines += ["%016x" % value for value in header]
     lines.append("@%x" % frames_base)
@@ -403,7 +416,7 @@ def write_case(case):
     with open(os.path.join(OUT_DIR, case.name + ".stream.hex"), "w") as handle:
         handle.write("\n".join(stream) + "\n")
 
-    for kind, safe, words, cycles, frame in frames:
+    for kind, safe, words, cycles, frame, upper in frames:
         if frame is not None and kind != KIND_GOOD:
             print("    window %d %s crop %s %s" % (frame.number, ["good", "bad", "maybe", "absent"][kind],
                                                frame.crop, frame.reason))
@@ -431,6 +444,10 @@ def r2_sources():
         (picture(202, 640, 120, 2), (3, 3, 3), "R2: 640 wide, S=8, x0=3, two lines per frame"),
         (picture(203, 1024, 120, 1), (0, 0, 3), "R2: 1024 wide, S=8, x0=0, one line per frame"),
         (picture(204, 1024, 120, 2), (385, 7, 2), "R2: 1024 wide, S=4, x0=385, two lines per frame"),
+        (picture(205, 160, 240, 2), (0, 1, 1), "last row starts on the last source line: H=240, y0=1, S=2, 80 columns"),
+        (picture(206, 168, 240, 2), (0, 1, 1), "last row starts on the last source line: H=240, y0=1, S=2, 84 columns"),
+        (picture(207, 176, 480, 2), (0, 3, 2), "last row starts on the last source line: H=480, y0=3, S=4, 44 columns"),
+        (picture(208, 168, 960, 2), (0, 7, 3), "last row starts on the last source line: H=960, y0=7, S=8, 21 columns"),
     ]
     case = Case("r2_sources", crop=plan[0][1])
     for number, (source, crop, text) in enumerate(plan):
@@ -478,6 +495,7 @@ def errors_container():
         ("damaged SOFn before the window", [("sof", 5)]),
         ("damaged SOFn inside the window", [("sofdata", 40)]),
         ("damaged SOFn after the window", [("sof", 75)]),
+        ("EOFt on the window's last frame", [("eoft", 70)]),
     ]
     for number, (text, errors) in enumerate(plan):
         case.label(text)
@@ -486,6 +504,19 @@ def errors_container():
     case.add(picture(420, 160, 160, 2), header_fields={16: (160 << 16) | 1288}, cut=600)
     case.add(picture(421, 160, 160, 2), header_fields={17: 3}, cut=600)
     case.add(picture(422, 160, 160, 2), anc=[1, 2, 3], anc_bytes=8, cut=600)
+    case.label("short windows queued behind a stalled reader, each slot of the frame queue in turn")
+    case.add(picture(403, 160, 160, 2), end_gap=400)
+    case.pieces[-1:] = m.insert_pieces(case.pieces[-1:], 100, [crop_piece(0, 0, 0)])
+    for group in range(4):
+        seed = 440
+        case.add(picture(seed, 160, 160, 2), errors=[("cut", 2, 0)], events=[(20, credit_hold_piece(800))])
+        case.add(picture(seed + 1, 160, 160, 2), errors=[("cut", 2, 0)])
+        case.add(picture(seed + 2, 160, 160, 2), errors=[("cut", 2, 0)])
+        case.add(picture(seed + 3, 160, 160, 2), errors=[("cut", 2, 0)])
+        case.idle(1500)
+        case.add(picture(seed + 4, 160, 160, 2), errors=[("cut", 2, 0)])
+        case.idle(300)
+    case.pieces[-1:] = m.insert_pieces(case.pieces[-1:], 100, [crop_piece(8, 20, 0)])
     case.label("good container after errors")
     case.add(picture(402, 160, 160, 2))
     return case
@@ -509,6 +540,15 @@ def cfg_packets():
     add(8, "packet longer than its object", m.packet(registers(8, 5))[:4], cut=small)
     add(9, "packet with spare bits set", m.packet(registers(9, 2), spare=1), cut=small)
     add(10, "no ancillary object", [], cut=small)
+    for number, (text, fields) in enumerate((
+            ("W above 1280", {16: (120 << 16) | 1288}),
+            ("W not a multiple of 8", {16: (120 << 16) | 164}),
+            ("H below 120", {16: (119 << 16) | 160}),
+            ("H above 1024", {16: (1025 << 16) | 160}),
+            ("L of 3", {17: 3}),
+            ("W times L above 2112 bytes", {16: (120 << 16) | 1064, 17: 2}))):
+        add(30 + number, "packet in a good SOFi3 frame with %s" % text, m.packet(registers(30 + number, 2)),
+            header_fields=fields, cut=small)
     case.pieces.append(cfg_piece(CFG_HOLD_ON))
     add(11, "packet held by the top", m.packet(registers(11, 2)))
     add(12, "packet while another is held", m.packet(registers(12, 4)),
@@ -578,6 +618,10 @@ def reset_core():
         case.add(picture(801), events=[(offset, reset_piece(EVENT_CORE_RESET))])
         case.add(picture(802))
         case.add(picture(803))
+    case.label("credit in the first cycle after core reset")
+    case.pieces.append(credit_access_piece())
+    case.add(picture(804), events=[(2000, reset_piece(EVENT_CORE_RESET))])
+    case.add(picture(805))
     case.label("crop request in the first cycle after core reset")
     case.pieces.append(access_piece(6, 0, 0))
     case.pieces.append(cfg_piece(CFG_HOLD_ON))
@@ -628,16 +672,18 @@ def sweep(name, kinds):
 def reset_edge():
     case = Case("reset_edge")
     plan = [
-        (ANCHOR_CREDIT, 200, "with a credit"),
-        (ANCHOR_CREDIT, 600, "with a credit"),
-        (ANCHOR_BEAT, 200, "after a beat"),
-        (ANCHOR_BEAT, 600, "after a beat"),
-        (ANCHOR_EDGE, 100, "anywhere"),
-        (ANCHOR_EDGE, 400, "anywhere"),
+        (EVENT_RX_RESET, ANCHOR_CREDIT, 200, "with a credit"),
+        (EVENT_RX_RESET, ANCHOR_CREDIT, 600, "with a credit"),
+        (EVENT_RX_RESET, ANCHOR_BEAT, 200, "after a beat"),
+        (EVENT_RX_RESET, ANCHOR_BEAT, 600, "after a beat"),
+        (EVENT_RX_RESET, ANCHOR_EDGE, 100, "anywhere"),
+        (EVENT_RX_RESET, ANCHOR_EDGE, 400, "anywhere"),
+        (EVENT_CORE_RESET, ANCHOR_BEAT, 200, "after a beat"),
+        (EVENT_CORE_RESET, ANCHOR_BEAT, 5000, "after a beat"),
     ]
-    for number, (anchor, delay, text) in enumerate(plan):
-        case.label("rx reset %d ps before a core edge %s" % (delay, text))
-        piece = reset_piece(EVENT_RX_RESET, delay_ps=delay, anchor=anchor)
+    for number, (kind, anchor, delay, text) in enumerate(plan):
+        case.label("%s reset %d ps before a core edge %s" % ("rx" if kind == EVENT_RX_RESET else "core", delay, text))
+        piece = reset_piece(kind, delay_ps=delay, anchor=anchor)
         case.add(picture(1101), events=[(1500, piece)])
         case.add(picture(1102))
     return case

@@ -14,7 +14,7 @@ Public API, used by the partition's case generator and the top's model:
     The first window frame that ``words`` start, as (2,400 words, good).
 ``Receiver``
     The receive profile of the interface, fed word by word; it gives every
-    window frame (words, good flag, safe prefix, link cycles) and every
+    window frame (words, good flag, safe prefix, word limit, link cycles) and every
     configuration packet that the partition forwards.
 ``window_words(pixels, width, height, x0, y0, span_code)``
     The 2,400 window words of a picture held as bytes, line by line.
@@ -336,6 +336,7 @@ class WindowFrame:
         self.end_cycle = None
         self.good = None
         self.safe = 0
+        self.upper = WINDOW_WORDS
         self.words = None
         self.reason = ""
         self.reset_cut = False
@@ -365,6 +366,7 @@ class _Container:
         self.status = {}
         self.pixels = bytearray(width * height)
         self.fill_end = None
+        self.lines_seen = 0
 
     @property
     def frames(self):
@@ -472,6 +474,10 @@ class Receiver:
             data = struct.pack(">%dI" % len(payload), *payload)[:size]
             container.pixels[offset:offset + len(data)] = data
         container.status[place] = good
+        if place <= container.frames:
+            received = min(len(payload), container.width * container.lines // 4)
+            touched = min(container.lines, (4 * received + container.width - 1) // container.width)
+            container.lines_seen = max(container.lines_seen, (place - 1) * container.lines + touched)
         window = container.window
         if window.good is None:
             self._check_window(container, place, cycle)
@@ -573,6 +579,10 @@ class Receiver:
             line = (first_bad - 1) * container.lines
             safe_lines = max(0, min(WINDOW_HEIGHT, (line - y0) // span)) if line > y0 else 0
             window.safe = WORDS_PER_LINE * safe_lines
+            # no window row can be sent before one of its lines has arrived
+            seen = min(container.lines_seen, first_bad * container.lines)
+            rows = max(0, min(WINDOW_HEIGHT, (seen - y0 + span - 1) // span)) if seen > y0 else 0
+            window.upper = WORDS_PER_LINE * rows
 
 
 def window(words, x0=0, y0=0, span_code=0):

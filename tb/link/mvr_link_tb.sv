@@ -164,6 +164,9 @@ module mvr_link_tb;
     logic [23:0] access_value = 24'd0;
     bit crop_resend = 1'b0;
     bit crop_scheduled = 1'b0;
+    bit credit_access_armed = 1'b0;
+    bit credit_poke = 1'b0;
+    int credit_hold_left = 0;
 
     task automatic reset_pulse(logic [3:0] kind, logic [31:0] delay_ps, logic [15:0] length_ns, logic [3:0] anchor);
         int tries;
@@ -211,6 +214,10 @@ module mvr_link_tb;
             core_reset_count--;
             if (core_reset_count == 0) begin
                 core_rst_n = 1'b1;
+                if (credit_access_armed) begin
+                    credit_access_armed = 1'b0;
+                    credit_poke = 1'b1;
+                end
                 if (access_armed) begin
                     access_armed = 1'b0;
                     {crop_span, crop_y0, crop_x0} = access_value;
@@ -277,6 +284,11 @@ module mvr_link_tb;
             4'd6: begin
                 access_armed = 1'b1;
                 access_value = low[23:0];
+            end
+            4'd7: credit_access_armed = 1'b1;
+            4'd8: begin
+                credit_hold_left = int'(low);
+                $display("[%0.1f ns] credits held back for %0d core cycles", $realtime, credit_hold_left);
             end
             default: fail("unknown stream event");
         endcase
@@ -356,6 +368,7 @@ module mvr_link_tb;
     bit core_low_before = 1'b0;
     int crop_record = 0;
     int crop_takes = 0;
+    int request_low_edges = 0;
 
     always @(posedge rx_clk) begin
         logic [63:0] record;
@@ -372,6 +385,7 @@ module mvr_link_tb;
                 ack_seen = 1'b0;
             end else if (crop_ack && !ack_seen) begin
                 ack_seen = 1'b1;
+                request_low_edges = 0;
                 if (!crop_req)
                     fail("crop_ack rose without crop_req");
                 if (crop_scheduled) begin
@@ -392,10 +406,15 @@ module mvr_link_tb;
                         crop_takes++;
                     end
                 end
+            end else if (crop_ack && ack_seen && !crop_req) begin
+                request_low_edges++;
             end else if (!crop_ack && ack_seen) begin
                 ack_seen = 1'b0;
                 if (crop_req && !rx_reset_seen)
                     fail("crop_ack fell while crop_req is high");
+                // The link side sees crop_req through two link-clock stages
+                else if (request_low_edges < 2 && !rx_reset_seen)
+                    fail($sformatf("crop_ack fell after crop_req was low at only %0d link edges", request_low_edges));
             end
             if (rx_rst_n && !crop_ack && !crop_req)
                 rx_reset_seen = 1'b0;
@@ -409,6 +428,7 @@ module mvr_link_tb;
     int due_queue [$];
     int last_due = 0;
     bit probe_active = 1'b0;
+    bit probe_full = 1'b0;
     int probe_start = 0;
     logic [1:0] wake_sync = 2'b00;
     logic [1:0] ack_sync = 2'b00;
@@ -422,6 +442,7 @@ module mvr_link_tb;
     int frame_safe = 0;
     int frame_offset = 0;
     int frame_cycles = 0;
+    int frame_upper = 0;
     int next_index = 0;
     bit frame_intact = 1'b0;
     bit frame_probed = 1'b0;
@@ -458,6 +479,7 @@ module mvr_link_tb;
         frame_open = 1'b0;
         frame_record++;
         probe_active = 1'b0;
+        probe_full = 1'b0;
     endtask
 
     task automatic bind_frame();
@@ -491,6 +513,7 @@ module mvr_link_tb;
             frame_safe = int'(expect_mem[frames_base + 2 * frame_record][43:32]);
             frame_offset = int'(expect_mem[frames_base + 2 * frame_record][31:0]);
             frame_cycles = int'(expect_mem[frames_base + 2 * frame_record + 1][31:0]);
+            frame_upper = int'(expect_mem[frames_base + 2 * frame_record + 1][47:32]);
         end
         frame_open = 1'b1;
         frame_intact = 1'b1;
@@ -518,6 +541,9 @@ module mvr_link_tb;
             end
             if (wr_data != 64'd0)
                 fail($sformatf("window frame %0d: bad last beat carries data %h", frames_seen, wr_data));
+            if (frame_kind == KIND_BAD && next_index > frame_upper)
+                fail($sformatf("window frame %0d ended bad after %0d words, more than the %0d of lines that arrived",
+                               frames_seen, next_index, frame_upper));
             if (frame_kind == KIND_BAD)
                 frames_bad++;
             if (frame_kind == KIND_GOOD)
@@ -581,13 +607,25 @@ module mvr_link_tb;
         end
         if (probe_active) begin
             wr_credit <= 1'b0;
-            if (owed >= 4) begin
-                probe_active = 1'b0;
+            // hold on a while at four, so that a fifth beat would show
+            if (probe_full) begin
+                if (core_cycle - probe_start >= 16) begin
+                    probe_active = 1'b0;
+                    probe_full = 1'b0;
+                end
+            end else if (owed >= 4) begin
                 $display("[%0.1f ns] credit probe: 4 beats in flight after %0d cycles", $realtime, core_cycle - probe_start);
+                probe_full = 1'b1;
+                probe_start = core_cycle;
             end else if (core_cycle - probe_start > PROBE_LIMIT) begin
                 fail($sformatf("credit probe: only %0d beats sent without credit (credit lost)", owed));
                 probe_active = 1'b0;
             end
+        end else if (credit_hold_left > 0) begin
+            wr_credit <= 1'b0;
+            credit_hold_left--;
+            if (credit_hold_left == 0)
+                $display("[%0.1f ns] credits flow again, %0d beats in flight", $realtime, owed);
         end else if (due_queue.size() > 0 && due_queue[0] <= core_cycle) begin
             wr_credit <= 1'b1;
             void'(due_queue.pop_front());
@@ -825,6 +863,7 @@ module mvr_link_tb;
             due_queue.delete();
             last_due = 0;
             probe_active = 1'b0;
+            probe_full = 1'b0;
             wr_credit <= 1'b0;
             crop_req <= 1'b0;
             ack_sync <= 2'b00;
@@ -839,8 +878,39 @@ module mvr_link_tb;
                 credit_player();
                 cfg_player();
             end
+            // A credit while the core side leaves reset must be ignored
+            if (credit_poke) begin
+                credit_poke = 1'b0;
+                wr_credit <= 1'b1;
+                $display("[%0.1f ns] credit in the first cycle after core reset", $realtime);
+            end
             crop_driver();
             gate_model();
+        end
+    end
+
+    // clear the strobes at once when a reset asserts
+    // A simulation start leaves no reset edge inside the design, so the first
+    // reset is left to the checks made at each clock edge.
+    bit core_released = 1'b0;
+    bit rx_released = 1'b0;
+
+    always @(posedge core_rst_n) core_released = 1'b1;
+    always @(posedge rx_rst_n) rx_released = 1'b1;
+
+    always @(negedge core_rst_n) begin
+        #0.5;
+        if (checking && core_released && !core_rst_n && (wr_valid || cfg_valid || cfg_pending))
+            fail("core side output still active just after core_rst_n fell");
+    end
+
+    always @(negedge rx_rst_n) begin
+        #0.5;
+        if (checking && rx_released && !rx_rst_n) begin
+            if (!wake_rx)
+                fail("wake_rx still low just after rx_rst_n fell");
+            if (crop_ack)
+                fail("crop_ack still high just after rx_rst_n fell");
         end
     end
 
@@ -936,6 +1006,10 @@ module mvr_link_tb;
             fail("window frame still open at the end");
         if (owed != 0)
             fail($sformatf("%0d credits still owed at the end", owed));
+        if (cfg_pending && !cfg_hold)
+            fail("cfg_pending high at the end with no packet left");
+        if (wake_rx && !cfg_hold)
+            fail("wake_rx high at the end with nothing left to read or send");
         $display("run %s: %0d window frames (%0d good, %0d bad), %0d packets, %0d crop handshakes, %0d link cycles",
                  test_name, frames_seen, frames_good, frames_bad, packets_seen, crop_takes, link_cycle);
         if (print_figure)
