@@ -57,6 +57,11 @@ Reset                   Effect when asserted alone
 
 No port accepts a transfer while the logic behind it is in reset or its
 crossing is being flushed. Link words that arrive meanwhile are ignored.
+Because each reset is released through a two-stage synchroniser, an input
+sampled at either of the first two edges of its clock after the reset pin
+rises is ignored too. Output strobes (``wr_valid``, ``cfg_valid``,
+``cfg_pending``) fall as soon as ``core_rst_n`` asserts, and ``crop_ack``
+falls and ``wake_rx`` rises as soon as ``rx_rst_n`` asserts.
 
 Crossings
 ---------
@@ -196,6 +201,11 @@ and index 0. A good frame has exactly 2,400 beats and its last beat has index
 zero, and the top need not write it. A frame can fail before its first word,
 and its only beat then has ``wr_first`` and ``wr_last``.
 
+The frame queue holds four window frames. A container that starts while
+four window frames are still unread by the core side starts no window frame.
+A bad window frame carries no words of window lines none of whose source
+lines had arrived before the failure.
+
 Word index k holds window line k div 20 and window columns 8·(k mod 20) to
 8·(k mod 20) + 7.
 
@@ -221,7 +231,7 @@ register, changes them only while ``crop_req`` and the synchronised
 its next container start with the synchronised ``crop_req`` high, the link
 side takes the three settings and raises ``crop_ack``. The top drops
 ``crop_req`` once it sees ``crop_ack``, and the link side drops ``crop_ack``
-once it sees ``crop_req`` low.
+once it has sampled ``crop_req`` low at two ``rx_clk`` edges.
 
 A link reset returns the link's settings to x0 = 0, y0 = 0, S = 1. The top
 sends its held settings again after every link reset, so the first container
