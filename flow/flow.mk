@@ -14,8 +14,8 @@ TOP_RTL ?= $(sort $(wildcard rtl/common/*.v rtl/top/*.v))
 
 include flow/mvr_link/config.mk flow/mvr_top/config.mk
 
-LINK_BUILD := build/mvr_link
-TOP_BUILD := build/mvr_top
+LINK_BUILD ?= build/mvr_link
+TOP_BUILD ?= build/mvr_top
 
 LINK_ENV := DESIGN=mvr_link BUILD=$(LINK_BUILD) THREADS=$(THREADS) \
     MACROS="$(LINK_MACROS)" BLOCKS="$(LINK_BLOCKS)" \
@@ -23,7 +23,7 @@ LINK_ENV := DESIGN=mvr_link BUILD=$(LINK_BUILD) THREADS=$(THREADS) \
     SIGNAL_LAYERS=$(LINK_SIGNAL_LAYERS) PLACE_DENSITY=$(LINK_PLACE_DENSITY)
 TOP_ENV := DESIGN=mvr_top BUILD=$(TOP_BUILD) THREADS=$(THREADS) \
     MACROS="$(TOP_MACROS)" BLOCKS="$(TOP_BLOCKS)" \
-    BLOCK_PORTS_mvr_link="$(LINK_PORTS)" \
+    BLOCK_PORTS_mvr_link="$(LINK_PORTS)" BLOCK_BUILD_mvr_link=$(LINK_BUILD) \
     RTL_FILES="$(TOP_RTL)" ABC_PERIOD_PS=$(TOP_PERIOD_PS) \
     SIGNAL_LAYERS=$(TOP_SIGNAL_LAYERS) PLACE_DENSITY=$(TOP_PLACE_DENSITY)
 
@@ -51,20 +51,20 @@ top-synth: $(TOP_BUILD)/1_synth.v
 $(LINK_BUILD)/2_floorplan.odb $(TOP_BUILD)/2_floorplan.odb: %/2_floorplan.odb: %/1_synth.v flow/common/floorplan.tcl
 $(LINK_BUILD)/3_scan.odb $(TOP_BUILD)/3_scan.odb: %/3_scan.odb: %/2_floorplan.odb flow/common/scan.tcl
 $(LINK_BUILD)/4_pdn.odb $(TOP_BUILD)/4_pdn.odb: %/4_pdn.odb: %/3_scan.odb flow/common/pdn.tcl
-$(LINK_BUILD)/5_gpl.odb $(TOP_BUILD)/5_gpl.odb: %/5_gpl.odb: %/4_pdn.odb flow/common/gpl.tcl
+$(LINK_BUILD)/5_gpl.odb $(TOP_BUILD)/5_gpl.odb: %/5_gpl.odb: %/4_pdn.odb flow/common/gpl.tcl flow/common/stitch.tcl
 $(LINK_BUILD)/6_place.odb $(TOP_BUILD)/6_place.odb: %/6_place.odb: %/5_gpl.odb flow/common/place.tcl
 
 $(LINK_BUILD)/2_floorplan.odb: flow/mvr_link/floorplan.tcl flow/mvr_link/func.sdc flow/mvr_link/shift.sdc
 $(TOP_BUILD)/2_floorplan.odb: flow/mvr_top/floorplan.tcl flow/mvr_top/func.sdc flow/mvr_top/shift.sdc $(LINK_BUILD)/mvr_link.lef
 $(LINK_BUILD)/4_pdn.odb: flow/mvr_link/pdn.tcl
 $(TOP_BUILD)/4_pdn.odb: flow/mvr_top/pdn.tcl
-$(LINK_BUILD)/5_gpl.odb: $(wildcard flow/mvr_link/place.tcl)
-$(TOP_BUILD)/5_gpl.odb: $(wildcard flow/mvr_top/place.tcl)
+$(LINK_BUILD)/5_gpl.odb: flow/mvr_link/chains.tcl $(wildcard flow/mvr_link/place.tcl)
+$(TOP_BUILD)/5_gpl.odb: flow/mvr_top/chains.tcl $(wildcard flow/mvr_top/place.tcl)
 
 stage_of = $(word 2,$(subst _, ,$(basename $(notdir $(1)))))
 
-# Check both modes' constraints on the floorplan and on the scan-inserted netlist
-check_modes = $(if $(filter floorplan scan,$(call stage_of,$(2))),\
+# Check both modes' constraints on the floorplan, on the scan-inserted netlist and on the stitched chains
+check_modes = $(if $(filter floorplan scan gpl,$(call stage_of,$(2))),\
     for mode in func shift; do \
         $(1) MODE=$$mode STAGE=$(notdir $(2)) $(OPENROAD) flow/common/constraints.tcl 2>&1 | tee $(basename $(2))_$$mode.log || exit 1; \
     done)
@@ -92,17 +92,35 @@ top-pdn: $(TOP_BUILD)/4_pdn.odb
 top-gpl: $(TOP_BUILD)/5_gpl.odb
 top-place: $(TOP_BUILD)/6_place.odb
 
-# Abstract of the placed partition for the top
-$(LINK_BUILD)/mvr_link.lef $(LINK_BUILD)/mvr_link_slow.lib $(LINK_BUILD)/mvr_link_fast.lib $(LINK_BUILD)/mvr_link_typ.lib &: $(LINK_BUILD)/6_place.odb flow/common/abstract.tcl
-	$(LINK_ENV) CORNERS="slow fast typ" $(OPENROAD) flow/common/abstract.tcl 2>&1 | tee $(LINK_BUILD)/7_abstract.log
+# Abstract of the placed partition for the top, one corner a session so that each view keeps its own delays
+LINK_VIEWS := $(foreach corner,slow fast typ,$(LINK_BUILD)/mvr_link_$(corner).lib)
+$(LINK_BUILD)/mvr_link.lef $(LINK_VIEWS) &: $(LINK_BUILD)/6_place.odb flow/common/abstract.tcl flow/mvr_link/func.sdc
+	for corner in slow fast typ; do \
+	    $(LINK_ENV) CORNERS=$$corner $(OPENROAD) flow/common/abstract.tcl 2>&1 | tee $(LINK_BUILD)/7_abstract_$$corner.log || exit 1; \
+	done
 	test -f $(LINK_BUILD)/mvr_link_typ.lib
 
 link-abstract: $(LINK_BUILD)/mvr_link.lef
 
 # Floorplan and scan targets
 link-check: $(LINK_BUILD)/5_gpl.odb
-	scripts/check_floorplan.sh mvr_link $<
-	scripts/check_floorplan.sh mvr_link $< --selftest
+	LINK_BUILD=$(LINK_BUILD) scripts/check_floorplan.sh mvr_link $<
+	LINK_BUILD=$(LINK_BUILD) scripts/check_floorplan.sh mvr_link $< --selftest
 top-check: $(TOP_BUILD)/5_gpl.odb
-	scripts/check_floorplan.sh mvr_top $<
-	scripts/check_floorplan.sh mvr_top $< --selftest
+	LINK_BUILD=$(LINK_BUILD) scripts/check_floorplan.sh mvr_top $<
+	LINK_BUILD=$(LINK_BUILD) scripts/check_floorplan.sh mvr_top $< --selftest
+
+# Pictures of the placed layouts
+KIT_LEFS := $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef,$(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef
+SRAM_LEFS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef
+.PHONY: link-image top-image
+link-image: $(LINK_BUILD)/6_place.odb
+	$(LINK_ENV) CORNERS=slow $(OPENROAD) flow/common/image.tcl > $(LINK_BUILD)/8_image.log 2>&1
+	mkdir -p doc/images
+	klayout -zz -rd def_file=$(LINK_BUILD)/6_place.def -rd macro_file=$(LINK_BUILD)/6_place_macros.txt -rd width=1200 -rd out_file=doc/images/mvr_link_placed.png \
+	    -rd lef_files=$(KIT_LEFS),$(SRAM_LEFS)/$(LINK_MACROS).lef -r scripts/layout_image.py 2>&1 | grep IMAGE
+top-image: $(TOP_BUILD)/6_place.odb
+	$(TOP_ENV) CORNERS=slow $(OPENROAD) flow/common/image.tcl > $(TOP_BUILD)/8_image.log 2>&1
+	mkdir -p doc/images
+	klayout -zz -rd def_file=$(TOP_BUILD)/6_place.def -rd macro_file=$(TOP_BUILD)/6_place_macros.txt -rd width=1200 -rd out_file=doc/images/mvr_top_placed.png \
+	    -rd lef_files=$(KIT_LEFS),$(SRAM_LEFS)/$(TOP_MACROS).lef,$(LINK_BUILD)/mvr_link.lef -r scripts/layout_image.py 2>&1 | grep IMAGE

@@ -11,8 +11,9 @@ read_lef $platform/lef/sg13g2_tech.lef
 read_lef $platform/lef/sg13g2_stdcell.lef
 read_lef $sram_views/lef/RM_IHPSG13_2P_256x32_c2_bm_bist.lef
 read_lef $sram_views/lef/RM_IHPSG13_1P_2048x64_c2_bm_bist.lef
+set link_build [expr {[info exists ::env(LINK_BUILD)] ? $::env(LINK_BUILD) : "build/mvr_link"}]
 if {$design eq "mvr_top"} {
-    read_lef build/mvr_link/mvr_link.lef
+    read_lef $link_build/mvr_link.lef
 }
 read_db $database
 set block [ord::get_db_block]
@@ -20,6 +21,7 @@ set core [$block getCoreArea]
 set die [$block getDieArea]
 set halo 20000
 set failures 0
+set longest 600
 
 proc check {condition message} {
     global failures
@@ -59,6 +61,15 @@ if {$selftest} {
     }
     set property [odb::dbStringProperty_find $block signal_layers]
     $property setValue Metal2-TopMetal2
+    set cut 0
+    foreach net [$block getNets] {
+        foreach iterm [$net getITerms] {
+            if {!$cut && [[$iterm getMTerm] getName] eq "SCD" && ![string match scan_in* [$net getName]]} {
+                $iterm disconnect
+                set cut 1
+            }
+        }
+    }
 }
 
 # Find the macros and the halo box of each
@@ -172,7 +183,7 @@ if {$design eq "mvr_link"} {
 
 # Check starting utilization: synthesised cell area over the core less macros and halos
 if {$design eq "mvr_link"} {
-    set stat [open build/mvr_link/synth_stat.txt]
+    set stat [open $link_build/synth_stat.txt]
     regexp {Chip area for module '\\mvr_link': ([0-9.]+)} [read $stat] -> synthesised
     close $stat
     foreach inst $macros {
@@ -295,38 +306,118 @@ foreach inst [$block getInsts] {
 check [expr {$plain == 0}] "every register is a scan register ($plain plain)"
 check [expr {$loose == 0}] "every scan register and clock gate takes scan_en ($loose loose)"
 
-# Trace the chains once they are stitched
-set stitched 0
-foreach name [ports_like {scan_in*}] {
-    set net [[$block findBTerm $name] getNet]
-    set length 0
-    set ended 0
-    while {$net ne "NULL" && $length <= 600} {
-        set next "NULL"
-        foreach iterm [$net getITerms] {
-            if {[[$iterm getMTerm] getName] eq "SCD"} {
-                set next [[[$iterm getInst] findITerm Q] getNet]
-                incr length
-                break
-            }
-        }
+# Trace a clock pin back to its port through buffers, clock gates and the scan clock muxes
+proc clock_port {iterm} {
+    set net [$iterm getNet]
+    for {set depth 0} {$net ne "NULL" && $depth < 20} {incr depth} {
         foreach bterm [$net getBTerms] {
-            if {[string match scan_out* [$bterm getName]]} {
-                set ended 1
+            return [$bterm getName]
+        }
+        set driver "NULL"
+        foreach pin [$net getITerms] {
+            if {[$pin isOutputSignal]} {
+                set driver $pin
             }
         }
-        if {$ended || $next eq $net} {
+        if {$driver eq "NULL"} {
             break
         }
-        set net $next
+        set inst [$driver getInst]
+        switch -glob [[$inst getMaster] getName] {
+            sg13g2_slgcp_* { set net [[$inst findITerm CLK] getNet] }
+            sg13g2_mux2_* { set net [[$inst findITerm A0] getNet] }
+            sg13g2_buf_* { set net [[$inst findITerm A] getNet] }
+            default { break }
+        }
     }
-    if {$length > 0} {
-        incr stitched
-        check [expr {$ended && $length <= 600}] "chain from $name has $length registers (600 at most) and reaches a scan output"
+    return ""
+}
+
+# Find where a chain net goes next: a scan input, a lockup latch, a partition's scan input or a scan output port
+proc chain_step {net} {
+    set nets [list $net]
+    for {set i 0} {$i < [llength $nets] && $i < 50} {incr i} {
+        set current [lindex $nets $i]
+        foreach bterm [$current getBTerms] {
+            if {[string match scan_out* [$bterm getName]]} {
+                return [list port [$bterm getName]]
+            }
+        }
+        foreach iterm [$current getITerms] {
+            set inst [$iterm getInst]
+            set master [[$inst getMaster] getName]
+            set pin [[$iterm getMTerm] getName]
+            if {$pin eq "SCD"} {
+                return [list register $inst]
+            }
+            if {$master eq "sg13g2_dllrq_1" && $pin eq "D"} {
+                return [list latch $inst]
+            }
+            if {[[$inst getMaster] isBlock] && [string match scan_in* $pin]} {
+                return [list block "[$inst getName]/$pin"]
+            }
+        }
+        foreach iterm [$current getITerms] {
+            set inst [$iterm getInst]
+            if {[string match sg13g2_buf_* [[$inst getMaster] getName]] && [[$iterm getMTerm] getName] eq "A"} {
+                lappend nets [[$inst findITerm X] getNet]
+            }
+        }
     }
+    return [list none ""]
+}
+
+# Trace every chain from its scan input: one clock, 600 registers at most, never ending on a synchroniser's first stage
+set stitched 0
+set chained 0
+set partition_chains 0
+foreach name [ports_like {scan_in*}] {
+    set net [[$block findBTerm $name] getNet]
+    if {$net eq "NULL"} {
+        continue
+    }
+    set length 0
+    set clocks {}
+    set last ""
+    set end none
+    while {$length <= $longest} {
+        lassign [chain_step $net] kind object
+        if {$kind eq "register"} {
+            incr length
+            set last $object
+            dict set clocks [clock_port [$object findITerm CLK]] 1
+            set net [[$object findITerm Q] getNet]
+        } elseif {$kind eq "latch"} {
+            set net [[$object findITerm Q] getNet]
+        } else {
+            set end $kind
+            break
+        }
+        if {$net eq "NULL"} {
+            break
+        }
+    }
+    if {$end eq "block"} {
+        incr partition_chains
+        continue
+    }
+    if {$length == 0} {
+        continue
+    }
+    incr stitched
+    incr chained $length
+    set first_stage [expr {$last ne "" && [string match *stage1* [$last getName]]}]
+    check [expr {$end eq "port" && $length <= $longest && [dict size $clocks] == 1 && !$first_stage}] \
+        "chain from $name: $length registers on [dict keys $clocks], ends at a scan output, not on a first stage"
 }
 if {$stitched == 0} {
     puts "NOTE  the chains are not stitched yet, so their lengths are not judged"
+} else {
+    check [expr {$chained == $registers - [llength [lsearch -all [lmap inst [$block getInsts] {[$inst getMaster] getName}] sg13g2_slgcp_1]]}] \
+        "every scan register is on a chain ($chained chained)"
+}
+if {$design eq "mvr_top"} {
+    check [expr {$partition_chains == 32}] "32 chains run through the partitions ($partition_chains found)"
 }
 
 # Report

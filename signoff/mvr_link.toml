@@ -35,6 +35,15 @@ modes = ["func"]
 output_ns = [0.0, 6.0]
 load_ff = 20.0
 
+# Scan ports idle in functional mode, held by the tester against each chain's own clock
+[[timing.port]]
+name = ["scan_in", "scan_out"]
+modes = ["func"]
+input_ns = [0.0, 6.0]
+output_ns = [0.0, 6.0]
+driver = "sg13g2_buf_4"
+load_ff = 20.0
+
 [[timing.port]]
 name = ["*"]
 modes = ["shift"]
@@ -79,10 +88,10 @@ modes = ["shift"]
 reason = "in shift mode scan_mode routes the pin resets straight to every register, and the tester holds them"
 
 [[inserted]]
-hold = { scan_en = 0 }
+hold = { scan_en = 0, scan_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan registers and the clock gates' test pins are joined after synthesis"
+reason = "registers are swapped for scan registers after the floorplan and stitched by location after global placement, and the clock gates' test pins are joined to scan_en then; both test pins are low in functional mode"
 
 [[macro]]
 name = "RM_IHPSG13_2P_256x32_c2_bm_bist"

@@ -17,7 +17,7 @@ sdc = ["flow/mvr_top/func.sdc"]
 name = "shift"
 sdc = ["flow/mvr_top/shift.sdc"]
 
-# Scan ports idle in functional mode, held by the tester against core_clk
+# Scan ports idle in functional mode, held by the tester against each chain's own clock
 [[timing.port]]
 name = ["scan_in", "scan_out"]
 modes = ["func"]
@@ -66,10 +66,15 @@ modes = ["shift"]
 reason = "in shift mode scan_mode routes the pin resets straight to every register, and the tester holds them"
 
 [[inserted]]
-hold = { scan_en = 0 }
+hold = { scan_en = 0, scan_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan registers and the clock gates' test pins are joined after synthesis"
+reason = "registers are swapped for scan registers after the floorplan and chains 32 to 43 are stitched by location after global placement, with a lockup latch where a chain passes between regional gates; both test pins are low in functional mode"
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches that the stitching adds where a top chain passes from one regional gate's branch to another"
 
 [[macro]]
 name = "RM_IHPSG13_1P_2048x64_c2_bm_bist"

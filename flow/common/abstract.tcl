@@ -1,15 +1,22 @@
-# Abstract of the placed partition
+# Abstract of the placed partition, one corner a session
 
 source flow/common/setup.tcl
 open_stage 6_place.odb
+set corner $::env(CORNERS)
+if {[llength $corner] != 1} {
+    fail "write one timing view a session, not '$corner'"
+}
 
-# Write the outline, pins and obstructions
-write_abstract_lef -bloat_occupied_layers $build/$design.lef
+# Write the outline, pins and obstructions once
+if {$corner eq "slow"} {
+    write_abstract_lef -bloat_occupied_layers $build/$design.lef
+}
 
-# Write one timing view a corner
+# Read the constraints without the inputs' driving cell, which the model would count into every arc,
+# and with scan_en free, so that the scan inputs keep their checks for the top's shift mode
+set ::timing_view 1
 read_constraints func
+unset_case_analysis [get_ports scan_en]
 estimate_parasitics -placement
-write_timing_model -scene slow -library_name ${design}_slow $build/${design}_slow.lib
-write_timing_model -scene fast -library_name ${design}_fast $build/${design}_fast.lib
-write_timing_model -scene typ -library_name ${design}_typ $build/${design}_typ.lib
-puts "FLOW wrote the abstract of $design"
+write_timing_model -scene $corner -library_name ${design}_$corner $build/${design}_$corner.lib
+puts "FLOW wrote the $corner view of $design"

@@ -8,9 +8,6 @@ read_constraints func
 set_routing_layers -signal $::env(SIGNAL_LAYERS)
 odb::dbStringProperty_create [ord::get_db_block] signal_layers $::env(SIGNAL_LAYERS)
 
-# Buffer every port that switches
-buffer_ports -inputs -outputs
-
 if {[file exists $block_dir/place.tcl]} {
     source $block_dir/place.tcl
 }
@@ -18,5 +15,10 @@ if {[file exists $block_dir/place.tcl]} {
 set start [clock seconds]
 global_placement -density $::env(PLACE_DENSITY) -timing_driven -routability_driven -pad_left 1 -pad_right 1
 puts "FLOW global placement took [expr {[clock seconds] - $start}] s"
+
+# Stitch the chains by location, then buffer every port that switches
+source flow/common/stitch.tcl
+buffer_ports -inputs -outputs
+check_supplies
 
 save_stage 5_gpl.odb

@@ -5,16 +5,77 @@ open_stage 5_gpl.odb
 read_constraints func
 set_routing_layers -signal $::env(SIGNAL_LAYERS)
 
+# Split each tie net into groups of eight nearby loads, the kit's fanout limit, with one tie cell each
+proc split_ties {master_name pin_name} {
+    set block [ord::get_db_block]
+    set master [[ord::get_db] findMaster $master_name]
+    set ties {}
+    foreach inst [$block getInsts] {
+        if {[$inst getMaster] eq $master} {
+            lappend ties $inst
+        }
+    }
+    set added 0
+    foreach tie $ties {
+        set net [[$tie findITerm $pin_name] getNet]
+        if {$net eq "NULL"} {
+            continue
+        }
+        set loads {}
+        foreach iterm [$net getITerms] {
+            if {[$iterm getInst] ne $tie} {
+                lassign [[$iterm getInst] getLocation] x y
+                set stripe [expr {$x / 40000}]
+                lappend loads [list $stripe [expr {$stripe % 2 ? -$y : $y}] $iterm]
+            }
+        }
+        set loads [lsort -integer -index 1 $loads]
+        set loads [lsort -integer -index 0 $loads]
+        for {set first 0} {$first < [llength $loads]} {incr first 8} {
+            set group [lrange $loads $first [expr {$first + 7}]]
+            if {$first == 0} {
+                set cell $tie
+            } else {
+                set cell [odb::dbInst_create $block $master [$tie getName]_$first]
+                set group_net [odb::dbNet_create $block [$net getName]_$first]
+                [$cell findITerm $pin_name] connect $group_net
+                foreach load $group {
+                    set iterm [lindex $load 2]
+                    $iterm disconnect
+                    $iterm connect $group_net
+                }
+                incr added
+            }
+            set x_sum 0
+            set y_sum 0
+            foreach load $group {
+                lassign [[[lindex $load 2] getInst] getLocation] x y
+                incr x_sum $x
+                incr y_sum $y
+            }
+            $cell setLocation [expr {$x_sum / [llength $group]}] [expr {$y_sum / [llength $group]}]
+            $cell setPlacementStatus PLACED
+        }
+    }
+    puts "FLOW split the $master_name nets with $added more tie cells"
+}
+
 # Repair slew, capacitance and fanout, then split tie fanout
 estimate_parasitics -placement
 repair_design
-repair_tie_fanout sg13g2_tielo/L_LO
-repair_tie_fanout sg13g2_tiehi/L_HI
+split_ties sg13g2_tielo L_LO
+split_ties sg13g2_tiehi L_HI
+check_supplies
 
-# Legalise and check
+# Legalise, then repair hold with delay cells at the fast corner, mostly at the link port registers
 set start [clock seconds]
 detailed_placement
-puts "FLOW detailed placement took [expr {[clock seconds] - $start}] s"
+estimate_parasitics -placement
+puts "FLOW hold before repair: worst [format %.3f [sta::time_sta_ui [sta::worst_slack_cmd min]]] ns"
+repair_timing -hold -hold_margin 0.05
+check_supplies
+detailed_placement
+puts "FLOW detailed placement and hold repair took [expr {[clock seconds] - $start}] s"
 with_output_to_variable legality {check_placement -verbose}
 puts $legality
 if {[regexp {ERROR|violation} $legality]} {
@@ -28,25 +89,49 @@ foreach net {VDD VSS} {
     }
 }
 
-# Report placed timing at the slow corner with the SDC's derates and uncertainty
+# Report placed timing per clock: setup at the slow corner and hold at the fast one, with the SDC's derates and uncertainty
 estimate_parasitics -placement
 foreach clock [all_clocks] {
     set name [get_name $clock]
-    set worst 0.0
-    set total 0.0
-    set count 0
-    foreach path [find_timing_paths -path_delay max -scenes slow -path_group $name -group_path_count 100000 -endpoint_path_count 1 -slack_max 1e30] {
-        set slack [get_property $path slack]
-        if {$count == 0 || $slack < $worst} {
-            set worst $slack
+    foreach {check scene} {max slow min fast} {
+        set worst 0.0
+        set total 0.0
+        set count 0
+        foreach path [find_timing_paths -path_delay $check -scenes $scene -path_group $name -group_path_count 100000 -endpoint_path_count 1 -slack_max 1e30] {
+            set slack [get_property $path slack]
+            if {$count == 0 || $slack < $worst} {
+                set worst $slack
+            }
+            if {$slack < 0} {
+                set total [expr {$total + $slack}]
+            }
+            incr count
         }
-        if {$slack < 0} {
-            set total [expr {$total + $slack}]
-        }
-        incr count
+        puts [format "FLOW timing %-5s %-4s %-10s endpoints %6d  WNS %8.3f ns  TNS %10.3f ns" \
+            $scene [expr {$check eq "max" ? "setup" : "hold"}] $name $count $worst $total]
     }
-    puts [format "FLOW timing slow %-10s endpoints %6d  WNS %8.3f ns  TNS %10.3f ns" $name $count $worst $total]
 }
+
+# Count cells and the standard-cell utilisation of the core less macros
+set block [ord::get_db_block]
+set counts {}
+set cell_area 0.0
+set macro_area 0.0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set area [expr {[$master getWidth] / 1000.0 * [$master getHeight] / 1000.0}]
+    if {[$master isBlock]} {
+        set macro_area [expr {$macro_area + $area}]
+        continue
+    }
+    set cell_area [expr {$cell_area + $area}]
+    dict incr counts [expr {[string match sg13g2_tie* [$master getName]] ? "ties" : [string match sg13g2_dlygate* [$master getName]] ? "delays" : "other"}]
+}
+set core [$block getCoreArea]
+set core_area [expr {[$core dx] / 1000.0 * [$core dy] / 1000.0}]
+puts [format "FLOW cells %d (tie %d, delay %d), cell area %.0f um2, %.1f%% of the core less macros" \
+    [tcl::mathop::+ {*}[dict values $counts]] [dict get $counts ties] [expr {[dict exists $counts delays] ? [dict get $counts delays] : 0}] \
+    $cell_area [expr {100.0 * $cell_area / ($core_area - $macro_area)}]]
 report_checks -path_delay max -scenes slow -group_path_count 3 -format full_clock -fields {slew capacitance fanout}
 report_checks -path_delay min -scenes fast -group_path_count 3
 report_tns

@@ -20,7 +20,7 @@ foreach macro $::env(MACROS) {
     read_lef $sram_views/lef/$macro.lef
 }
 foreach block $::env(BLOCKS) {
-    read_lef build/$block/$block.lef
+    read_lef $::env(BLOCK_BUILD_$block)/$block.lef
 }
 
 # Read timing views for the slow and fast corners, and the typical one where a stage asks for it
@@ -34,7 +34,7 @@ foreach corner $corners {
         read_liberty -corner $corner $sram_views/lib/${macro}_[dict get $sram_corner $corner].lib
     }
     foreach block $::env(BLOCKS) {
-        read_liberty -corner $corner build/$block/${block}_$corner.lib
+        read_liberty -corner $corner $::env(BLOCK_BUILD_$block)/${block}_$corner.lib
     }
 }
 
@@ -62,6 +62,23 @@ proc read_constraints {mode} {
     }
     if {[regexp -line {^\[WARNING[^\n]*} $text line]} {
         fail "reading $mode.sdc gave a warning: $line"
+    }
+}
+
+# Join every supply pin to its net, and fail on one that no rule reaches
+proc check_supplies {} {
+    global_connect
+    set loose 0
+    foreach inst [[ord::get_db_block] getInsts] {
+        foreach iterm [$inst getITerms] {
+            if {[$iterm getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
+                puts "FLOW unconnected supply [$inst getName]/[[$iterm getMTerm] getName]"
+                incr loose
+            }
+        }
+    }
+    if {$loose} {
+        fail "$loose supply pins are unconnected"
     }
 }
 

@@ -16,8 +16,8 @@ foreach macro $::env(MACROS) {
 
 # Read each hardened block from its placed abstract, else from its RTL ports
 foreach block $::env(BLOCKS) {
-    if {[file exists build/$block/${block}_slow.lib]} {
-        read_liberty -lib build/$block/${block}_slow.lib
+    if {[file exists $::env(BLOCK_BUILD_$block)/${block}_slow.lib]} {
+        read_liberty -lib $::env(BLOCK_BUILD_$block)/${block}_slow.lib
     } else {
         read_verilog -sv -lib $::env(BLOCK_PORTS_$block)
     }
@@ -57,8 +57,8 @@ foreach macro $::env(MACROS) {
     lappend stat_libs -liberty $sram_views/lib/${macro}_slow_1p08V_125C.lib
 }
 foreach block $::env(BLOCKS) {
-    if {[file exists build/$block/${block}_slow.lib]} {
-        lappend stat_libs -liberty build/$block/${block}_slow.lib
+    if {[file exists $::env(BLOCK_BUILD_$block)/${block}_slow.lib]} {
+        lappend stat_libs -liberty $::env(BLOCK_BUILD_$block)/${block}_slow.lib
     }
 }
 tee -o $build/synth_stat.txt stat {*}$stat_libs

@@ -21,8 +21,11 @@ set_timing_derate -late 1.05 -net_delay
 set_case_analysis 0 [get_ports scan_mode]
 set_case_analysis 0 [get_ports scan_en]
 
-# Drivers and loads of the top's cells
-set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
+# Drivers and loads of the top's cells. The partition's timing views are written without the
+# driving cell (timing_view set), because the model would otherwise count it into every arc.
+if {![info exists ::timing_view]} {
+    set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
+}
 set_load 0.020 [all_outputs]
 
 # Link words: the PHY launches them from the rx_clk pin with 8.5 ns at most and 0 ns at least.
@@ -39,6 +42,19 @@ set_input_delay {*}$core_side -max 6.0 $core_inputs
 set_input_delay {*}$core_side -min 0.0 $core_inputs
 set_output_delay {*}$core_side -max 6.0 $core_outputs
 set_output_delay {*}$core_side -min 0.0 $core_outputs
+
+# Scan ports idle in functional mode, where the tester holds each chain against its own clock
+set link_scan_in [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
+set link_scan_out [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
+set link_side [at_mean_arrival rx_clk]
+set_input_delay {*}$link_side -max 6.0 $link_scan_in
+set_input_delay {*}$link_side -min 0.0 $link_scan_in
+set_output_delay {*}$link_side -max 6.0 $link_scan_out
+set_output_delay {*}$link_side -min 0.0 $link_scan_out
+set_input_delay {*}$core_side -max 6.0 [get_ports {scan_in[7]}]
+set_input_delay {*}$core_side -min 0.0 [get_ports {scan_in[7]}]
+set_output_delay {*}$core_side -max 6.0 [get_ports {scan_out[7]}]
+set_output_delay {*}$core_side -min 0.0 [get_ports {scan_out[7]}]
 
 # Link side to core side: Gray write pointer, frame queue, configuration buffer and flush acknowledge.
 # Each bit is sampled by a two-stage synchroniser or is held stable by a synchronised flag, so one core period bounds the skew.

@@ -84,6 +84,13 @@ foreach inst [$block getInsts] {
 # Keep cells 20 um away from every macro, so the channels stay plain
 cut_rows -halo_width_x $halo -halo_width_y $halo
 
+# Remove the 14 um row slivers between bank columns, which carry only wires and which no strap may cross
+foreach row [$block getRows] {
+    if {[[$row getBBox] dx] < 50000} {
+        odb::dbRow_destroy $row
+    }
+}
+
 # Place each link's pins under its partition, then the pixel pins, on the south edge
 foreach link {2 0 3 1} {
     set x [dict get $slots $link]

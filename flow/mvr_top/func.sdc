@@ -71,20 +71,42 @@ set_max_delay 4.0 -ignore_clock_latency -from $resets
 set_false_path -hold -from $resets ;# asynchronous reset inputs, bounded by the line above
 
 # Inside each partition the resets and crop settings are asynchronous, and its flags leave link-side registers.
-set partition_resets [get_pins {*u_link/rx_rst_n *u_link/core_rst_n}]
+set partition_resets [get_pins {u_link*/rx_rst_n u_link*/core_rst_n}]
 set_max_delay 4.0 -ignore_clock_latency -to $partition_resets
 set_false_path -hold -to $partition_resets ;# asynchronous partition resets, bounded by the line above
-set partition_crop [get_pins {*u_link/crop_req *u_link/crop_x0* *u_link/crop_y0* *u_link/crop_span*}]
+set partition_crop [get_pins {u_link*/crop_req u_link*/crop_x0* u_link*/crop_y0* u_link*/crop_span*}]
 set_max_delay $core_period -ignore_clock_latency -to $partition_crop
 set_false_path -hold -to $partition_crop ;# crop handshake into each link side, bounded by the line above
-set partition_flags [get_pins {*u_link/crop_ack *u_link/wake_rx}]
+set partition_flags [get_pins {u_link*/crop_ack u_link*/wake_rx}]
 set_max_delay $core_period -ignore_clock_latency -through $partition_flags
 set_false_path -hold -through $partition_flags ;# flags into core_clk synchronisers, bounded by the line above
 
-# Scan ports idle in functional mode; the tester holds them against core_clk, so they keep a budget.
-set scan_ports_in [get_ports scan_in*]
-set scan_ports_out [get_ports scan_out*]
-set_input_delay -clock core_clk -max 6.0 $scan_ports_in
-set_input_delay -clock core_clk -min 0.0 $scan_ports_in
-set_output_delay -clock core_clk -max 6.0 $scan_ports_out
-set_output_delay -clock core_clk -min 0.0 $scan_ports_out
+# Scan ports idle in functional mode, where the tester holds each chain against its own clock.
+# Chains 8N to 8N+6 run on link N's clock inside partition N, and chain 8N+7 on its core side.
+set core_chains {32 33 34 35 36 37 38 39 40 41 42}
+foreach link {0 1 2 3} {
+    set link_in {}
+    set link_out {}
+    for {set chain [expr {8 * $link}]} {$chain < 8 * $link + 7} {incr chain} {
+        lappend link_in scan_in\[$chain\]
+        lappend link_out scan_out\[$chain\]
+    }
+    lappend core_chains [expr {8 * $link + 7}]
+    set link_side [at_mean_arrival rx_clk_$link]
+    set_input_delay {*}$link_side -max 6.0 [get_ports $link_in]
+    set_input_delay {*}$link_side -min 0.0 [get_ports $link_in]
+    set_output_delay {*}$link_side -max 6.0 [get_ports $link_out]
+    set_output_delay {*}$link_side -min 0.0 [get_ports $link_out]
+}
+set core_in [get_ports [lmap chain $core_chains {string cat scan_in\[$chain\]}]]
+set core_out [get_ports [lmap chain $core_chains {string cat scan_out\[$chain\]}]]
+set core_side [at_mean_arrival core_clk]
+set_input_delay {*}$core_side -max 6.0 $core_in
+set_input_delay {*}$core_side -min 0.0 $core_in
+set_output_delay {*}$core_side -max 6.0 $core_out
+set_output_delay {*}$core_side -min 0.0 $core_out
+set pixel_side [at_mean_arrival pix_clk]
+set_input_delay {*}$pixel_side -max 6.0 [get_ports {scan_in[43]}]
+set_input_delay {*}$pixel_side -min 0.0 [get_ports {scan_in[43]}]
+set_output_delay {*}$pixel_side -max 6.0 [get_ports {scan_out[43]}]
+set_output_delay {*}$pixel_side -min 0.0 [get_ports {scan_out[43]}]
