@@ -45,10 +45,10 @@ module mvr_config_decoder (
     reg  [71:0] committed_window;
     reg         copied;
 
-    wire        word_valid;
-    wire [31:0] word;
-    wire        word_last;
-    wire        word_good;
+    reg         word_valid;
+    reg  [31:0] word;
+    reg         word_last;
+    reg         word_good;
     wire [7:0]  address;
     wire        discard_stage;
 
@@ -95,11 +95,25 @@ module mvr_config_decoder (
         end
     end
 
-    // listen to the link being served
-    assign word_valid = (state == RECEIVE) & cfg_valid[link];
-    assign word = cfg_data[32*link +: 32];
-    assign word_last = cfg_last[link];
-    assign word_good = cfg_good[link];
+    // Register the served link's word before staging it. The four
+    // partitions lie up to 4 mm apart, so the select and the staging
+    // registers get a cycle each.
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            word_valid <= 1'b0;
+            word_last <= 1'b0;
+            word_good <= 1'b0;
+        end else begin
+            word_valid <= (state == RECEIVE) & cfg_valid[link];
+            word_last <= cfg_last[link];
+            word_good <= cfg_good[link];
+        end
+    end
+
+    always @(posedge clk) begin
+        word <= cfg_data[32*link +: 32];
+    end
+
     assign address = word[31:24];
 
     // stage each register write of the packet
