@@ -267,6 +267,9 @@ module mvr_link #(
 
     // flush the crossing on either side's reset
     wire flush_request;
+    wire flush_reset_flag;
+    wire flush_acknowledge;
+    wire flush_clear;
     wire flushing;
     wire core_running;
     wire core_go;
@@ -275,13 +278,17 @@ module mvr_link #(
         .clk(rx_clk),
         .rst_n(rx_reset_n),
         .request(flush_request),
-        .acknowledge(flushing)
+        .reset_flag(flush_reset_flag),
+        .acknowledge(flush_acknowledge),
+        .clear(flush_clear),
+        .flushing(flushing)
     );
 
     mvr_link_core_flush u_core_flush (
         .clk(core_clk),
         .rst_n(core_reset_n),
-        .acknowledge(flushing),
+        .reset_flag(flush_reset_flag),
+        .acknowledge(flush_acknowledge),
         .request(flush_request),
         .running(core_running),
         .go(core_go)
@@ -307,6 +314,7 @@ module mvr_link #(
         .clk(rx_clk),
         .rst_n(rx_reset_n),
         .flushing(flushing),
+        .clear(flush_clear),
         .setting_span(setting_span),
         .setting_columns(setting_columns),
         .setting_no_lines(setting_no_lines),
@@ -390,8 +398,8 @@ module mvr_link #(
 
     mvr_link_config u_config (
         .clk(rx_clk),
-        .rst_n(rx_reset_n),
         .flushing(flushing),
+        .clear(flush_clear),
         .packet_write(packet_write),
         .packet_index(packet_index),
         .packet_data(packet_data),

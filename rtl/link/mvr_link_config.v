@@ -2,8 +2,8 @@
 
 module mvr_link_config (
     input  wire         clk,
-    input  wire         rst_n,
     input  wire         flushing,
+    input  wire         clear,
     input  wire         packet_write,
     input  wire [2:0]   packet_index,
     input  wire [31:0]  packet_data,
@@ -17,6 +17,7 @@ module mvr_link_config (
 );
 
     reg  [255:0] staged_words;
+    reg          held_state;
     wire         taken_sync;
 
     // stage the words until the frame's CRC is known
@@ -28,25 +29,32 @@ module mvr_link_config (
         end
     end
 
+    // The core side's toggle is synchronised without reset, so a link reset
+    // cannot make a held packet look taken while its words are being sent.
     mvr_sync2 u_taken_sync (
         .clk(clk),
-        .rst_n(rst_n),
+        .rst_n(1'b1),
         .d(taken_toggle),
         .q(taken_sync)
     );
 
     // hold one checked packet for the core side
-    assign held = held_toggle ^ taken_sync;
+    assign held = held_state ^ taken_sync;
 
     wire accept = packet_commit & ~held & ~flushing;
 
-    always @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
+    // The toggle has no reset and shows a packet a cycle after its words, so
+    // a reset can neither move it nor show words it has cut. It is cleared
+    // only while the core side requests a flush.
+    always @(posedge clk) begin
+        if (clear) begin
+            held_state <= 1'b0;
             held_toggle <= 1'b0;
-        end else if (flushing) begin
-            held_toggle <= 1'b0;
-        end else if (accept) begin
-            held_toggle <= ~held_toggle;
+        end else if (!flushing) begin
+            held_toggle <= held_state;
+            if (accept) begin
+                held_state <= ~held_state;
+            end
         end
     end
 

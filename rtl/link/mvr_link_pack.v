@@ -6,6 +6,7 @@ module mvr_link_pack #(
     input  wire                   clk,
     input  wire                   rst_n,
     input  wire                   flushing,
+    input  wire                   clear,
     input  wire [1:0]             setting_span,
     input  wire [7:0]             setting_columns,
     input  wire                   setting_no_lines,
@@ -171,7 +172,7 @@ module mvr_link_pack #(
     wire       bad_truncate = mean_events[EVENT_TRUNCATE] & ~late_truncate;
     wire       bad_event = open & (bad_frame | bad_truncate | mean_events[EVENT_START]);
     wire       overflow = emit & fifo_full;
-    wire       write = emit & ~fifo_full & ~bad_event;
+    wire       write = ~flushing & emit & ~fifo_full & ~bad_event;
     wire       final_word = write & (row == 7'd119) & (word_in_row == 5'd19);
     wire       end_bad = bad_event | overflow;
     wire       end_good = ~end_bad & lines_now & (final_word | (state == DONE));
@@ -183,12 +184,14 @@ module mvr_link_pack #(
     wire [8:0] write_after = write_pointer + {8'd0, write};
 
     // bring the core pointers over
+    // These synchronisers have no reset, so a link reset cannot make the FIFO
+    // or the frame queue look free while the core side still reads them.
     genvar g;
     generate
         for (g = 0; g < 9; g = g + 1) begin : g_read_sync
             mvr_sync2 u_sync (
                 .clk(clk),
-                .rst_n(rst_n),
+                .rst_n(1'b1),
                 .d(read_gray[g]),
                 .q(read_sync[g])
             );
@@ -196,7 +199,7 @@ module mvr_link_pack #(
         for (g = 0; g < 3; g = g + 1) begin : g_frame_sync
             mvr_sync2 u_sync (
                 .clk(clk),
-                .rst_n(rst_n),
+                .rst_n(1'b1),
                 .d(frame_gray[g]),
                 .q(frame_sync[g])
             );
@@ -291,36 +294,12 @@ module mvr_link_pack #(
         end
     end
 
-    // write the FIFO and the frame queue
+    // write the FIFO
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             sram_write <= 1'b0;
-            write_pointer <= 9'd0;
-            write_gray <= 9'd0;
-            start_index <= 3'd0;
-            end_index <= 3'd0;
-            start_gray <= 3'd0;
-            end_gray <= 3'd0;
-        end else if (flushing) begin
-            sram_write <= 1'b0;
-            write_pointer <= 9'd0;
-            write_gray <= 9'd0;
-            start_index <= 3'd0;
-            end_index <= 3'd0;
-            start_gray <= 3'd0;
-            end_gray <= 3'd0;
         end else begin
             sram_write <= write;
-            write_pointer <= write_after;
-            write_gray <= write_pointer_gray;
-            if (begin_window) begin
-                start_index <= start_next;
-                start_gray <= start_next ^ (start_next >> 1);
-            end
-            if (finish) begin
-                end_index <= end_next;
-                end_gray <= end_next ^ (end_next >> 1);
-            end
         end
     end
 
@@ -331,20 +310,43 @@ module mvr_link_pack #(
         end
     end
 
-    always @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
-            start_positions <= 36'd0;
-            end_positions <= 36'd0;
-            end_goods <= 4'd0;
-        end else begin
-            for (integer k = 0; k < 4; k = k + 1) begin
-                if (begin_window & (start_index[1:0] == k[1:0])) begin
-                    start_positions[9*k +: 9] <= write_pointer;
-                end
-                if (finish & (end_index[1:0] == k[1:0])) begin
-                    end_positions[9*k +: 9] <= write_after;
-                    end_goods[k] <= end_good;
-                end
+    // step the FIFO and frame queue pointers
+    // These registers have no reset, so a link reset never moves what the
+    // core side samples. Each Gray pointer shows a word or a queue entry a
+    // cycle after it is written and holds while the link side flushes, so a
+    // write cut by a reset is never shown. They are cleared only while the
+    // core side requests a flush.
+    always @(posedge clk) begin
+        if (clear) begin
+            write_pointer <= 9'd0;
+            write_gray <= 9'd0;
+            start_index <= 3'd0;
+            end_index <= 3'd0;
+            start_gray <= 3'd0;
+            end_gray <= 3'd0;
+        end else if (!flushing) begin
+            write_pointer <= write_after;
+            write_gray <= write_pointer_gray;
+            start_gray <= start_now_gray;
+            end_gray <= end_index ^ (end_index >> 1);
+            if (begin_window) begin
+                start_index <= start_next;
+            end
+            if (finish) begin
+                end_index <= end_next;
+            end
+        end
+    end
+
+    // fill the frame queue entries
+    always @(posedge clk) begin
+        for (integer k = 0; k < 4; k = k + 1) begin
+            if (begin_window & (start_index[1:0] == k[1:0])) begin
+                start_positions[9*k +: 9] <= write_pointer;
+            end
+            if (finish & (end_index[1:0] == k[1:0])) begin
+                end_positions[9*k +: 9] <= write_after;
+                end_goods[k] <= end_good;
             end
         end
     end
