@@ -189,12 +189,16 @@ module mvr_config_decoder (
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             copied <= 1'b0;
-            settings_toggle <= 1'b0;
         end else begin
             copied <= frame_start;
-            if (copied) begin
-                settings_toggle <= ~settings_toggle;
-            end
+        end
+    end
+
+    // The toggle has no reset, so a core reset never shows the raster a copy.
+    // The raster takes the reset settings at the first copy after the flush.
+    always @(posedge clk) begin
+        if (copied) begin
+            settings_toggle <= ~settings_toggle;
         end
     end
 

@@ -7,7 +7,7 @@ module mvr_pixel_fifo (
     input  wire        write_enable,
     input  wire [64:0] write_data,
     output wire [3:0]  write_level,
-    output reg         write_flush,
+    output wire        write_flush,
     output wire        flush_request,
     input  wire        read_clk,
     input  wire        read_rst_n,
@@ -24,6 +24,8 @@ module mvr_pixel_fifo (
     reg  [64:0] storage [0:7];
     reg  [3:0]  write_pointer;
     reg  [3:0]  write_gray;
+    reg         write_reset_flag;
+    reg         write_acknowledge;
     wire [3:0]  read_gray_sync;
     wire [3:0]  read_binary_sync;
 
@@ -31,27 +33,37 @@ module mvr_pixel_fifo (
     reg  [3:0]  read_pointer;
     reg  [3:0]  read_gray;
     wire [3:0]  write_gray_sync;
+    wire        reset_flag_sync;
     wire        acknowledge_sync;
     wire        accept;
 
     // Bit 0 of the read state is the request, so the crossing samples a
-    // flop and never a decoded state. The acknowledge sits on the spine
-    // clock and wakes the reader's gate, which then clears the write side.
+    // flop and never a decoded state. The flush flags sit on the spine clock
+    // and wake the reader's gate, which then clears the write pointer. The
+    // request synchroniser has no reset, so a core reset cannot hide it.
     mvr_sync2 u_request_sync (
         .clk(spine_clk),
-        .rst_n(write_rst_n),
+        .rst_n(1'b1),
         .d(read_state[0]),
         .q(flush_request)
     );
 
-    // The acknowledge is high in reset and then follows the request.
+    // set the reset flag at once, drop it once the crossing is cleared
     always @(posedge spine_clk or negedge write_rst_n) begin
         if (!write_rst_n) begin
-            write_flush <= 1'b1;
-        end else begin
-            write_flush <= flush_request;
+            write_reset_flag <= 1'b1;
+        end else if (write_acknowledge) begin
+            write_reset_flag <= 1'b0;
         end
     end
+
+    // The acknowledge has no reset, so a reset never moves it. It rises with
+    // the clear and falls only out of reset, after the request has gone.
+    always @(posedge spine_clk) begin
+        write_acknowledge <= flush_request | (write_acknowledge & write_reset_flag);
+    end
+
+    assign write_flush = write_reset_flag | flush_request | write_acknowledge;
 
     // write an entry unless flushing
     assign accept = write_enable & ~write_flush;
@@ -62,16 +74,25 @@ module mvr_pixel_fifo (
         end
     end
 
-    always @(posedge write_clk or negedge write_rst_n) begin
-        if (!write_rst_n) begin
+    // The pointers have no reset, so a core reset never moves what the raster
+    // samples. They are cleared only while the raster requests a flush.
+    always @(posedge write_clk) begin
+        if (flush_request) begin
             write_pointer <= 4'd0;
-            write_gray <= 4'd0;
-        end else if (write_flush) begin
-            write_pointer <= 4'd0;
-            write_gray <= 4'd0;
         end else if (accept) begin
             write_pointer <= write_pointer + 4'd1;
-            write_gray <= (write_pointer + 4'd1) ^ ((write_pointer + 4'd1) >> 1);
+        end
+    end
+
+    // The Gray pointer shows an entry a cycle after it is written, on the
+    // ungated spine so that the last entry shows while the gate closes. It
+    // holds while the write side flushes, so an entry cut by a reset is
+    // never shown.
+    always @(posedge spine_clk) begin
+        if (flush_request) begin
+            write_gray <= 4'd0;
+        end else if (!write_flush) begin
+            write_gray <= write_pointer ^ (write_pointer >> 1);
         end
     end
 
@@ -102,10 +123,17 @@ module mvr_pixel_fifo (
     assign write_level = write_pointer - read_binary_sync;
 
     // run the read side's flush handshake
+    mvr_sync2 u_reset_flag_sync (
+        .clk(read_clk),
+        .rst_n(read_rst_n),
+        .d(write_reset_flag),
+        .q(reset_flag_sync)
+    );
+
     mvr_sync2 u_acknowledge_sync (
         .clk(read_clk),
         .rst_n(read_rst_n),
-        .d(write_flush),
+        .d(write_acknowledge),
         .q(acknowledge_sync)
     );
 
@@ -115,7 +143,7 @@ module mvr_pixel_fifo (
         end else begin
             case (read_state)
                 RUN: begin
-                    if (acknowledge_sync) begin
+                    if (reset_flag_sync) begin
                         read_state <= REQUEST;
                     end
                 end
@@ -134,8 +162,8 @@ module mvr_pixel_fifo (
         end
     end
 
-    // read an entry while running
-    assign read_running = read_state == RUN;
+    // stop reading in the cycle the reset flag is seen
+    assign read_running = (read_state == RUN) & ~reset_flag_sync;
     assign read_empty = ~read_running | (read_gray == write_gray_sync);
     assign read_data = storage[read_pointer[2:0]];
 

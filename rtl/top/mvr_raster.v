@@ -56,7 +56,6 @@ module mvr_raster (
             running <= 1'b0;
             column <= 10'd0;
             line <= 10'd480;
-            frame_toggle <= 1'b0;
         end else begin
             running <= fifo_running;
             if (!fifo_running) begin
@@ -70,11 +69,15 @@ module mvr_raster (
                     column <= column + 10'd1;
                 end
             end
+        end
+    end
 
-            // mark output frame start at the end of line 479 and after a flush
-            if ((fifo_running & ~running) | (fifo_running & (column == 10'd799) & (line == 10'd479))) begin
-                frame_toggle <= ~frame_toggle;
-            end
+    // mark output frame start at the end of line 479 and after a flush
+    // The toggle has no reset, so a pixel reset never shows the core side a
+    // frame start.
+    always @(posedge clk) begin
+        if ((fifo_running & ~running) | (fifo_running & (column == 10'd799) & (line == 10'd479))) begin
+            frame_toggle <= ~frame_toggle;
         end
     end
 
