@@ -13,6 +13,7 @@ module mvr_output_frame (
 
     wire toggle_sync;
     reg  toggle_seen;
+    reg  toggle_changed;
 
     mvr_sync2 u_toggle_sync (
         .clk(clk),
@@ -21,19 +22,22 @@ module mvr_output_frame (
         .q(toggle_sync)
     );
 
-    // The raster's toggle never moves in a reset, but this synchroniser
-    // clears in a core reset and can then show one change. The flush that a
-    // core reset starts covers it, so a change is taken only while the
+    // The raster's toggle has no reset, but it can still flip at the edge
+    // where a pixel reset asserts, and this synchroniser can show one change
+    // after a core reset. Either comes with a flush whose request can arrive
+    // a cycle later, so wait one cycle and take the change only while the
     // crossing runs.
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             toggle_seen <= 1'b0;
+            toggle_changed <= 1'b0;
         end else begin
             toggle_seen <= toggle_sync;
+            toggle_changed <= toggle_sync ^ toggle_seen;
         end
     end
 
-    assign frame_start = (toggle_sync ^ toggle_seen) & ~flush_request & ~flush_acknowledge;
+    assign frame_start = toggle_changed & ~flush_request & ~flush_acknowledge;
 
     // hold the start for the reader until it takes it
     always @(posedge clk or negedge rst_n) begin

@@ -73,8 +73,7 @@ module mvr_raster (
     end
 
     // mark output frame start at the end of line 479 and after a flush
-    // The toggle has no reset, so a pixel reset never shows the core side a
-    // frame start.
+    // The toggle has no reset, so a pixel reset leaves it where it is.
     always @(posedge clk) begin
         if ((fifo_running & ~running) | (fifo_running & (column == 10'd799) & (line == 10'd479))) begin
             frame_toggle <= ~frame_toggle;
