@@ -171,12 +171,22 @@ partition's design file, and top bench runs likewise in the top's.
        Before it sees the acknowledge, the core side can read stale entries
        and a stale frame status.
      - serious
-     - The writing side's pointers hold through its reset and are cleared
-       at release, after the reading side has stopped. The reset's minimum
-       length is derived from that.
-     - not yet covered. An RTL bench sees a pointer change at once, so it
-       needs an assertion that each synchronised pointer changes in at most
-       one bit per cycle, resets included.
+     - The writing side's reset sets a reset flag at once and blocks every
+       write. Its pointers, ready toggle and acknowledge have no reset, show
+       an entry a cycle after it is written, and are cleared only while the
+       reading side's request stands. The reading side stops using them in
+       the cycle it sees the flag. The reset's minimum length is derived
+       from the power-up clear.
+     - fixed. ``test=reset_rx``, ``test=sweep_rx``, ``test=reset_edge`` and
+       ``test=reset_min`` (partition) and ``test=link_reset``,
+       ``test=core_reset``, ``test=pix_reset`` and ``test=resets_together``
+       (top) reset a writing side in mid-traffic and pass. They also pass
+       on the RTL before the fix, because their checks accept any outcome
+       for a window or output frame that a reset cuts, and an RTL
+       synchroniser passes every bit of a link pointer in the same cycle. A
+       check that each pointer seen by a running reading side only steps
+       forward, and for the link crossings a synchroniser model that takes
+       a change one cycle late at random, are not yet in the benches.
    * - P2
      - If a regional gate's enable reset to closed, a partition's core side
        would get no clock after a core reset. Its reset would never release,
@@ -200,9 +210,11 @@ partition's design file, and top bench runs likewise in the top's.
        it would restart the reader and push a second flagged entry, which
        shifts the rest of the output frame.
      - moderate
-     - A change is taken one cycle late and only while neither flush flag of
-       the pixel FIFO is high. After a core reset every window is off, so a
-       change seen then only copies the reset settings.
+     - The raster's toggle has no reset, so a pixel reset leaves it where
+       it is. A change is taken one cycle late and only while the pixel
+       FIFO's flush is idle, which covers a flip at the edge where a pixel
+       reset asserts and the one change that the core-side synchroniser can
+       show after a core reset.
      - partly, by ``test=pix_reset`` and ``test=resets_together`` (top),
        which do not choose the toggle's value
    * - P5

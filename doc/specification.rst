@@ -141,9 +141,11 @@ The raster runs 800 x 525 timing with 640 x 480 active and registered
 outputs. Output frame start is the end of line 479, so the swap decisions and
 line 0's prefetch fall in vertical blanking. The raster passes output frame
 start to the core side as a toggle through a two-stage synchroniser on the
-ungated ``core_clk``. A change of the toggle is taken one cycle late and only
-while neither flag of the pixel FIFO's flush is high, so the reset that moved
-the toggle is never taken for a frame start. The start copies the active set
+ungated ``core_clk``. The toggle has no reset, so a pixel reset leaves it
+where it is. A change is taken one cycle late and only while the pixel
+FIFO's flush is idle, so neither a flip at the edge where a pixel reset
+asserts nor the one change that the core-side synchroniser can show after a
+core reset is taken for a frame start. The start copies the active set
 and stays pending on the ungated spine until the reader takes it. A reader
 that still runs a frame then gives it up, waits until its discarded reads
 have left the read pipeline, and starts the new frame.
@@ -378,7 +380,7 @@ Each reset alone acts as follows inside the block.
      - After release
    * - ``rx_rst_n_N``
      - the link side of partition N, its crop settings included (its
-       crossing pointers at release)
+       crossing pointers and ready toggle hold until the flush clears them)
      - the core side, the top, the other links, the window's buffers (the
        front stays shown)
      - after the flush, link N writes from its next container start with the
@@ -397,17 +399,25 @@ Each reset alone acts as follows inside the block.
      - the reader discards its line and its reads in flight, and reader and
        raster restart at the next output frame start
 
-Two rules inside the crossings keep a reset from reaching the other domain as
+Three rules inside the crossings keep a reset from reaching the other domain as
 a corrupt value.
 
-* A pointer or flag that the other side samples never changes in more than
-  one bit at a time. The writing side's Gray pointers hold their value
-  through its reset and are cleared at its release, when the reading side has
-  already stopped reading (see the minimum length below). The reading side
-  clears its own pointers when it raises its request. That jump can reach
-  the writing side before the request does, but it can only make the FIFO
-  look fuller or emptier than it is, and everything written before the flush
-  is discarded.
+* A pointer or toggle that a running reading side samples never changes in
+  more than one bit at a time, and never because of a reset. The writing
+  side's pointers, toggles and acknowledge have no reset, and its reset
+  blocks every write at once, so they hold through its reset. Each Gray
+  pointer and ready toggle shows an entry one cycle after the entry is
+  written, so a write that a reset cuts in its last cycle is never shown.
+  The writing side clears them only while the reading side's request
+  stands, and by then the reading side has stopped using them.
+* The reading side clears its own pointers when it raises its request, and
+  that jump can reach the writing side before the request does. It can only
+  make the FIFO look fuller or emptier than it is, and everything written
+  before the flush is discarded. The link side's synchronisers of the core
+  side's pointers and toggle have no reset, so a link reset never makes the
+  FIFO, the frame queue or the packet buffer look free while the core side
+  still reads them. The pixel FIFO's write side is reset together with the
+  reader that uses its level.
 * The quasi-static crop settings change only while the crop handshake is
   idle. The settings that a link may sample during a core reset belong to a
   window frame that the flush discards, and the settings sent again after the
@@ -424,19 +434,20 @@ Crossings while one side is in reset
      - Writing side in reset
      - Reading side in reset
    * - link FIFO and frame queue (rx to core)
-     - Link N ignores its words and raises its acknowledge. The core side,
-       woken by ``rx_rst_n_N``, sees it, stops reading, ends the frame in
-       flight with a bad last beat and requests. After release the link
-       clears its pointers, drops the acknowledge and writes from its next
-       container start.
-     - The core side sends no beat and its pointers hold. The link side
-       keeps filling the FIFO until it sees the request after release, then
-       acknowledges and clears it. It writes again from its next container
+     - Link N writes nothing and its pointers hold. Its reset flag wakes
+       the core side, which stops reading in the cycle it sees the flag,
+       ends the frame in flight with a bad last beat and requests. The link
+       clears its pointers while the request stands, in reset or after it,
+       and writes from its next container start after the flush.
+     - The core side sends no beat and requests at once. The link side
+       keeps filling the FIFO until it sees the request, then clears its
+       pointers and acknowledges. It writes again from its next container
        start after the flush.
    * - configuration buffer (rx to core)
-     - The held packet is discarded. A packet on ``cfg_`` ends with
-       ``cfg_last`` high and ``cfg_good`` low. ``cfg_pending`` stays low
-       until the flush ends.
+     - The ready toggle holds, so no packet is shown or withdrawn. A packet
+       on ``cfg_`` ends with ``cfg_last`` high and ``cfg_good`` low, and
+       ``cfg_pending`` stays low until the flush ends. The held packet is
+       discarded.
      - The top's decoder drops its staged packet. The partition discards its
        held packet in the flush.
    * - crop handshake (core to rx and back)
@@ -446,40 +457,45 @@ Crossings while one side is in reset
      - ``crop_req`` is low and the held settings return to their reset
        values. After release the top raises ``crop_req`` with them.
    * - wake flag (rx to core)
-     - ``wake_rx`` is high.
+     - ``wake_rx`` is high, and stays high until the flush ends.
      - The top's synchroniser is cleared, and the gate is open by reset.
    * - pixel FIFO (core to pix)
-     - The reader writes nothing and raises its acknowledge. The raster sees
-       it, stops taking entries, holds at line 480 and requests. After
-       release the reader clears its pointers and drops the acknowledge, and
-       the raster then gives output frame start.
-     - The raster holds at line 480 with both valid outputs low, and its
-       pointers hold. The reader stops when the FIFO is full. After release
-       the raster requests, the reader discards its line and its reads in
-       flight, and both restart at the output frame start that follows the
-       flush.
+     - The reader writes nothing and the write pointer holds. The raster
+       sees the reset flag, stops taking entries, holds at line 480 and
+       requests. The write side clears its pointer and acknowledges, and
+       once the request has gone and the reset has ended it drops the
+       acknowledge. The raster then gives output frame start.
+     - The raster holds at line 480 with both valid outputs low, and
+       requests at once. The reader stops when the FIFO is full, then
+       discards its line and its reads in flight when it sees the request.
+       Both restart at the output frame start that follows the flush.
    * - output frame start (pix to core)
-     - The toggle is cleared, which can move it. The flush request rises
-       with it, so the core side does not take the change.
+     - The toggle has no reset and holds. A flip at the edge where the reset
+       asserts is taken one cycle late, and the flush request has arrived by
+       then, so no frame start is taken.
      - The core-side synchroniser is cleared, which can show one change
-       after release. Every window is then off, so the start only copies
-       the reset settings and the reader sends nothing.
+       after release. The flush that the core reset starts covers it, so
+       the change is not taken.
    * - display settings (core to pix)
-     - The toggle is cleared, which can move it, and the raster takes the
-       reset settings (blank, background 0) while it holds at line 480.
-     - The raster's copy returns to blank with background 0 until the next
-       copy, at the output frame start that follows the flush.
+     - The toggle has no reset and holds, so the raster keeps its copy
+       while it holds at line 480. The first copy after the flush, at the
+       output frame start, gives it the reset settings.
+     - The raster's copy returns to blank with background 0, and it takes
+       the active set again at once when the toggle differs from its reset
+       value, or else at the next copy.
 
 Minimum reset length
 ~~~~~~~~~~~~~~~~~~~~
 
-A flush that the writing side starts rests on the reading side seeing the
-acknowledge while the writer is in reset. The writer drops it soon after
-release, and it clears its pointers at release, so the reset must last until
-the reading side has seen the acknowledge and stopped reading. A flush that
-the reading side starts needs no length, because its request stands until the
-handshake completes. The cases that set the length are below, with t_su the
-setup time of the first synchroniser stage.
+No handshake of the crossings needs a long reset. A writing side's reset
+flag stays set after release until the flush has cleared its pointers, and a
+reading side's request stays high until the writing side acknowledges. The
+registers without reset are a different matter. After power-up they hold
+any value until a writing side first sees a request, and a reading side can
+drop its request on an acknowledge that is itself still random. So the
+writing side must clear them while every reset is still held, and the clock
+on the writing side must run during the reset. The cases that set the length
+are below, with t_su the setup time of the first synchroniser stage.
 
 .. list-table::
    :header-rows: 1
@@ -489,35 +505,36 @@ setup time of the first synchroniser stage.
      - Far side must
      - Time
      - Need
-   * - ``rx_rst_n_N``, link crossings
-     - wake its gate and stop reading, in six core edges (one lost in the
-       setup window, two synchroniser stages, the enable register, two
-       acknowledge stages behind the gate)
-     - 5 · 11.43 ns + t_su
+   * - every reset at power-up, link crossings
+     - see the core side's request and clear the pointers, toggle and
+       acknowledge, in four ``rx_clk`` edges (one lost in the setup window,
+       two synchroniser stages, the clear)
+     - 3 · 18.82 ns + t_su
      - 57 ns
+   * - every reset at power-up, pixel FIFO
+     - see the raster's request and clear the pointers and acknowledge, in
+       four ``core_clk`` edges (one lost in the setup window, two
+       synchroniser stages, the clear), on the spine and on the reader's
+       clock, which its gate keeps running in reset
+     - 3 · 11.43 ns + t_su
+     - 35 ns
    * - ``rx_rst_n_N``, top
-     - capture the reset in the top's synchroniser (wake term, crop resend)
+     - capture the reset in the top's synchroniser (crop resend)
      - 11.43 ns + t_su
      - 12 ns
-   * - ``core_rst_n``, pixel FIFO
-     - stop reading, in three ``pix_clk`` edges (one lost in the setup
-       window, two acknowledge stages)
-     - 2 · 39.72 ns + t_su
-     - 80 ns
-   * - ``core_rst_n``, link crossings
-     - nothing, because the core side requests after release
+   * - ``rx_rst_n_N`` or ``core_rst_n`` alone, as the writing side
+     - nothing, because the reset flag stands until the flush
      - 0
      - 0
-   * - ``pix_rst_n``, pixel FIFO
-     - nothing, because the raster requests after release
+   * - ``core_rst_n`` or ``pix_rst_n`` alone, as the reading side
+     - nothing, because the request stands until it is acknowledged
      - 0
      - 0
 
-The slowest clock sets the length. Two periods of ``pix_clk`` give 80 ns,
-and the rule of the interface doubles that to four periods, 158.9 ns rounded
-up to 160 ns. The factor of two is margin, not a need of the present
-design. The same length applies to every reset, alone or together, and a
-test holds each reset at exactly 160 ns.
+The largest need is 57 ns. The rule of the interface, four periods of
+``pix_clk`` (158.9 ns rounded up to 160 ns), keeps a margin of almost three.
+The same length applies to every reset, alone or together, and a test holds
+each reset at exactly 160 ns.
 
 
 Floorplan
