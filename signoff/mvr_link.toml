@@ -56,9 +56,9 @@ reason = "Gray-coded FIFO and frame queue pointers, one bit changing a step"
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["crop_req", "*taken_toggle*", "*held_toggle*", "*acknowledge*", "*request*"]
+from = ["crop_req", "*taken_toggle*", "*held_toggle*", "*acknowledge*", "*request*", "*reset_flag*"]
 modes = ["func"]
-reason = "crop request, configuration and flush handshake flags, each held until the other side answers"
+reason = "crop request, configuration and flush handshake flags and the link side's reset flag, each held until the other side answers"
 
 [[crossing]]
 scheme = "qualified"

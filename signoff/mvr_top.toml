@@ -43,7 +43,7 @@ reason = "Gray-coded pixel FIFO pointers, one bit changing a step"
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["*crop_ack*", "*wake_rx*", "*frame_toggle*", "*settings_toggle*", "*read_state*", "*write_flush*"]
+from = ["*crop_ack*", "*wake_rx*", "*frame_toggle*", "*settings_toggle*", "*read_state*", "*write_acknowledge*", "*write_reset_flag*"]
 modes = ["func"]
 reason = "partition acknowledge and wake flags, output frame start, settings and pixel FIFO flush flags, each held until seen"
 
