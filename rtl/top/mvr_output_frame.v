@@ -22,10 +22,11 @@ module mvr_output_frame (
         .q(toggle_sync)
     );
 
-    // A pixel reset moves the toggle and raises the flush request together,
-    // and the two can arrive a cycle apart. Wait one cycle and take the
-    // change only while the crossing runs, so that a reset is never taken
-    // for a frame start.
+    // The raster's toggle has no reset, but it can still flip at the edge
+    // where a pixel reset asserts, and this synchroniser can show one change
+    // after a core reset. Either comes with a flush whose request can arrive
+    // a cycle later, so wait one cycle and take the change only while the
+    // crossing runs.
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             toggle_seen <= 1'b0;
