@@ -268,7 +268,7 @@ class Run:
         # Anchors are points: every event that a run checks against the raster is
         # scheduled from the same anchor, so only the flush time is estimated here.
         self.anchors[1] = interval(start + blank + FLUSH_NS / 2)
-        for event in s.resets:
+        for event in sorted(s.resets, key=lambda e: (e["epoch"], e["time"])):
             assert_time = shift(self.anchors[event["epoch"]], event["time"])
             release = shift(assert_time, event["length"])
             record = {"which": event["which"], "assert": assert_time, "release": release}

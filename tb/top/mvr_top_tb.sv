@@ -115,7 +115,7 @@ module mvr_top_tb;
         $display("run %s, core_clk period %0.5f ns", test_name, core_period);
         for (int i = 0; i < 32; i++) params[i] = 64'd0;
         $readmemh({case_dir, test_name, "_param.hex"}, params);
-        pix_period = params[17] != 0 ? core_period / 2.0 : real'(params[0]) / 1000.0;
+        pix_period = params[17] != 0 ? core_period / real'(params[17]) : real'(params[0]) / 1000.0;
         end_epoch = int'(params[1]);
         end_frame = int'(params[2]);
         end_line = int'(params[3]);
@@ -177,32 +177,49 @@ module mvr_top_tb;
     endtask
 
     // Clocks
+    // Fast runs drive every clock from one time base, a half period of pix_clk,
+    // so that their edges share time steps: every step of its own costs the
+    // simulator as much as a clock edge. The links run at twice the core period.
     initial begin
         #0.1;
-        forever #(core_period / 2.0) core_clk = ~core_clk;
+        if (params[17] != 0) begin
+            int ratio;
+            int tick;
+            ratio = int'(params[17]);
+            tick = 0;
+            forever begin
+                #(core_period / real'(2 * ratio));
+                tick++;
+                pix_clk = ~pix_clk;
+                if (tick % ratio == 0) core_clk = ~core_clk;
+                if (tick % (2 * ratio) == 0) begin
+                    rx_clk_0 = ~rx_clk_0;
+                    rx_clk_1 = ~rx_clk_1;
+                    rx_clk_2 = ~rx_clk_2;
+                    rx_clk_3 = ~rx_clk_3;
+                end
+            end
+        end else begin
+            forever #(core_period / 2.0) core_clk = ~core_clk;
+        end
     end
-    // The four link clocks share one phase. Fast runs clock the links at twice and
-    // pix_clk at half the core period, from core edges, because every edge of its
-    // own costs a simulator time step.
+    // The four link clocks share one phase.
     initial begin
-        real half;
         #1;
-        half = params[17] != 0 ? core_period : RX_PERIOD / 2.0;
-        #(params[17] != 0 ? 0.1 : 0.7);
-        forever begin
-            #(half);
-            rx_clk_0 = ~rx_clk_0;
-            rx_clk_1 = ~rx_clk_1;
-            rx_clk_2 = ~rx_clk_2;
-            rx_clk_3 = ~rx_clk_3;
+        if (params[17] == 0) begin
+            #0.7;
+            forever begin
+                #(RX_PERIOD / 2.0);
+                rx_clk_0 = ~rx_clk_0;
+                rx_clk_1 = ~rx_clk_1;
+                rx_clk_2 = ~rx_clk_2;
+                rx_clk_3 = ~rx_clk_3;
+            end
         end
     end
     initial begin
         #1;
-        if (params[17] != 0) begin
-            #0.1;
-            forever #(core_period / 4.0) pix_clk = ~pix_clk;
-        end else begin
+        if (params[17] == 0) begin
             #0.3;
             forever #(pix_period / 2.0) pix_clk = ~pix_clk;
         end
@@ -347,6 +364,11 @@ module mvr_top_tb;
             mask = int'(events[2 * i + 1][63:48]);
             length_ns = real'(events[2 * i + 1][47:0]) / 1000.0;
             wait (epoch_now >= epoch);
+            // an event that comes late breaks the case, so it fails the run
+            if (epoch_now > epoch || now_ps() > anchor_ps[epoch] + at_ps + 1000) begin
+                $display("ERROR %0.1f ns: reset event %0d comes late", $realtime, i);
+                error_count++;
+            end
             if (epoch_now == epoch && now_ps() < anchor_ps[epoch] + at_ps)
                 #(real'(anchor_ps[epoch] + at_ps - now_ps()) / 1000.0);
             pulse_resets(mask, length_ns);
