@@ -17,10 +17,10 @@ help:
 
 # Run the partition's and the top's benches and mutants
 ci-link:
-	$(SIGNOFF) run signoff/mvr_link.toml --only lock,design,bench,mutants --out $(BUILD)/ci/link_function
+	$(SIGNOFF) run signoff/mvr_link.toml -j 4 --only lock,design,bench,mutants --out $(BUILD)/ci/link_function
 
 ci-top:
-	$(SIGNOFF) run signoff/mvr_top.toml --only lock,design,bench,mutants --out $(BUILD)/ci/top_function
+	$(SIGNOFF) run signoff/mvr_top.toml -j 4 --only lock,design,bench,mutants --out $(BUILD)/ci/top_function
 
 # Measure the crossbar's access rate
 ci-xbar:
