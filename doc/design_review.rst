@@ -100,7 +100,9 @@ partition's design file, and top bench runs likewise in the top's.
      - serious
      - Link inputs and pixel outputs are budgeted from the clock pin, and
        the hold delay cells are counted in the partition's size.
-     - not yet covered
+     - partly, by ``signoff run --early`` (sdc, at both levels) and the
+       placed hold of run place-3 (+0.069 ns in the partition, ideal
+       clocks); sign-off hold on the routed layout is not yet run
    * - R10
      - In the first floorplan bank 4 ended 0.08 um outside the core and the
        bands filled the core height exactly, so snapping a macro to the row
@@ -230,6 +232,6 @@ partition's design file, and top bench runs likewise in the top's.
        its synchroniser, so a packet that commits in that interval applies
        one output frame later than a literal reading of the interface says.
      - minor
-     - None in the design. The interface should give that interval as the
+     - None in the design. The interface gives that interval as the
        tolerance of the active-set copy.
      - not yet covered

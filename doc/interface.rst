@@ -402,7 +402,9 @@ committed value always reaches the link.
 BACK and every WIN n are copied into one active set at each output frame
 start. Manager, reader and raster use only the active set for the whole
 output frame, so a packet that commits in mid-frame takes effect at the next
-output frame start.
+output frame start. The core side sees output frame start up to four core
+cycles late, so a packet that commits in those cycles takes effect one
+output frame later.
 
 Display
 -------

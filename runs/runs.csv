@@ -1,0 +1,12 @@
+run,commit,level,stage reached,setup WNS (ns),setup TNS (ns),hold WNS (ns),overflow,DRC,area,record
+place-1,before 2457213 (RTL not yet committed),mvr_link,detailed placement,core_clk +4.077 / rx_clk +8.925,0,-0.31 (link inputs; no hold repair),0.099 placement; 118.8 estimated routing,-,960 x 884.52 um; 13958 cells,
+place-2,50cb6ca (flow uncommitted until then),mvr_link,detailed placement,core_clk +3.330 / rx_clk +7.363,0,+0.069,94.9 estimated routing,-,960 x 884.52 um; 16225 cells (499 tie; 195 delay),
+place-2,50cb6ca,mvr_top,detailed placement,core_clk -0.598 / pix_clk +19.342 / rx_clk_N +5.30,-1.390,+0.051,137.4 estimated routing,-,4240 x 2826.67 um; 18282 cells,place-top-config.rst
+place-3,2a34866,mvr_link,detailed placement,core_clk +3.330 / rx_clk +7.363,0,+0.069,0.193 placement,-,960 x 884.52 um; 16225 cells (499 tie; 195 delay),
+place-3,2a34866,mvr_top,detailed placement,core_clk +1.200 / pix_clk +19.454 / rx_clk_N +5.287,0,+0.049,0.192 placement,-,4240 x 2826.67 um; 18279 cells (788 tie; 824 delay),place-top-config.rst
+mutants-1,db71a19 (working tree),mvr_top,mutants,-,-,-,-,-,baseline failed on the Yosys-read RTL,mutants-part-select.rst
+mutants-2,db71a19,mvr_link,mutants,-,-,-,-,-,24 of 30; control not reported,mutants-part-select.rst
+mutants-3,f62032e,mvr_link,mutants,-,-,-,-,-,28 of 30; 20 of 20 control,
+mutants-4,919dc44 (bench before its last checks),mvr_top,mutants,-,-,-,-,-,24 of 30; 10 of 20 control,
+mutants-5,df2432b,mvr_link,mutants,-,-,-,-,-,25 of 30; control passes,
+model-1,11d5eb8,buffer handshake,Murphi,-,-,-,-,-,7512 and 79024 states; no error; 7 seeded faults caught,
