@@ -87,7 +87,13 @@ reading side never samples a pointer that a reset is changing.
 6. The reading side runs again once it sees the acknowledge low.
 
 The writing side's pointer, toggle and acknowledge registers, and its
-synchroniser of the request, have no asynchronous reset. The writing side's clock must run during its reset, and
+synchroniser of the request, have no asynchronous reset.
+
+A link clock may stop, for example when the PHY loses lock. A flush that
+needs the link side then waits until ``rx_clk`` runs again, and the core
+side sends nothing from that link meanwhile. After a link reset that the
+core side has already answered, with nothing left to send, ``wake_rx``
+falls within eight ``rx_clk`` edges of the reset's release. The writing side's clock must run during its reset, and
 the reset's minimum length gives it time to clear them.
 
 A frame or packet that was in flight when the flush began is discarded. After

@@ -22,6 +22,7 @@ RX_PERIOD_PS = 18824
 
 # Margins in link cycles around a reset and after a window's last word
 FLUSH_WORDS = 40
+SEVER_WORDS = 20
 SETTLE_WORDS = 60
 DRAIN_WORDS = 300
 PACKET_MARGIN = 300
@@ -36,6 +37,9 @@ KIND_MAYBE = 2
 KIND_ABSENT = 3
 KIND_CUT = 4
 KIND_LOSE = 5
+KIND_SEVERED = 6
+
+KIND_NAMES = ["good", "bad", "maybe", "absent", "cut", "lose", "severed"]
 
 EVENT_RX_RESET = 1
 EVENT_CORE_RESET = 2
@@ -45,6 +49,7 @@ EVENT_CFG = 5
 EVENT_ACCESS = 6
 EVENT_CREDIT_ACCESS = 7
 EVENT_CREDIT_HOLD = 8
+EVENT_RX_STOP = 9
 
 CFG_HOLD_OFF = 0
 CFG_HOLD_ON = 1
@@ -139,11 +144,16 @@ def credit_hold_piece(core_cycles):
     return ("e", EVENT_CREDIT_HOLD, 0, core_cycles)
 
 
+def rx_stop_piece(length_ns):
+    return ("e", EVENT_RX_STOP, 0, length_ns)
+
+
 class Build:
     """Runs the receiver over a case and classifies every window and packet."""
 
-    def __init__(self, case):
+    def __init__(self, case, reference=False):
         self.case = case
+        self.reference = reference
         self.receiver = m.Receiver(case.initial_crop)
         self.resets = []
         self.crop_requests = []
@@ -221,6 +231,8 @@ class Build:
 
     def rx_reset(self, cycle, release):
         self.resets.append(("rx", cycle, release))
+        if self.reference:
+            return
         self.receiver.reset(release + FLUSH_WORDS)
 
     def new_packet(self, packet):
@@ -259,13 +271,21 @@ class Build:
 
     def frames(self):
         """Window records in stream order: (kind, safe, words, cycles, frame)."""
+        # A window whose last word would have come well after a link reset
+        # began can never end good.
+        reference = Build(self.case, reference=True)
+        unreset_end = {frame.sofi_cycle: frame.end_cycle for frame in reference.receiver.windows}
         records = []
         for frame in self.receiver.windows:
             end = frame.end_cycle if frame.end_cycle is not None else 1 << 40
             if frame.reset_cut or self.near_reset(frame.sofi_cycle - 5, end + DRAIN_WORDS):
                 source = self.source_at(frame.sofi_cycle)
                 words = m.window_words(source.pixels(), source.width, source.height, *frame.crop)
-                records.append([KIND_MAYBE, 0, words, frame.sofi_cycle, frame, 0xFFFF])
+                kind = KIND_MAYBE
+                whole_end = unreset_end.get(frame.sofi_cycle)
+                if frame.reset_cut and whole_end is not None and whole_end > frame.end_cycle + SEVER_WORDS:
+                    kind = KIND_SEVERED
+                records.append([kind, 0, words, frame.sofi_cycle, frame, 0xFFFF])
             elif frame.good is None:
                 raise ValueError("%s: window %d never ends" % (self.case.name, frame.number))
             elif frame.good:
@@ -285,7 +305,7 @@ class Build:
             records.append([KIND_ABSENT, 0, words, start, None, 0xFFFF])
         records.sort(key=lambda record: record[3])
         for index, record in enumerate(records):
-            if record[0] not in (KIND_MAYBE, KIND_ABSENT):
+            if record[0] not in (KIND_MAYBE, KIND_ABSENT, KIND_SEVERED):
                 continue
             for later in records[index + 1:]:
                 if later[2][0] == record[2][0]:
@@ -370,7 +390,7 @@ def write_case(case):
 
     lines = [HEADER, "// expected results of run %s" % case.name]
     for kind, safe, words, cycles, frame, upper in frames:
-        name = ["good", "bad", "maybe", "absent"][kind]
+        name = KIND_NAMES[kind]
         reason = " (%s)" % frame.reason if frame is not None and frame.reason else ""
         limit = ", at most %d sent" % upper if kind == KIND_BAD else ""
         lines.append("// window %s, %d words checked%s%s" % (name, safe if kind == KIND_BAD else 2400, limit, reason))
@@ -418,14 +438,15 @@ def write_case(case):
 
     for kind, safe, words, cycles, frame, upper in frames:
         if frame is not None and kind != KIND_GOOD:
-            print("    window %d %s crop %s %s" % (frame.number, ["good", "bad", "maybe", "absent"][kind],
+            print("    window %d %s crop %s %s" % (frame.number, KIND_NAMES[kind],
                                                frame.crop, frame.reason))
     counts = {}
     for record in frames:
         counts[record[0]] = counts.get(record[0], 0) + 1
-    print("%-16s %7d link cycles, %2d windows (%d good, %d bad, %d uncertain, %d absent), %d packets, %d crop requests"
+    print("%-16s %7d link cycles, %2d windows (%d good, %d bad, %d uncertain, %d absent, %d cut by a link reset), "
+          "%d packets, %d crop requests"
           % (case.name, build.length, len(frames), counts.get(0, 0), counts.get(1, 0), counts.get(2, 0),
-             counts.get(3, 0), len(packets), len(crops)))
+             counts.get(3, 0), counts.get(KIND_SEVERED, 0), len(packets), len(crops)))
 
 
 def workload():
@@ -607,6 +628,22 @@ def reset_rx():
              events=[(2500, reset_piece(EVENT_RX_RESET)), (3000, cfg_piece(CFG_HOLD_OFF))])
     case.add(picture(709), anc=m.packet(registers(9, 2)))
     case.add(picture(710))
+    case.label("rx reset during the window's last lines, at several offsets")
+    length = m.pieces_length(m.container_pieces(picture(720)))
+    for number, before in enumerate((25, 45, 70, 100, 140, 190)):
+        case.add(picture(720 + number), events=[(length - before, reset_piece(EVENT_RX_RESET))],
+                 seq_start=0x900 * number)
+        case.idle(100)
+    case.add(picture(715))
+    case.label("long rx resets in the idle gap, each ending at another phase of the handshake")
+    for number, length in enumerate((1000, 1085, 1170, 1255, 1340, 1425)):
+        case.event(EVENT_RX_RESET, delay_ps=3100 * number, length_ns=length)
+        case.idle(length * 1000 // RX_PERIOD_PS + 80)
+    case.add(picture(711))
+    case.label("long rx resets in mid-window")
+    for number, length in enumerate((1040, 1210)):
+        case.add(picture(712 + number), events=[(2000, reset_piece(EVENT_RX_RESET, length_ns=length))])
+    case.add(picture(714))
     return case
 
 
@@ -629,6 +666,25 @@ def reset_core():
              events=[(2000, reset_piece(EVENT_CORE_RESET)), (2600, cfg_piece(CFG_HOLD_OFF))])
     case.add(picture(802), anc=m.packet(registers(21, 3)))
     case.add(picture(803))
+    # The core side must not read the link side's old pointers while the
+    # link clock is stopped and cannot answer the flush request.
+    case.label("core reset while rx_clk is stopped, first container after a flush")
+    case.add(picture(806), end_gap=400)
+    case.pieces[-1:] = m.insert_pieces(case.pieces[-1:], 200, [reset_piece(EVENT_CORE_RESET)])
+    case.add(picture(807), events=[(2500, rx_stop_piece(6000)),
+                                   (2500, reset_piece(EVENT_CORE_RESET, length_ns=400, delay_ps=1000000))])
+    case.add(picture(808))
+    case.label("core reset while rx_clk is stopped, later container")
+    case.add(picture(809), events=[(4000, rx_stop_piece(6000)),
+                                   (4000, reset_piece(EVENT_CORE_RESET, length_ns=400, delay_ps=1000000))])
+    case.add(picture(810))
+    case.label("core reset while rx_clk is stopped and a packet is held")
+    case.pieces.append(cfg_piece(CFG_HOLD_ON))
+    case.add(picture(811), anc=m.packet(registers(22, 2)),
+             events=[(1500, rx_stop_piece(6000)),
+                     (1500, reset_piece(EVENT_CORE_RESET, length_ns=400, delay_ps=1000000)),
+                     (2600, cfg_piece(CFG_HOLD_OFF))])
+    case.add(picture(812), anc=m.packet(registers(23, 3)))
     return case
 
 

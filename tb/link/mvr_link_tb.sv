@@ -11,10 +11,14 @@ module mvr_link_tb;
     localparam int PROBE_LIMIT = 3000;
     localparam int DRAIN_LIMIT = 60000;
     localparam int MAX_ERRORS = 20;
+    localparam int RESET_GRACE_EDGES = 4;
+    localparam int WAKE_FALL_EDGES = 8;
+    localparam int LONG_RESET_NS = 1000;
 
     localparam logic [31:0] IDLE = 32'hBC95B5B5;
     localparam logic [5:0] DATA_CTRL = 6'b100000;
     localparam logic [5:0] ORDERED_CTRL = 6'b101000;
+    localparam logic [31:0] SOFI3 = 32'hBCB55656;
 
     localparam int KIND_GOOD = 0;
     localparam int KIND_BAD = 1;
@@ -22,6 +26,7 @@ module mvr_link_tb;
     localparam int KIND_ABSENT = 3;
     localparam int KIND_CUT = 4;
     localparam int KIND_LOSE = 5;
+    localparam int KIND_SEVERED = 6;
 
     // run files
     string test_name = "";
@@ -42,6 +47,7 @@ module mvr_link_tb;
     real core_half_ns = 5.714285;
     real period_ns = 0.0;
     logic rx_clk = 1'b0;
+    bit rx_stopped = 1'b0;
     logic core_clk = 1'b0;
     logic gate_enable = 1'b1;
     logic gate_latch = 1'b1;
@@ -141,7 +147,9 @@ module mvr_link_tb;
     // clock generators
     initial begin
         forever begin
-            #(rx_half_ns) rx_clk = ~rx_clk;
+            #(rx_half_ns);
+            if (!rx_stopped || rx_clk)
+                rx_clk = ~rx_clk;
         end
     end
 
@@ -167,6 +175,12 @@ module mvr_link_tb;
     bit credit_access_armed = 1'b0;
     bit credit_poke = 1'b0;
     int credit_hold_left = 0;
+    realtime rx_fall_ns = 0.0;
+    realtime rx_rise_ns = 0.0;
+    realtime core_rise_ns = 0.0;
+    realtime sofi_ns = -1.0;
+    int rx_fall_edges = 0;
+    int wake_edges = 0;
 
     task automatic reset_pulse(logic [3:0] kind, logic [31:0] delay_ps, logic [15:0] length_ns, logic [3:0] anchor);
         int tries;
@@ -290,6 +304,19 @@ module mvr_link_tb;
                 credit_hold_left = int'(low);
                 $display("[%0.1f ns] credits held back for %0d core cycles", $realtime, credit_hold_left);
             end
+            // stop the link clock for a while, as a PHY that loses lock does
+            4'd9: begin
+                fork
+                    begin
+                        automatic int stop_ns = int'(low);
+                        rx_stopped = 1'b1;
+                        $display("[%0.1f ns] rx_clk stopped for %0d ns", $realtime, stop_ns);
+                        #(1.0 * stop_ns);
+                        rx_stopped = 1'b0;
+                        $display("[%0.1f ns] rx_clk runs again", $realtime);
+                    end
+                join_none
+            end
             default: fail("unknown stream event");
         endcase
     endtask
@@ -342,6 +369,8 @@ module mvr_link_tb;
                     0: begin
                         rx_ctrl <= run_literal[37:32];
                         rx_data <= run_literal[31:0];
+                        if (run_literal == {ORDERED_CTRL, SOFI3})
+                            sofi_ns = $realtime;
                     end
                     1: begin
                         rx_ctrl <= DATA_CTRL;
@@ -418,6 +447,14 @@ module mvr_link_tb;
             end
             if (rx_rst_n && !crop_ack && !crop_req)
                 rx_reset_seen = 1'b0;
+            if (wake_edges > 0) begin
+                if (!wake_rx)
+                    $display("[%0.1f ns] wake_rx low %0d link edges after a long rx reset", $realtime,
+                             WAKE_FALL_EDGES + 1 - wake_edges);
+                wake_edges = wake_rx ? wake_edges - 1 : 0;
+                if (wake_edges == 0 && wake_rx)
+                    fail($sformatf("wake_rx still high %0d link edges after a long rx reset ended", WAKE_FALL_EDGES));
+            end
         end
         rx_low_before = !rx_rst_n;
     end
@@ -466,6 +503,7 @@ module mvr_link_tb;
             KIND_GOOD: return "good";
             KIND_BAD: return "bad";
             KIND_MAYBE: return "uncertain";
+            KIND_SEVERED: return "cut by a link reset";
             default: return "absent";
         endcase
     endfunction
@@ -500,7 +538,8 @@ module mvr_link_tb;
                     if (!bad_only && wr_data == record_word(frame_record, 0))
                         fail($sformatf("window frame %0d comes from a container that the link must ignore", frames_seen));
                     frame_record++;
-                end else if (kind == KIND_MAYBE && !bad_only && wr_data != record_word(frame_record, 0)) begin
+                end else if ((kind == KIND_MAYBE || kind == KIND_SEVERED) && !bad_only
+                             && wr_data != record_word(frame_record, 0)) begin
                     $display("[%0.1f ns] window record %0d (uncertain) did not arrive", $realtime, frame_record);
                     frame_record++;
                 end else begin
@@ -521,8 +560,23 @@ module mvr_link_tb;
         next_index = 0;
     endtask
 
+    // A window frame or packet from before a flush never shows after it
+    function automatic string stale_start(bit bad_only);
+        if (core_rst_n && sofi_ns <= core_rise_ns)
+            return "no SOFi3 driven since core_rst_n rose";
+        if (!bad_only && rx_fall_edges > RESET_GRACE_EDGES && !(rx_rst_n && sofi_ns > rx_rise_ns))
+            return $sformatf("no SOFi3 driven since rx_rst_n rose, %0d core edges after it fell", rx_fall_edges);
+        return "";
+    endfunction
+
     task automatic check_beat();
         int limit;
+        string stale;
+        if (wr_first) begin
+            stale = stale_start(wr_last && !wr_good);
+            if (stale != "")
+                fail($sformatf("window frame starts at index %0d with %s", wr_index, stale));
+        end
         if (!frame_open) begin
             if (!wr_first)
                 fail($sformatf("beat at index %0d without wr_first outside a window frame", wr_index));
@@ -571,6 +625,8 @@ module mvr_link_tb;
                 fail($sformatf("window frame %0d ended good, the model says bad after %0d words", frames_seen, frame_safe));
                 frame_intact = 1'b0;
             end
+            if (frame_kind == KIND_SEVERED)
+                fail($sformatf("window frame %0d ended good, but a link reset cut it before its last word", frames_seen));
             if (frame_kind == KIND_GOOD)
                 frames_good++;
             close_frame("ended good");
@@ -738,9 +794,13 @@ module mvr_link_tb;
     endtask
 
     task automatic cfg_player();
+        string stale;
         if (cfg_pending && !pending_seen) begin
             pending_seen = 1'b1;
             pending_cycle = link_cycle;
+            stale = stale_start(1'b0);
+            if (stale != "")
+                fail($sformatf("cfg_pending rose with %s", stale));
         end
         if (!cfg_pending && cfg_state < 2)
             pending_seen = 1'b0;
@@ -842,7 +902,7 @@ module mvr_link_tb;
     always @(posedge core_clk or negedge core_rst_n) begin
         if (!core_rst_n) begin
             if (frame_open) begin
-                if (frame_kind == KIND_MAYBE) begin
+                if (frame_kind == KIND_MAYBE || frame_kind == KIND_SEVERED) begin
                     close_frame("cut by core reset");
                 end else begin
                     fail($sformatf("core reset cut window frame %0d (%s)", frames_seen, kind_name(frame_kind)));
@@ -895,8 +955,30 @@ module mvr_link_tb;
     bit core_released = 1'b0;
     bit rx_released = 1'b0;
 
-    always @(posedge core_rst_n) core_released = 1'b1;
-    always @(posedge rx_rst_n) rx_released = 1'b1;
+    always @(posedge core_rst_n) begin
+        core_released = 1'b1;
+        core_rise_ns = $realtime;
+    end
+
+    // After a link reset long enough for the core side to finish its part of
+    // the handshake, the flush ends once the link side leaves reset.
+    always @(posedge rx_rst_n) begin
+        rx_released = 1'b1;
+        rx_rise_ns = $realtime;
+        if (checking && core_rst_n && core_rise_ns < rx_fall_ns && $realtime - rx_fall_ns >= 1.0 * LONG_RESET_NS)
+            wake_edges = WAKE_FALL_EDGES;
+    end
+
+    always @(negedge rx_rst_n) begin
+        rx_fall_ns = $realtime;
+        rx_fall_edges = 0;
+        wake_edges = 0;
+    end
+
+    always @(posedge dut_core_clk) begin
+        if (rx_fall_edges < 1000000)
+            rx_fall_edges++;
+    end
 
     always @(negedge core_rst_n) begin
         #0.5;
@@ -931,7 +1013,8 @@ module mvr_link_tb;
         if (frame_open)
             return 1'b0;
         for (number = frame_record; number < frame_count; number++) begin
-            if (record_kind(number) != KIND_MAYBE && record_kind(number) != KIND_ABSENT)
+            if (record_kind(number) != KIND_MAYBE && record_kind(number) != KIND_ABSENT
+                    && record_kind(number) != KIND_SEVERED)
                 return 1'b0;
         end
         return 1'b1;
