@@ -9,6 +9,7 @@ SOURCES := $(ROOT)/rtl/top/mvr_crossbar.v $(ROOT)/rtl/top/mvr_bank_port.v $(ROOT
 all: rate conflict
 
 $(BUILD)/xbar_tb: $(SOURCES)
+	mkdir -p $(BUILD)
 	verilator --binary --timing -j 2 -Wno-fatal -Wno-lint -Wno-style --top-module xbar_tb -Mdir $(BUILD) -o xbar_tb $(SOURCES)
 
 # measure the rate with every request on its own bank
