@@ -10,3 +10,7 @@ mutants-3,f62032e,mvr_link,mutants,-,-,-,-,-,28 of 30; 20 of 20 control,
 mutants-4,919dc44 (bench before its last checks),mvr_top,mutants,-,-,-,-,-,24 of 30; 10 of 20 control,
 mutants-5,df2432b,mvr_link,mutants,-,-,-,-,-,25 of 30; control passes,
 model-1,11d5eb8,buffer handshake,Murphi,-,-,-,-,-,7512 and 79024 states; no error; 7 seeded faults caught,
+place-4,b041fda,mvr_link,detailed placement,core_clk +3.333 / rx_clk +7.432,0,+0.050,0.193 placement,-,960 x 884.52 um; 16139 cells (516 tie; 178 delay),
+place-4,b041fda,mvr_top,detailed placement,core_clk +1.271 / pix_clk +19.284 / rx_clk_N +5.373,0,+0.050,0.193 placement,-,4240 x 2826.67 um; 18364 cells (789 tie; 844 delay),
+mutants-6,b041fda,mvr_link,mutants,-,-,-,-,-,27 of 30; 20 of 20 control,
+ci-1,e834867 (+ crossbar build-folder fix b041fda),both,CI from a clean clone,-,-,-,-,-,all targets pass or OPEN; 17.7 + 2.3 min,

@@ -12,7 +12,7 @@ the links' ancillary data.
 
 <img src="doc/images/mvr_top_placed.png" width="480" alt="mvr_top placed: ten banks in two rows, the spine between them, four partitions along the south edge">
 
-The top after detailed placement (run place-3, commit 2a34866): bank row B
+The top after detailed placement (run place-4, commit b041fda): bank row B
 at the top, the spine, bank row A, and the four partitions in link order
 2, 0, 3, 1 along the south edge.
 
@@ -28,13 +28,13 @@ estimate.
 
 | Target (specification) | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Link words taken | one per link cycle | 100% of link cycles (`FIGURE link_words_per_cycle_pct`) | partition bench, workload, 919dc44 |
-| Crossbar | four writes and one read per core cycle | 5.000 accesses per cycle on five banks | `make ci-xbar`, 919dc44 |
-| Pixel output | no underrun | 0 pixel underruns | top bench, workload, 919dc44 |
-| core_clk 87.5 MHz, setup at slow corner | within 5% of the period after placement | partition +3.330 ns, top +1.200 ns | place-3, 2a34866 |
-| rx_clk 53.125 MHz | as above | partition +7.363 ns, top +5.287 ns | place-3, 2a34866 |
-| pix_clk 25.175 MHz | as above | top +19.454 ns | place-3, 2a34866 |
-| Hold at fast corner | 0 ns, 50 ps uncertainty | partition +0.069 ns, top +0.049 ns (placed) | place-3, 2a34866 |
+| Link words taken | one per link cycle | 100% of link cycles (`FIGURE link_words_per_cycle_pct`) | partition bench, workload, ci-1 |
+| Crossbar | four writes and one read per core cycle | 5.000 accesses per cycle on five banks | `make ci-xbar`, ci-1 |
+| Pixel output | no underrun | 0 pixel underruns | top bench, workload, ci-1 |
+| core_clk 87.5 MHz, setup at slow corner | within 5% of the period after placement | partition +3.333 ns, top +1.271 ns | place-4, b041fda |
+| rx_clk 53.125 MHz | as above | partition +7.432 ns, top +5.373 ns | place-4, b041fda |
+| pix_clk 25.175 MHz | as above | top +19.284 ns | place-4, b041fda |
+| Hold at fast corner | 0 ns, 50 ps uncertainty | partition +0.050 ns, top +0.050 ns (placed) | place-4, b041fda |
 | Setup uncertainty, hold uncertainty, 5% derates | 3% of each period, 50 ps | in every SDC; `signoff --early` sdc passes | CI |
 | Link input delay | 8.5 ns from `rx_clk` pin | constrained against the pin | CI (`signoff --early`) |
 | Pixel output delay | 16 ns to `pix_clk` pin | constrained against the pin | CI (`signoff --early`) |
@@ -44,9 +44,9 @@ estimate.
 | Trunk taps | within 0.3 ns of plan | not yet measured | |
 | Idle power | 18% of full load at most | not yet measured | |
 | Starting utilization in partitions | 52% | 52.2% (first synthesis, 13,958 cells) | place-1 |
-| Channels between partitions | 40 um at most | 39.84 um | place-3, 2a34866 |
+| Channels between partitions | 40 um at most | 39.84 um | place-4, b041fda |
 | Static IR drop | 3% (1.0% partition, 2.0% top) | not yet measured | |
-| Cells per partition, top | about 16,000 each (estimate) | partition 16,225 placed, top 18,279 placed | place-3, 2a34866 |
+| Cells per partition, top | about 16,000 each (estimate) | partition 16,139 placed, top 18,364 placed (13,879 and 13,140 at synthesis) | place-4, b041fda |
 
 ## What is closed and what is open
 
@@ -67,8 +67,9 @@ Closed:
   meets at the slow corner at both levels.
 
 Open (each in `signoff/pending`):
-- Mutant bars: the partition catches 25 of 30 (bar 26) since the crossing
-  flush rework, the top 24 of 30 and 10 of 20 in control logic.
+- Mutant bars of the top: 24 of 30 (bar 26) and 11 of 20 in control logic
+  (bar 14) in run ci-1. The partition meets its bars (27 of 30, 20 of 20,
+  run mutants-6).
 - Clock trees, routing, GDS, extraction and every check that needs them;
   coverage and gate-level simulation are not yet run.
 - The project's own scripts for scan shift simulation, four-state reset
