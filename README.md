@@ -46,7 +46,7 @@ estimate.
 | Starting utilization in partitions | 52% | 52.2% (first synthesis, 13,958 cells) | place-1 |
 | Channels between partitions | 40 um at most | 39.84 um | place-4, b041fda |
 | Static IR drop | 3% (1.0% partition, 2.0% top) | not yet measured | |
-| Cells per partition, top | about 16,000 each (estimate) | partition 16,139 placed, top 18,364 placed (13,879 and 13,140 at synthesis) | place-4, b041fda |
+| Cells per partition, top | about 16,000 each (estimate) | partition 16,139 placed, top 18,364 placed (13,823 and 13,190 at synthesis) | place-4, b041fda |
 
 ## What is closed and what is open
 
