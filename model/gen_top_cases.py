@@ -19,6 +19,8 @@ HISTORY = 1 << 19
 FAST_PIX_NS = m.CORE_NS / 4
 FAST_RX_NS = m.CORE_NS * 2
 LINE_OPS = 32768
+# from a container's first word to its packet transfer to the top, in fast runs
+CUT_TRANSFER_NS = 995.0
 CONTENT_SLOTS = 64
 RECORDS = 1024
 
@@ -321,8 +323,9 @@ def run_link_reset():
     s.wait(1, 1, lt(s, 0, 140))
     s.send(1, small(1, width=320))
     s.reset(1, lt(s, 0, 190), ["rx1"], 160.0)
+    # columns 320 and beyond lie right of the span 2 window
     s.wait(1, 1, lt(s, 0, 260))
-    s.send(1, small(2, width=320))
+    s.send(1, small(2, width=480))
     # link 2 stays idle with its gate closed, is reset, then carries traffic
     s.reset(1, lt(s, 0, 100), ["rx2"], 160.0)
     s.wait(2, 1, lt(s, 0, 160))
@@ -342,7 +345,10 @@ def run_link_reset():
 
 def run_gate_enable():
     s = fast("gate_enable")
-    setup(s, setup_packet(back=0x44))
+    # Source 3 starts its window rows at odd lines with span 2, so the row
+    # tail of each row meets the next row's words, and the last source line
+    # starts a row. Its first container keeps the reset crop.
+    setup(s, setup_packet(crops=(0, 0, 0, crop_value(0, 1, 1)), back=0x44))
     for n, lines in enumerate(((130, 300), (60, 250), (50, 200), (120, 330))):
         for k, line in enumerate(lines):
             s.wait(n, 1, lt(s, 0, line))
@@ -368,13 +374,22 @@ def run_config_conflict():
     s.send(2, small(0, setup_packet(wins=(win_value(40, 0, 1, 1), None, win_value(0, 0, 0, 1), None), back=0x11)))
     # a packet straddling output frame start
     s.wait(3, 1, lt(s, 0, 480) - 200.0)
-    s.send(3, Container(160, 120, 2, 0, [(BACK, 0x55), (WIN + 3, win_value(60, 0, 0, 1))], extra_anc=6))
+    # its fourth word moves window 2, so every word of a link 3 packet must land
+    s.send(3, Container(160, 120, 2, 0, [(BACK, 0x55), (WIN + 3, win_value(60, 0, 0, 1)),
+                                         (WIN + 1, win_value(0, 240, 0, 1)), (WIN + 2, win_value(20, 240, 0, 1))],
+                        extra_anc=6))
     # a packet cut by a link reset
     s.wait(2, 1, lt(s, 1, 100))
     s.send(2, small(1, [(BACK, 0x99)]))
     s.reset(1, lt(s, 1, 100) + 300.0, ["rx2"], 160.0)
+    # A link reset cuts the transfer of a packet that moves window 2. The
+    # next packet from link 3, whose last word moved window 2 before, must not
+    # commit the cut packet's window.
     s.wait(2, 1, lt(s, 1, 200))
-    s.send(2, small(2))
+    s.send(2, small(2, [(WIN + 2, win_value(20, 0, 0, 1)), (BACK, 0x98), (WIN + 3, win_value(60, 0, 0, 1))]))
+    s.reset(1, lt(s, 1, 200) + CUT_TRANSFER_NS, ["rx2"], 160.0)
+    s.wait(3, 1, lt(s, 1, 260))
+    s.send(3, small(1, [(WIN + 3, win_value(60, 0, 0, 1))]))
     s.end = (1, 2, 2)
     return s
 
@@ -402,7 +417,9 @@ def run_crop_twice():
     wins = tiled(0)
     # camera 3 is unplugged: its PHY has no word sync
     s.idle_word(3, m.NO_SYNC_WORD)
-    setup(s, setup_packet(crops=(0, 0, 0, crop_value(0, 0, 1)), wins=wins, back=0x4B))
+    # link 1 commits a crop while the crop resend after its link reset still
+    # waits for a container start, so its first container keeps the reset crop
+    setup(s, setup_packet(crops=(0, crop_value(8, 4, 0), 0, crop_value(0, 0, 1)), wins=wins, back=0x4B))
     s.wait(1, 0, 10000.0)
     s.send(1, small(5, [(CROP + 3, crop_value(160, 120, 0))]))
     s.wait(0, 1, lt(s, 0, 200))

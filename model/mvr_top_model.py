@@ -413,11 +413,17 @@ class Run:
             self.first_pass[n] = receiver
             for packet in receiver.packets:
                 time = shift(self.time_of(n, packet.ready_cycle), 0.0, LATENCY_NS)
+                # A link reset that meets the transfer may cut it, and a cut
+                # packet is discarded whole, so both outcomes stand.
+                maybe = False
                 for record in self.link_resets(n):
                     if not before(time, record["assert"]) and not before(record["assert"], time):
-                        raise ModelError("link %d packet at %.0f ns meets a reset" % (n, time[0]))
+                        if "core" in record["which"]:
+                            raise ModelError("link %d packet at %.0f ns meets a core reset" % (n, time[0]))
+                        maybe = True
+                        self.notes.append("link %d packet at %.0f ns is committed or cut by a link reset" % (n, time[0]))
                 writes = [(w >> 24, w & 0xFFFFFF) for w in packet.words]
-                out.append({"time": time, "link": n, "writes": writes})
+                out.append({"time": time, "link": n, "writes": writes, "maybe": maybe})
         out.sort(key=lambda p: p["time"][0])
         return out
 
@@ -440,6 +446,10 @@ class Run:
             if len(group) > 2:
                 raise ModelError("three packets commit together")
             orders = [group]
+            if any(e[0] == "packet" and e[2]["maybe"] for e in group):
+                if len(group) > 1:
+                    raise ModelError("a packet that a link reset may cut meets another commit")
+                orders = [group, []]
             if len(group) == 2:
                 orders = [group, group[::-1]]
                 self.notes.append("packets of links %d and %d commit in either order"

@@ -60,16 +60,14 @@ Closed:
 - Full RTL of both levels at `SPAN_MAX` = 8, which gives the partition size
   nearest 16,000 cells in its range.
 - Self-checking benches of both levels from a Python reference model; both
-  pass all twelve runs. The crossbar unit bench measures 5.000 accesses per
-  cycle.
+  pass all twelve runs and meet the mutant bars (partition 27 of 30 and
+  20 of 20 in control logic, run mutants-6; top 27 of 30 and 15 of 20, run
+  mutants-7). The crossbar unit bench measures 5.000 accesses per cycle.
 - Flow through detailed placement at both levels with scan replacement and
   stitching, fine clock gates, power grids and hold repair; placed timing
   meets at the slow corner at both levels.
 
 Open (each in `signoff/pending`):
-- Mutant bars of the top: 24 of 30 (bar 26) and 11 of 20 in control logic
-  (bar 14) in run ci-1. The partition meets its bars (27 of 30, 20 of 20,
-  run mutants-6).
 - Clock trees, routing, GDS, extraction and every check that needs them;
   coverage and gate-level simulation are not yet run.
 - The project's own scripts for scan shift simulation, four-state reset
