@@ -14,4 +14,4 @@ place-4,b041fda,mvr_link,detailed placement,core_clk +3.333 / rx_clk +7.432,0,+0
 place-4,b041fda,mvr_top,detailed placement,core_clk +1.271 / pix_clk +19.284 / rx_clk_N +5.373,0,+0.050,0.193 placement,-,4240 x 2826.67 um; 18364 cells (789 tie; 844 delay),
 mutants-6,b041fda,mvr_link,mutants,-,-,-,-,-,27 of 30; 20 of 20 control,
 ci-1,e834867 (+ crossbar build-folder fix b041fda),both,CI from a clean clone,-,-,-,-,-,all targets pass or OPEN; 17.7 + 2.3 min,
-mutants-7,this commit's parent tree (top bench with cut-transfer and crop-resend cases),mvr_top,mutants,-,-,-,-,-,27 of 30; 15 of 20 control,
+mutants-7,b48b57a (working tree before the commit),mvr_top,mutants,-,-,-,-,-,27 of 30; 15 of 20 control,
