@@ -15,3 +15,4 @@ place-4,b041fda,mvr_top,detailed placement,core_clk +1.271 / pix_clk +19.284 / r
 mutants-6,b041fda,mvr_link,mutants,-,-,-,-,-,27 of 30; 20 of 20 control,
 ci-1,e834867 (+ crossbar build-folder fix b041fda),both,CI from a clean clone,-,-,-,-,-,all targets pass or OPEN; 17.7 + 2.3 min,
 mutants-7,b48b57a (working tree before the commit),mvr_top,mutants,-,-,-,-,-,27 of 30; 15 of 20 control,
+ci-2,a57fe4c,both,CI from a clean clone,-,-,-,-,-,every target passes (both mutant bars met); 16.8 min,

@@ -28,9 +28,9 @@ estimate.
 
 | Target (specification) | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Link words taken | one per link cycle | 100% of link cycles (`FIGURE link_words_per_cycle_pct`) | partition bench, workload, ci-1 |
-| Crossbar | four writes and one read per core cycle | 5.000 accesses per cycle on five banks | `make ci-xbar`, ci-1 |
-| Pixel output | no underrun | 0 pixel underruns | top bench, workload, ci-1 |
+| Link words taken | one per link cycle | 100% of link cycles (`FIGURE link_words_per_cycle_pct`) | partition bench, workload, ci-2 |
+| Crossbar | four writes and one read per core cycle | 5.000 accesses per cycle on five banks | `make ci-xbar`, ci-2 |
+| Pixel output | no underrun | 0 pixel underruns | top bench, workload, ci-2 |
 | core_clk 87.5 MHz, setup at slow corner | within 5% of the period after placement | partition +3.333 ns, top +1.271 ns | place-4, b041fda |
 | rx_clk 53.125 MHz | as above | partition +7.432 ns, top +5.373 ns | place-4, b041fda |
 | pix_clk 25.175 MHz | as above | top +19.284 ns | place-4, b041fda |
@@ -62,7 +62,7 @@ Closed:
 - Self-checking benches of both levels from a Python reference model; both
   pass all twelve runs and meet the mutant bars (partition 27 of 30 and
   20 of 20 in control logic, run mutants-6; top 27 of 30 and 15 of 20, run
-  mutants-7). The crossbar unit bench measures 5.000 accesses per cycle.
+  mutants-7; both again in CI run ci-2 at a57fe4c). The crossbar unit bench measures 5.000 accesses per cycle.
 - Flow through detailed placement at both levels with scan replacement and
   stitching, fine clock gates, power grids and hold repair; placed timing
   meets at the slow corner at both levels.
