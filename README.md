@@ -62,7 +62,8 @@ Closed:
 - Self-checking benches of both levels from a Python reference model; both
   pass all twelve runs and meet the mutant bars (partition 27 of 30 and
   20 of 20 in control logic, run mutants-6; top 27 of 30 and 15 of 20, run
-  mutants-7; both again in CI run ci-2 at a57fe4c). The crossbar unit bench measures 5.000 accesses per cycle.
+  mutants-7; both again in CI run ci-2 at a57fe4c). The crossbar unit
+  bench measures 5.000 accesses per cycle.
 - Flow through detailed placement at both levels with scan replacement and
   stitching, fine clock gates, power grids and hold repair; placed timing
   meets at the slow corner at both levels.
@@ -73,6 +74,13 @@ Open (each in `signoff/pending`):
 - The project's own scripts for scan shift simulation, four-state reset
   simulation, flat timing, insertion, skew and taps, TM2 spacing and the
   idle ratio are not written yet.
+- Weaknesses found and not yet closed: rows of `doc/design_review.rst`
+  marked "not yet covered" (R8, P3 after a core reset, P5, P6); no bench
+  asserts a reset in each cycle of a pointer transfer at the top; the top's
+  fast runs align all clock edges, and only its workload uses the specified,
+  unaligned periods; rx_clk chains hold 575 of 600 registers; placed timing
+  uses ideal clocks, so hold at the link inputs must be repaired again after
+  the rx tree is built.
 
 ## Tools
 
