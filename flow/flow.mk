@@ -29,7 +29,7 @@ TOP_ENV := DESIGN=mvr_top BUILD=$(TOP_BUILD) THREADS=$(THREADS) \
     SIGNAL_LAYERS=$(TOP_SIGNAL_LAYERS) CLOCK_LAYERS=$(TOP_CLOCK_LAYERS) PLACE_DENSITY=$(TOP_PLACE_DENSITY) \
     TIMING_DRIVEN=$(TOP_TIMING_DRIVEN) GRT_ITERATIONS=$(TOP_GRT_ITERATIONS) DRT_ITERATIONS=$(TOP_DRT_ITERATIONS)
 
-STAGES := floorplan scan pdn gpl place cts grt route
+STAGES := floorplan scan pdn gpl place cts grt route eco
 
 .PHONY: link-synth top-synth link-check top-check link-abstract \
     $(foreach stage,$(STAGES),link-$(stage) top-$(stage))
@@ -58,6 +58,7 @@ $(LINK_BUILD)/6_place.odb $(TOP_BUILD)/6_place.odb: %/6_place.odb: %/5_gpl.odb f
 $(LINK_BUILD)/7_cts.odb $(TOP_BUILD)/7_cts.odb: %/7_cts.odb: %/6_place.odb flow/common/cts.tcl
 $(LINK_BUILD)/8_grt.odb $(TOP_BUILD)/8_grt.odb: %/8_grt.odb: %/7_cts.odb flow/common/grt.tcl
 $(LINK_BUILD)/9_route.odb $(TOP_BUILD)/9_route.odb: %/9_route.odb: %/8_grt.odb flow/common/route.tcl
+$(LINK_BUILD)/10_eco.odb $(TOP_BUILD)/10_eco.odb: %/10_eco.odb: %/9_route.odb flow/common/eco.tcl
 
 $(LINK_BUILD)/2_floorplan.odb: flow/mvr_link/floorplan.tcl flow/mvr_link/func.sdc flow/mvr_link/shift.sdc
 $(TOP_BUILD)/2_floorplan.odb: flow/mvr_top/floorplan.tcl flow/mvr_top/func.sdc flow/mvr_top/shift.sdc $(LINK_BUILD)/mvr_link.lef
@@ -99,13 +100,15 @@ top-place: $(TOP_BUILD)/6_place.odb
 link-cts: $(LINK_BUILD)/7_cts.odb
 link-grt: $(LINK_BUILD)/8_grt.odb
 link-route: $(LINK_BUILD)/9_route.odb
+link-eco: $(LINK_BUILD)/10_eco.odb
 top-cts: $(TOP_BUILD)/7_cts.odb
 top-grt: $(TOP_BUILD)/8_grt.odb
 top-route: $(TOP_BUILD)/9_route.odb
+top-eco: $(TOP_BUILD)/10_eco.odb
 
 # Abstract of the routed partition for the top, one corner a session so that each view keeps its own delays
 LINK_VIEWS := $(foreach corner,slow fast typ,$(LINK_BUILD)/mvr_link_$(corner).lib)
-$(LINK_BUILD)/mvr_link.lef $(LINK_VIEWS) &: $(LINK_BUILD)/9_route.odb flow/common/abstract.tcl flow/mvr_link/func.sdc
+$(LINK_BUILD)/mvr_link.lef $(LINK_VIEWS) &: $(LINK_BUILD)/10_eco.odb flow/common/abstract.tcl flow/mvr_link/func.sdc
 	for corner in slow fast typ; do \
 	    $(LINK_ENV) CORNERS=$$corner $(OPENROAD) flow/common/abstract.tcl 2>&1 | tee $(LINK_BUILD)/7_abstract_$$corner.log || exit 1; \
 	done
@@ -150,11 +153,11 @@ stream = $(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(P
 	    -rd seal_file="" -rd out_file=$(1)/final.gds -rd tech_file=$(1)/klayout.lyt -rd layer_map="" \
 	    -r $(FLOW_HOME)/util/def2stream.py > $(1)/10_stream.log 2>&1 || (tail -20 $(1)/10_stream.log; exit 1)
 
-$(LINK_BUILD)/final.gds: $(LINK_BUILD)/9_route.odb
+$(LINK_BUILD)/final.gds: $(LINK_BUILD)/10_eco.odb
 	$(call stream,$(LINK_BUILD),mvr_link,$(SRAM_LEFS)/$(LINK_MACROS).lef,$(SRAM_GDS)/$(LINK_MACROS).gds)
 	test -s $@
 
-$(TOP_BUILD)/final.gds: $(TOP_BUILD)/9_route.odb $(LINK_BUILD)/final.gds
+$(TOP_BUILD)/final.gds: $(TOP_BUILD)/10_eco.odb $(LINK_BUILD)/final.gds
 	$(call stream,$(TOP_BUILD),mvr_top,$(SRAM_LEFS)/$(TOP_MACROS).lef $(LINK_BUILD)/mvr_link.lef,$(SRAM_GDS)/$(TOP_MACROS).gds $(LINK_BUILD)/final.gds)
 	test -s $@
 

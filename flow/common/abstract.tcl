@@ -1,7 +1,7 @@
 # Abstract of the routed partition, one corner a session
 
 source flow/common/setup.tcl
-open_stage 9_route.odb
+open_stage 10_eco.odb
 set corner $::env(CORNERS)
 if {[llength $corner] != 1} {
     fail "write one timing view a session, not '$corner'"
