@@ -587,9 +587,12 @@ the south come the partitions, bank row A, the spine and bank row B.
 Partition
 ~~~~~~~~~
 
-The two FIFO SRAMs (702.83 x 136.97 um) are stacked face to face in the
-north-west corner, the upper one R0 and the lower one MX, so their pins face
-a channel of about 80 um that holds the FIFO and the core side. The channel
+The two FIFO SRAMs (702.83 x 136.97 um) are stacked in the north-west
+corner, both R0 with their pins on the south edge. The upper SRAM's pins face
+a channel of about 80 um that holds the FIFO and the core side, and the lower
+SRAM's pins face the link side, so its nets need no detour through the
+channel. The first routed run had both pin rows in the channel (the lower
+SRAM MX), and its nets from the link side crossed the SRAM on Metal4. The channel
 is two 20 um halos and 40 um of rows. East of the SRAMs a corridor of about
 217 um carries the link stream north, and the ``wr_``, ``cfg_``, ``crop_``,
 ``wake_``, core and scan pins leave the north edge above it. The link side

@@ -9,5 +9,5 @@ LINK_CLOCK_LAYERS := Metal3-Metal5
 # The placer's timing-driven resizing stops on the placement regions (RSZ-2008), and the partition has slack to spare
 LINK_TIMING_DRIVEN := 0
 LINK_GRT_ITERATIONS := 30
-# The router's violations round the lower FIFO SRAM stop falling after about eight passes
-LINK_DRT_ITERATIONS := 8
+# The router stops at twenty passes
+LINK_DRT_ITERATIONS := 20

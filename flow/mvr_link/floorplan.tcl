@@ -31,7 +31,8 @@ if {[llength $srams] != 2} {
 set srams [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $srams]
 lassign $srams upper lower
 
-# Stack them face to face in the north-west corner with an 80 um channel
+# Stack them in the north-west corner with an 80 um channel, both with their pins facing south. The upper
+# one's pins face the channel and the lower one's face the link logic, which reaches them without a detour.
 set row 3.78
 set site 0.48
 set sram_height [expr {[[$upper getMaster] getHeight] / 1000.0}]
@@ -42,7 +43,7 @@ set channel 80.0
 set upper_y [expr {$core_y + floor(($core_top - $core_y - $sram_height) / $row) * $row}]
 set lower_y [expr {$core_y + floor(($upper_y - $channel - $sram_height - $core_y) / $row) * $row}]
 place_macro -macro_name [$upper getName] -location [list $core_x $upper_y] -orientation R0 -exact
-place_macro -macro_name [$lower getName] -location [list $core_x $lower_y] -orientation MX -exact
+place_macro -macro_name [$lower getName] -location [list $core_x $lower_y] -orientation R0 -exact
 foreach sram $srams {
     $sram setPlacementStatus FIRM
 }
