@@ -41,13 +41,23 @@ if {[file exists $block_dir/grt.tcl]} {
 
 # Route, and report what overflow is left for detailed routing to resolve. Each extra iteration takes
 # about a minute at the top, so the top takes few of them.
+# The router writes its report only where congestion is left, so an old one is removed first.
+proc congested_gcells {report_file} {
+    if {![file exists $report_file]} {
+        return 0
+    }
+    set report [open $report_file]
+    set count [regexp -all {violation type} [read $report]]
+    close $report
+    return $count
+}
+file delete -force $build/8_grt_congestion.rpt $build/8_grt_congestion_repair.rpt
 set start [clock seconds]
 pin_access
 global_route -congestion_iterations $::env(GRT_ITERATIONS) -allow_congestion -congestion_report_file $build/8_grt_congestion.rpt -verbose
 puts "FLOW global routing took [expr {[clock seconds] - $start}] s"
-set overflow_report [open $build/8_grt_congestion.rpt]
-puts "FLOW global routing left [regexp -all {violation type} [read $overflow_report]] congested gcells"
-close $overflow_report
+puts "FLOW global routing left [congested_gcells $build/8_grt_congestion.rpt] congested gcells"
+
 estimate_parasitics -global_routing
 report_clock_slack
 
@@ -60,6 +70,7 @@ global_route -start_incremental
 detailed_placement
 global_route -end_incremental -allow_congestion -congestion_report_file $build/8_grt_congestion_repair.rpt
 puts "FLOW repair at global route took [expr {[clock seconds] - $start}] s"
+puts "FLOW global routing after repair left [congested_gcells $build/8_grt_congestion_repair.rpt] congested gcells"
 
 # Put diodes on nets over the antenna ratio, with a margin, and route their pins. The clock trunks are
 # kept from repair until here, and take diodes like any other net.
