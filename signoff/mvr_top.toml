@@ -37,21 +37,48 @@ load_ff = 20.0
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["*write_gray*", "*read_gray*"]
+from = ["u_pixel_fifo.g_pointer[*].u_*_sync.d"]
 modes = ["func"]
-reason = "Gray-coded pixel FIFO pointers, one bit changing a step"
+reason = "Gray-coded pixel FIFO pointers, one bit changing a step. Synthesis names each pointer register after the synchroniser input that it drives"
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["*crop_ack*", "*wake_rx*", "*frame_toggle*", "*settings_toggle*", "*read_state*", "*write_acknowledge*", "*write_reset_flag*"]
+from = ["*crop_ack*", "*wake_rx*", "*frame_toggle*", "*settings_toggle*", "u_pixel_fifo.u_*_sync.d"]
 modes = ["func"]
-reason = "partition acknowledge and wake flags, output frame start, settings and pixel FIFO flush flags, each held until seen"
+reason = "partition acknowledge and wake flags, output frame start, settings toggle and the pixel FIFO flush handshake and reset flag, each held until seen"
 
 [[crossing]]
 scheme = "synchroniser"
 from = ["rx_rst_n_0", "rx_rst_n_1", "rx_rst_n_2", "rx_rst_n_3"]
+to = ["g_link[*].u_running_sync.*"]
 modes = ["func"]
 reason = "each link reset is sampled into the core domain as the link's running flag"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_pixel_fifo.storage*"]
+modes = ["func"]
+reason = "pixel FIFO words, written before the synchronised Gray write pointer announces them and read only behind it"
+
+[[crossing]]
+scheme = "qualified"
+from = ["active_background*", "settings_blank*"]
+modes = ["func"]
+reason = "raster settings, copied into the pixel domain after the synchronised settings toggle and held until the next toggle"
+
+[[crossing]]
+scheme = "other"
+from = ["g_link[*].u_crop.crop_*"]
+to = ["u_link*.crop_*"]
+modes = ["func"]
+reason = "crop request and settings into a hardened partition, which synchronises the request and takes the held settings behind it; the partition's own crossing check covers that side"
+
+[[crossing]]
+scheme = "other"
+from = ["core_rst_n", "rx_rst_n_0", "rx_rst_n_1", "rx_rst_n_2", "rx_rst_n_3"]
+to = ["u_link*.core_rst_n", "u_link*.rx_rst_n"]
+modes = ["func"]
+reason = "resets into a hardened partition, which releases each through its own synchroniser; the partition's own reset entry covers that side"
 
 [[crossing]]
 scheme = "reset"

@@ -45,7 +45,7 @@ module mvr_reader (
     reg  [9:0]  relative_line [0:3];
     reg  [7:0]  relative_column [0:3];
     reg  [6:0]  window_line [0:3];
-    reg  [9:0]  row_base [0:3];
+    reg  [7:0]  row_offset [0:3];
     reg  [3:0]  line_covers;
     reg  [3:0]  line_first;
     reg  [3:0]  line_last;
@@ -238,11 +238,11 @@ module mvr_reader (
         end
     end
 
-    // form each window's row base for this line
+    // form each window's row offset within its bank rows for this line
     always @(posedge clk) begin
         for (n_row = 0; n_row < 4; n_row = n_row + 1) begin
             if (state == ROWS) begin
-                row_base[n_row] <= (line_front_buffer[n_row] ? 10'd240 * n_row[9:0] + 10'd120 : 10'd240 * n_row[9:0]) + {3'd0, window_line[n_row]};
+                row_offset[n_row] <= (line_front_buffer[n_row] ? 8'd120 : 8'd0) + {1'b0, window_line[n_row]};
                 relative_column[n_row] <= 8'd0 - {1'b0, window_column[7*n_row +: 7]};
             end else if (issue) begin
                 relative_column[n_row] <= relative_column[n_row] + 8'd1;
@@ -299,7 +299,7 @@ module mvr_reader (
     always @(posedge clk) begin
         if (select_valid & select_read) begin
             read_bank <= bank_onehot;
-            read_row <= {row_base[select_window], select_column >= 5'd10};
+            read_row <= {10'd240 * {8'd0, select_window} + {2'd0, row_offset[select_window]}, select_column >= 5'd10};
         end
     end
 
