@@ -21,6 +21,73 @@ if {[file exists $block_dir/cts.tcl]} {
         -repair_clock_nets
 }
 puts "FLOW clock tree synthesis took [expr {[clock seconds] - $start}] s"
+
+# Split the clock nets that still break the fanout limit. The tree builder leaves some gated roots driving
+# sixteen buffers, so each group of up to eight loads, taken in order of position, gets a buffer of its own.
+proc split_clock_fanout {limit buffer} {
+    set block [ord::get_db_block]
+    set added 0
+    foreach inst [$block getInsts] {
+        if {![string match clkbuf_* [$inst getName]]} {
+            continue
+        }
+        set net [[$inst findITerm X] getNet]
+        if {$net eq "NULL"} {
+            continue
+        }
+        set loads {}
+        foreach iterm [$net getITerms] {
+            if {[$iterm isInputSignal]} {
+                lassign [[$iterm getInst] getLocation] x y
+                lappend loads [list $x $y [$iterm getInst] [[$iterm getMTerm] getName]]
+            }
+        }
+        if {[llength $loads] <= $limit} {
+            continue
+        }
+        set loads [lsort -integer -index 0 $loads]
+        set groups [expr {([llength $loads] + $limit - 1) / $limit}]
+        set size [expr {([llength $loads] + $groups - 1) / $groups}]
+        for {set first 0} {$first < [llength $loads]} {incr first $size} {
+            set group [lrange $loads $first [expr {$first + $size - 1}]]
+            set pins {}
+            set x_sum 0
+            set y_sum 0
+            foreach load $group {
+                lassign $load x y load_inst pin
+                lappend pins [sta::find_pin "[$load_inst getName]/$pin"]
+                incr x_sum $x
+                incr y_sum $y
+            }
+            set x [expr {$x_sum / [llength $group] / 1000.0}]
+            set y [expr {$y_sum / [llength $group] / 1000.0}]
+            insert_buffer -buffer_cell $buffer -load_pins $pins -location [list $x $y] \
+                -buffer_name [$inst getName]_split_$first -net_name [$net getName]_split_$first
+            incr added
+        }
+    }
+    puts "FLOW split clock nets over the fanout limit with $added buffers"
+}
+split_clock_fanout $cluster_size sg13g2_buf_16
+
+# Drive each gated tree from beside its gate, then balance the partition's trees from their ports
+if {![file exists $block_dir/cts.tcl]} {
+    source flow/common/balance.tcl
+    pull_gate_buffers
+    detailed_placement
+    read_built_constraints func
+    set balance_roots {}
+    foreach clock [all_clocks] {
+        set name [get_name $clock]
+        set port [[ord::get_db_block] findBTerm $name]
+        if {$port ne "NULL"} {
+            lappend balance_roots $name [$port getNet]
+        }
+    }
+    foreach {name root} $balance_roots {
+        balance_trees [list $name $root] $name 0.25 clk_balance
+    }
+}
 detailed_placement
 
 # Time from the built tree, and let scan_en free so that the shift paths get hold repair too
