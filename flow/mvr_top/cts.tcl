@@ -273,6 +273,8 @@ clock_tree_synthesis -clk_nets [lmap net $cts_nets {$net getName}] -root_buf sg1
     -sink_clustering_enable -sink_clustering_size $cluster_size \
     -sink_clustering_max_diameter $cluster_diameter -distance_between_buffers $buffer_distance \
     -apply_ndr none -repair_clock_nets
+source flow/common/balance.tcl
+pull_gate_buffers
 detailed_placement
 
 # Pad each trunk with delay cells after its gate until its tap comes within 0.1 ns of the plan
@@ -342,52 +344,23 @@ dict for {tap entry} $core_taps {
         $tap [dict get $entry planned] $arrival [expr {$arrival - [dict get $entry planned]}] $delays]
 }
 
-# Report the tree below each region tap: sinks and their late arrival at the slow corner
-proc sinks_below {net} {
-    set sinks {}
-    foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal] || ![$iterm isInputSignal]} {
-            continue
-        }
-        set inst [$iterm getInst]
-        set master [$inst getMaster]
-        set output ""
-        if {![$master isBlock]} {
-            foreach other [$inst getITerms] {
-                if {[$other isOutputSignal] && [$other getNet] ne "NULL"} {
-                    set output [$other getNet]
-                }
-            }
-        }
-        if {[string match sg13g2_buf_* [$master getName]] || [string match sg13g2_inv_* [$master getName]] \
-                || [string match sg13g2_dlygate* [$master getName]] \
-                || ([string match sg13g2_slgcp_* [$master getName]] && [[$iterm getMTerm] getName] eq "CLK")} {
-            if {$output ne ""} {
-                lappend sinks {*}[sinks_below $output]
-            }
-        } else {
-            lappend sinks [$inst getName]/[[$iterm getMTerm] getName]
-        }
+# Balance each region's tree below its tap
+set balance_roots {}
+dict for {tap entry} $core_taps {
+    if {![string match u_link* [dict get $entry pin]]} {
+        lappend balance_roots $tap [output_net [find_inst clk_tap_$tap]]
     }
-    return $sinks
 }
+balance_trees $balance_roots core_clk 0.25 clk_balance
 
+# Report the tree below each region tap: sinks and their late arrival at the slow corner
+estimate_parasitics -placement
+sta::worst_slack_cmd max
 dict for {tap entry} $core_taps {
     if {[string match u_link* [dict get $entry pin]]} {
         continue
     }
-    set arrivals {}
-    foreach sink [sinks_below [[[[ord::get_db_block] findInst clk_tap_$tap] findITerm X] getNet]] {
-        set pin [get_pins $sink]
-        if {$pin eq ""} {
-            fail "no timing pin $sink"
-        }
-        dict for {key time} [::clock_arrival::edges [lindex [$pin vertices] 0] rise max] {
-            if {$key eq {core_clk slow rise}} {
-                lappend arrivals [expr {$time * 1e9}]
-            }
-        }
-    }
+    set arrivals [lmap sink [sinks_below [output_net [find_inst clk_tap_$tap]]] {sink_arrival $sink core_clk}]
     if {[llength $arrivals] == 0} {
         fail "tap $tap reaches no timed sink"
     }
