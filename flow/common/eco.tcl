@@ -20,12 +20,18 @@ foreach net [$block getNets] {
     dict set pins_before [$net getName] [llength [$net getITerms]]
 }
 
-# Repair slew, capacitance and hold on the extracted wires. The margin covers the difference between
-# the flow's nominal extraction and sign-off's corner extraction, which the first runs put near 0.08 ns.
+# Repair slew, capacitance and hold on the extracted wires, in both modes. The margins cover the
+# difference between the flow's nominal extraction and sign-off's corner extraction, which run
+# signoff-link-2 put near 0.08 ns of hold and 11% of slew. Shift mode times the synchronisers' first
+# stages against their sources on one clock, which functional mode leaves to the crossing bounds.
 set start [clock seconds]
 global_route -start_incremental
-repair_design
+repair_design -slew_margin 20 -cap_margin 20
 repair_timing -hold -hold_margin 0.08
+read_built_constraints shift
+repair_timing -hold -hold_margin 0.08
+read_built_constraints func
+unset_case_analysis [get_ports scan_en]
 
 # Place the new and resized cells only, with every other cell held
 foreach inst [$block getInsts] {
@@ -75,7 +81,12 @@ global_route -end_incremental -allow_congestion
 detailed_route -output_drc $build/10_eco_drc.rpt -or_seed 7 -droute_end_iter $::env(DRT_ITERATIONS) -verbose 1
 puts "FLOW the ECO took [expr {[clock seconds] - $start}] s"
 
-# Report the antennas that the routed wires still break
+# Give the rerouted nets that break the antenna ratio a diode, and route their pins
+if {[check_antennas]} {
+    repair_antennas sg13g2_antennanp -iterations 3 -ratio_margin 20
+    check_supplies
+    detailed_route -output_drc $build/10_eco_drc.rpt -or_seed 7 -droute_end_iter $::env(DRT_ITERATIONS) -verbose 1
+}
 check_antennas -report_file $build/10_eco_antennas.rpt
 
 # Fill the rows with filler cells only, since the decap cells break the Metal1 rules

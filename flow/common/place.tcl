@@ -6,7 +6,8 @@ read_constraints func
 set_routing_layers -signal $::env(SIGNAL_LAYERS)
 
 # Split each tie net into groups of eight nearby loads, the kit's fanout limit, with one tie cell each.
-# The groups follow east-west bands, so that no group reaches across an SRAM.
+# The groups follow east-west bands, so that no group reaches across an SRAM. SRAM pins come in pairs
+# of their own, since their input slew limit is a fifth of the cells' (0.48 ns at typical).
 proc split_ties {master_name pin_name} {
     set block [ord::get_db_block]
     set master [[ord::get_db] findMaster $master_name]
@@ -22,18 +23,32 @@ proc split_ties {master_name pin_name} {
         if {$net eq "NULL"} {
             continue
         }
-        set loads {}
+        set cell_loads {}
+        set macro_loads {}
         foreach iterm [$net getITerms] {
             if {[$iterm getInst] ne $tie} {
-                lassign [[$iterm getInst] getLocation] x y
-                set stripe [expr {$y / 40000}]
-                lappend loads [list $stripe [expr {$stripe % 2 ? -$x : $x}] $iterm]
+                if {[[[$iterm getInst] getMaster] isBlock]} {
+                    lassign [$iterm getAvgXY] found x y
+                    lappend macro_loads [list 0 $x $iterm $x $y]
+                } else {
+                    lassign [[$iterm getInst] getLocation] x y
+                    set stripe [expr {$y / 40000}]
+                    lappend cell_loads [list $stripe [expr {$stripe % 2 ? -$x : $x}] $iterm $x $y]
+                }
             }
         }
-        set loads [lsort -integer -index 1 $loads]
-        set loads [lsort -integer -index 0 $loads]
-        for {set first 0} {$first < [llength $loads]} {incr first 8} {
-            set group [lrange $loads $first [expr {$first + 7}]]
+        set cell_loads [lsort -integer -index 1 $cell_loads]
+        set cell_loads [lsort -integer -index 0 $cell_loads]
+        set groups {}
+        for {set first 0} {$first < [llength $cell_loads]} {incr first 8} {
+            lappend groups [lrange $cell_loads $first [expr {$first + 7}]]
+        }
+        set macro_loads [lsort -integer -index 1 $macro_loads]
+        for {set first 0} {$first < [llength $macro_loads]} {incr first 2} {
+            lappend groups [lrange $macro_loads $first [expr {$first + 1}]]
+        }
+        set first 0
+        foreach group $groups {
             if {$first == 0} {
                 set cell $tie
             } else {
@@ -50,12 +65,13 @@ proc split_ties {master_name pin_name} {
             set x_sum 0
             set y_sum 0
             foreach load $group {
-                lassign [[[lindex $load 2] getInst] getLocation] x y
+                lassign $load stripe key iterm x y
                 incr x_sum $x
                 incr y_sum $y
             }
             $cell setLocation [expr {$x_sum / [llength $group]}] [expr {$y_sum / [llength $group]}]
             $cell setPlacementStatus PLACED
+            incr first
         }
     }
     puts "FLOW split the $master_name nets with $added more tie cells"
