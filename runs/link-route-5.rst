@@ -1,0 +1,71 @@
+Partition route-5: lower SRAM facing south
+==========================================
+
+Route-5 was the first partition run with the lower FIFO SRAM in R0, the
+route stage saving its database before extraction, and the new ECO stage
+(runs/route-patches.rst). Global routing left no overflow after repair, and
+the detailed router finished clean::
+
+    [INFO DRT-0199]   Number of violations = 0.
+    FLOW the ECO touched 73 nets
+    FLOW routing after the ECO left 0 violations
+
+The whole sign-off run on it (signoff-link-2) passed routing, DRC, LVS,
+power and IR drop. The failures it still lists under those checks are the
+pending rows of route-4, which now fail because nothing under them fails.
+
+==================== ============================= =============================
+Check                signoff-link-1 (route-4)      signoff-link-2 (route-5)
+==================== ============================= =============================
+routing              10,900 violations             pass
+DRC                  23,098 faults                 pass
+LVS                  1 short                       pass
+antenna              7 nets, worst ratio 399       2 nets, worst ratio 252
+hold, func           -0.047 ns (slow)              met at every corner
+hold, shift          -0.100 ns (fast)              -0.157 ns (fast)
+clock-pin slew, typ  485 ps on 29 pins             331 ps on 1 pin
+electrical, slow     slew 172 pins, cap 19,        slew 20 pins, cap 13 (SRAM
+                     fanout 7                      read data), fanout met
+==================== ============================= =============================
+
+What is left
+------------
+
+Shift-mode hold misses sit between each core-side synchroniser's source
+register and its first stage (``u_pack.g_read_sync[2].u_sync.d`` to
+``stage1``). Functional mode bounds that crossing by a maximum delay, so the
+flow's hold repair, which ran in functional mode, never saw it. In shift mode
+both ends run on scan_clk with the two trees' skew between them.
+
+The rx_clk tree skew is 0.73 ns against 0.5 ns (``scripts/clock_check.sh``
+on the route-5 layout with the flow's nominal extraction). The late sinks are
+the SRAM write registers and the frame queue in the channel, behind one clock
+gate south of the lower SRAM::
+
+     1    0.12    0.75    0.59    1.15 ^ _16396_/GCLK (sg13g2_slgcp_1)
+     2    0.08    0.08    0.35    1.49 ^ clkbuf_0__06887_/X (sg13g2_buf_16)
+
+The tree builder put the gated tree's root buffer 185 um away in the channel,
+so the gate's weak output drives the wire across the SRAM. It had also placed
+the gate over the SRAM, so the next legalisation pushed the two apart.
+
+The remaining slew and capacitance misses are SRAM read data pins (85 fF
+against 64 fF) and SRAM BIST inputs tied in groups of eight (0.58 ns against
+0.48 ns at typical), and 20 pins on long nets at the slow corner, which sign-off
+reads with its corner extraction (about 11% above the flow's nominal one).
+
+Changes for the next run
+------------------------
+
+* The ECO stage repairs hold in shift mode too, and repairs slew and
+  capacitance with a 20% margin.
+* The ECO stage gives antenna diodes to the nets that it reroutes.
+* After the tree is built, each gated tree's root buffer is moved beside its
+  gate, once the cells are legal, and each tree is balanced from its port:
+  leaf drivers more than 0.25 ns ahead of the tree's 95th percentile get a
+  delay cell.
+* SRAM pins on a tie net take a tie cell for every two pins.
+
+Run route-6 (the same with only the tree changes, in a scratch build folder)
+was stopped in its ECO stage once the gate buffer move was found not to take
+effect; its route stage had given an rx_clk skew of 0.69 ns.
