@@ -31,3 +31,8 @@ check-link-gatesim,a15b53f,mvr_link,gate-level simulation only,-,-,-,-,-,every r
 ci-4,bfdc0e3,both,CI from a clean clone,-,-,-,-,-,every target passes (coverage included); about 19 min,
 signoff-top-1,bfdc0e3 (files of top-trial-3),mvr_top,whole sign-off on the trial files,met in func,-,-0.073 (shift slow),-,"7 shorts; 9,876 minimum-area faults; LVS 69 faults at the partition edge and 3 shorts; DRC not finished at the stop",SIGNOFF not reached; structure equiv antenna placement grid corners power ir gatesim pass,
 checks-1,8ee63fa,both,project scripts on the final layouts,-,-,-,-,-,scan-sim PASS (link and trial top netlists); tm2-spacing PASS (both GDS); clock-check FAIL partition rx_clk skew 0.58 ns (nominal extraction); flat-timing FAIL (one partly annotated boundary driver),
+route-5,3fff57f with the clock fanout split of 44f9dbd,mvr_link,detailed route and ECO,core_clk +2.405 / rx_clk +5.010 (flow extraction),0,+0.080 (flow extraction),0 after repair,0 router violations; 2 antenna nets,18870 cells,link-route-5.rst
+signoff-link-2,layout of route-5,mvr_link,whole sign-off,+2.458 (func slow),-,met in func; -0.157 shift fast,-,"routing, DRC and LVS pass",SIGNOFF FAIL on stale pending rows; open antenna (2 nets) slack (shift hold) clocks (1 pin 331 ps) electrical,link-route-5.rst
+route-6,44f9dbd (cts stage) in a scratch build folder,mvr_link,stopped in the ECO stage,core_clk +1.528 / rx_clk +4.317 (flow extraction),0,-0.003,-,0 router violations before the ECO,-,link-route-5.rst
+balance-trial,"a draft of the 44f9dbd balancing (0.3 ns window), on the 7_cts.odb of top-trial-3 (scratch)",mvr_top,clock tree balancing only,-,-,-,-,-,"region spreads 0.10 to 0.56 ns (before 0.46 to 1.12 ns), 204 delay cells (estimate)",
+ci-top-s7,053aacf,mvr_top,"bench, coverage and mutants",-,-,-,-,-,all pass (bench 21 of 21; mutants 2 of 2),
