@@ -7,7 +7,7 @@ set_routing_layers -signal $::env(SIGNAL_LAYERS)
 
 # Split each tie net into groups of eight nearby loads, the kit's fanout limit, with one tie cell each.
 # The groups follow east-west bands, so that no group reaches across an SRAM. SRAM pins come in pairs
-# of their own, since their input slew limit is a fifth of the cells' (0.48 ns at typical).
+# of their own on one SRAM, since their input slew limit is a fifth of the cells' (0.48 ns at typical).
 proc split_ties {master_name pin_name} {
     set block [ord::get_db_block]
     set master [[ord::get_db] findMaster $master_name]
@@ -29,7 +29,7 @@ proc split_ties {master_name pin_name} {
             if {[$iterm getInst] ne $tie} {
                 if {[[[$iterm getInst] getMaster] isBlock]} {
                     lassign [$iterm getAvgXY] found x y
-                    lappend macro_loads [list 0 $x $iterm $x $y]
+                    lappend macro_loads [list [[$iterm getInst] getName] $x $iterm $x $y]
                 } else {
                     lassign [[$iterm getInst] getLocation] x y
                     set stripe [expr {$y / 40000}]
@@ -44,6 +44,7 @@ proc split_ties {master_name pin_name} {
             lappend groups [lrange $cell_loads $first [expr {$first + 7}]]
         }
         set macro_loads [lsort -integer -index 1 $macro_loads]
+        set macro_loads [lsort -index 0 $macro_loads]
         for {set first 0} {$first < [llength $macro_loads]} {incr first 2} {
             lappend groups [lrange $macro_loads $first [expr {$first + 1}]]
         }
