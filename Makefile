@@ -58,14 +58,14 @@ ci: check-cases ci-link ci-top ci-xbar ci-flow ci-early ci-floorplan
 SIGNOFF_OUT := $(BUILD)/signoff
 CHECKS_LOG := $(BUILD)/checks
 signoff:
-	$(MAKE) -f flow/flow.mk link-final
-	$(SIGNOFF) run signoff/mvr_link.toml -j 4 --out $(SIGNOFF_OUT)/mvr_link
-	$(MAKE) -f flow/flow.mk top-final
-	$(SIGNOFF) run signoff/mvr_top.toml -j 4 --out $(SIGNOFF_OUT)/mvr_top
 	mkdir -p $(CHECKS_LOG)
-	status=0; \
+	rm -f $(CHECKS_LOG)/failed
+	$(MAKE) -f flow/flow.mk link-final
+	$(SIGNOFF) run signoff/mvr_link.toml -j 4 --out $(SIGNOFF_OUT)/mvr_link || echo "signoff mvr_link" >> $(CHECKS_LOG)/failed
+	$(MAKE) -f flow/flow.mk top-final
+	$(SIGNOFF) run signoff/mvr_top.toml -j 4 --out $(SIGNOFF_OUT)/mvr_top || echo "signoff mvr_top" >> $(CHECKS_LOG)/failed
 	for check in reset-sim scan-sim link-clock-check top-clock-check flat-timing idle-power tm2-spacing tm2-spacing-selftest; do \
 	    echo "checks: $$check"; \
-	    $(MAKE) --no-print-directory $$check > $(CHECKS_LOG)/$$check.log 2>&1 && echo "checks: $$check PASS" || { echo "checks: $$check FAIL"; status=1; }; \
-	done; \
-	exit $$status
+	    $(MAKE) --no-print-directory $$check > $(CHECKS_LOG)/$$check.log 2>&1 && echo "checks: $$check PASS" || { echo "checks: $$check FAIL"; echo "$$check" >> $(CHECKS_LOG)/failed; }; \
+	done
+	@if [ -s $(CHECKS_LOG)/failed ]; then echo "failed:"; cat $(CHECKS_LOG)/failed; exit 1; fi
