@@ -286,8 +286,8 @@ branch is balanced by buffers on its trunk.
 
 Every sink is planned at one latency L, 4.0 ns at the slow corner, which
 keeps 1.1 ns below the 5.1 ns insertion limit. A tap's planned latency is L
-less the mean insertion below it, as measured on the first built trees
-(1.3 ns inside a partition from its ``core_clk`` pin, 0.7 to 1.25 ns below
+less the mean insertion below it, as measured on balanced trees (1.1 ns
+inside a routed partition from its ``core_clk`` pin, 0.73 to 1.42 ns below
 the region taps). The plan is kept in ``flow/mvr_top/clock_plan.tcl``, which
 the clock tree stage reads.
 
@@ -300,6 +300,14 @@ partition, and its last buffer drives the ``core_clk`` pin over bank row A.
 Each trunk is then padded with delay cells next to its gate until the tap
 comes within 0.1 ns of its plan, and the trunk nets get the double-width,
 double-space rule. The tree builder works only on the nets below the taps.
+
+The tree builder times each gated net on its own, so sinks on a tap's own
+tree arrive up to 1 ns before those behind the region's local gates. After
+the tree is built, each gated tree's root buffer is moved beside its gate,
+and every leaf driver whose latest sink is more than 0.25 ns ahead of its
+region's 95th percentile gets a delay cell. A driver that also feeds the
+rest of the tree gives its own sinks a delay cell and a buffer instead. The
+partition's trees are balanced the same way from their clock pins.
 
 === ====== =================================================== ======= ================
 Tap Gate   Sinks                                               Planned Measured (estimate)

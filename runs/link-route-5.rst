@@ -69,3 +69,32 @@ Changes for the next run
 Run route-6 (the same with only the tree changes, in a scratch build folder)
 was stopped in its ECO stage once the gate buffer move was found not to take
 effect; its route stage had given an rx_clk skew of 0.69 ns.
+
+Route-7
+-------
+
+The first run with these changes (route-7) paired the tied SRAM pins across
+the two SRAMs, so every tie net crossed the lower SRAM. Its global route did
+not converge in 30 passes (4,185 overflow after three) and was stopped; with
+the pairs taken on one SRAM the global route left no overflow.
+
+Its ECO stage then stopped twice. Reading the shift-mode SDC after the
+functional repair crashed the timer::
+
+    terminate called after throwing an instance of 'std::runtime_error'
+      what():  ORD-2018
+    ... sta::ArrivalVisitor::enqueueRefPinInputDelays(sta::Pin const*, sta::Sdc const*)
+
+It crashed the same way with the modes the other way round, after only hold
+buffers had been added. The SDCs time their ports from a register clock pin
+(``-reference_pin``), and the timer cannot seed those arrivals once the netlist
+has changed in the session. A shift-mode ECO in a session of its own added
+116 hold buffers on the routed database, and the router did not clear the
+faults round them (3,099 after the first pass, 439 after sixteen), so it was
+stopped too.
+
+The shift-mode hold repair therefore moved to a stage of its own after
+global routing (``flow/common/hold.tcl``), before any wire is drawn, with a
+margin of 0.1 ns. On the route-7 global route the flow read the shift hold as
+-0.118 ns there, against -0.128 ns on the routed wires. The ECO stage repairs
+functional mode only and reads no second SDC.

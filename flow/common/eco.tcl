@@ -20,18 +20,13 @@ foreach net [$block getNets] {
     dict set pins_before [$net getName] [llength [$net getITerms]]
 }
 
-# Repair slew, capacitance and hold on the extracted wires, in both modes. The margins cover the
-# difference between the flow's nominal extraction and sign-off's corner extraction, which run
-# signoff-link-2 put near 0.08 ns of hold and 11% of slew. Shift mode times the synchronisers' first
-# stages against their sources on one clock, which functional mode leaves to the crossing bounds.
+# Repair slew, capacitance and hold on the extracted wires. The margins cover the difference between
+# the flow's nominal extraction and sign-off's corner extraction, which run signoff-link-2 put near
+# 0.08 ns of hold and 11% of slew. No constraints are read again in this session (see the hold stage).
 set start [clock seconds]
 global_route -start_incremental
 repair_design -slew_margin 20 -cap_margin 20
 repair_timing -hold -hold_margin 0.08
-read_built_constraints shift
-repair_timing -hold -hold_margin 0.08
-read_built_constraints func
-unset_case_analysis [get_ports scan_en]
 
 # Place the new and resized cells only, with every other cell held
 foreach inst [$block getInsts] {
@@ -119,7 +114,6 @@ write_sdc $build/final.sdc
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform/IHP_rcx_patterns.rules
 write_spef $build/final.spef
-read_built_constraints func
 report_clock_slack
 report_checks -path_delay max -scenes slow -group_path_count 3 -format full_clock -fields {slew capacitance fanout}
 report_checks -path_delay min -scenes fast -group_path_count 3 -format full_clock
