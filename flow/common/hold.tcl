@@ -16,24 +16,6 @@ global_route -start_incremental
 repair_timing -hold -hold_margin 0.1
 check_supplies
 detailed_placement
-
-# Give each endpoint that the repair leaves (RSZ-0064, mostly synchroniser first stages) a delay cell
-set hold_cells 0
-for {set round 1} {$round <= 4} {incr round} {
-    estimate_parasitics -placement
-    set ends [find_timing_paths -path_delay min -scenes fast -slack_max 0.1 -group_path_count 1000 -endpoint_path_count 1]
-    if {[llength $ends] == 0} {
-        break
-    }
-    foreach end $ends {
-        insert_buffer -buffer_cell sg13g2_dlygate4sd3_1 -load_pins [get_property $end endpoint] \
-            -buffer_name shift_hold_$hold_cells -net_name shift_hold_net_$hold_cells
-        incr hold_cells
-    }
-    check_supplies
-    detailed_placement
-}
-puts "FLOW shift hold repair added $hold_cells delay cells at endpoints"
 global_route -end_incremental -allow_congestion
 puts "FLOW shift hold repair took [expr {[clock seconds] - $start}] s"
 with_output_to_variable legality {check_placement -verbose}
