@@ -5,6 +5,7 @@ open_stage 9_route.odb
 read_built_constraints func
 unset_case_analysis [get_ports scan_en]
 set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::env(CLOCK_LAYERS)
+source flow/common/adjust.tcl
 read_spef $build/9_route.spef
 report_clock_slack
 puts "FLOW before the ECO: hold [format %.3f [sta::time_sta_ui [sta::worst_slack_cmd min]]] ns"

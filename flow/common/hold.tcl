@@ -7,6 +7,7 @@ source flow/common/setup.tcl
 open_stage 8_grt.odb
 read_built_constraints shift
 set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::env(CLOCK_LAYERS)
+source flow/common/adjust.tcl
 estimate_parasitics -global_routing
 report_clock_slack
 
