@@ -29,7 +29,7 @@ TOP_ENV := DESIGN=mvr_top BUILD=$(TOP_BUILD) THREADS=$(THREADS) \
     SIGNAL_LAYERS=$(TOP_SIGNAL_LAYERS) CLOCK_LAYERS=$(TOP_CLOCK_LAYERS) PLACE_DENSITY=$(TOP_PLACE_DENSITY) \
     TIMING_DRIVEN=$(TOP_TIMING_DRIVEN) GRT_ITERATIONS=$(TOP_GRT_ITERATIONS) DRT_ITERATIONS=$(TOP_DRT_ITERATIONS)
 
-STAGES := floorplan scan pdn gpl place cts grt hold route eco
+STAGES := floorplan scan pdn gpl place cts grt route eco
 
 .PHONY: link-synth top-synth link-check top-check link-abstract \
     $(foreach stage,$(STAGES),link-$(stage) top-$(stage))
@@ -57,8 +57,7 @@ $(LINK_BUILD)/5_gpl.odb $(TOP_BUILD)/5_gpl.odb: %/5_gpl.odb: %/4_pdn.odb flow/co
 $(LINK_BUILD)/6_place.odb $(TOP_BUILD)/6_place.odb: %/6_place.odb: %/5_gpl.odb flow/common/place.tcl
 $(LINK_BUILD)/7_cts.odb $(TOP_BUILD)/7_cts.odb: %/7_cts.odb: %/6_place.odb flow/common/cts.tcl
 $(LINK_BUILD)/8_grt.odb $(TOP_BUILD)/8_grt.odb: %/8_grt.odb: %/7_cts.odb flow/common/grt.tcl flow/common/adjust.tcl
-$(LINK_BUILD)/8_hold.odb $(TOP_BUILD)/8_hold.odb: %/8_hold.odb: %/8_grt.odb flow/common/hold.tcl flow/common/adjust.tcl
-$(LINK_BUILD)/9_route.odb $(TOP_BUILD)/9_route.odb: %/9_route.odb: %/8_hold.odb flow/common/route.tcl
+$(LINK_BUILD)/9_route.odb $(TOP_BUILD)/9_route.odb: %/9_route.odb: %/8_grt.odb flow/common/route.tcl
 $(LINK_BUILD)/10_eco.odb $(TOP_BUILD)/10_eco.odb: %/10_eco.odb: %/9_route.odb flow/common/eco.tcl flow/common/adjust.tcl
 
 $(LINK_BUILD)/2_floorplan.odb: flow/mvr_link/floorplan.tcl flow/mvr_link/func.sdc flow/mvr_link/shift.sdc
@@ -100,12 +99,10 @@ top-gpl: $(TOP_BUILD)/5_gpl.odb
 top-place: $(TOP_BUILD)/6_place.odb
 link-cts: $(LINK_BUILD)/7_cts.odb
 link-grt: $(LINK_BUILD)/8_grt.odb
-link-hold: $(LINK_BUILD)/8_hold.odb
 link-route: $(LINK_BUILD)/9_route.odb
 link-eco: $(LINK_BUILD)/10_eco.odb
 top-cts: $(TOP_BUILD)/7_cts.odb
 top-grt: $(TOP_BUILD)/8_grt.odb
-top-hold: $(TOP_BUILD)/8_hold.odb
 top-route: $(TOP_BUILD)/9_route.odb
 top-eco: $(TOP_BUILD)/10_eco.odb
 

@@ -23,7 +23,8 @@ foreach net [$block getNets] {
 
 # Repair slew, capacitance and hold on the extracted wires. The margins cover the difference between
 # the flow's nominal extraction and sign-off's corner extraction, which run signoff-link-2 put near
-# 0.08 ns of hold and 11% of slew. No constraints are read again in this session (see the hold stage).
+# 0.08 ns of hold and 11% of slew. No constraints are read again in this session: reading a second SDC
+# after the netlist had changed crashed the timer (ORD-2018, run route-7).
 set start [clock seconds]
 global_route -start_incremental
 repair_design -slew_margin 20 -cap_margin 20

@@ -1,7 +1,7 @@
 # Detailed routing stage
 
 source flow/common/setup.tcl
-open_stage 8_hold.odb
+open_stage 8_grt.odb
 read_built_constraints func
 set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::env(CLOCK_LAYERS)
 if {![grt::have_routes]} {
