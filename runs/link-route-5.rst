@@ -93,8 +93,26 @@ has changed in the session. A shift-mode ECO in a session of its own added
 faults round them (3,099 after the first pass, 439 after sixteen), so it was
 stopped too.
 
-The shift-mode hold repair therefore moved to a stage of its own after
-global routing (``flow/common/hold.tcl``), before any wire is drawn, with a
-margin of 0.1 ns. On the route-7 global route the flow read the shift hold as
--0.118 ns there, against -0.128 ns on the routed wires. The ECO stage repairs
-functional mode only and reads no second SDC.
+The shift-mode hold repair then moved to a stage of its own after global
+routing, before any wire was drawn, with a margin of 0.1 ns. There the flow
+read the shift hold as -0.118 ns, against -0.128 ns on the routed wires.
+Three runs of it were made:
+
+========= ============================================ ===================================
+Run       Hold stage                                   Detailed route from its database
+========= ============================================ ===================================
+route-8   repair_timing, then a delay cell at each     9,093 after the first pass, 396
+          endpoint under the margin (91 cells),        after sixteen; stopped
+          shift hold +0.085 ns (flow estimate)
+route-9   repair_timing only (2 buffers), shift        7,515, then 175 after six; stopped
+          hold -0.084 ns (flow estimate)
+route-10  the same, with the global routing            the same counts pass for pass;
+          adjustments set in the stage's session       stopped
+========= ============================================ ===================================
+
+Route-7's own global route had given a clean detailed route, so the hold
+stage itself, not its cells, upsets the router. The cause has not been found.
+The stage was taken out again (route-11 routes from the global
+route stage), and the shift hold misses stay open. The global routing
+adjustments are now set in every session that routes globally, since the
+incremental routes of the ECO stage ran without them before.
