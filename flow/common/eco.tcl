@@ -78,12 +78,8 @@ global_route -end_incremental -allow_congestion
 detailed_route -output_drc $build/10_eco_drc.rpt -or_seed 7 -droute_end_iter $::env(DRT_ITERATIONS) -verbose 1
 puts "FLOW the ECO took [expr {[clock seconds] - $start}] s"
 
-# Give the rerouted nets that break the antenna ratio a diode, and route their pins
-if {[check_antennas]} {
-    repair_antennas sg13g2_antennanp -iterations 3 -ratio_margin 20
-    check_supplies
-    detailed_route -output_drc $build/10_eco_drc.rpt -or_seed 7 -droute_end_iter $::env(DRT_ITERATIONS) -verbose 1
-}
+# Report the antennas that the rerouted wires break. A round of diode repair here left guides that the
+# detailed router refused as congested (DRT-0352, run route-11), so diodes come from global routing only.
 check_antennas -report_file $build/10_eco_antennas.rpt
 
 # Fill the rows with filler cells only, since the decap cells break the Metal1 rules
