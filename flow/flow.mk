@@ -58,7 +58,7 @@ $(LINK_BUILD)/6_place.odb $(TOP_BUILD)/6_place.odb: %/6_place.odb: %/5_gpl.odb f
 $(LINK_BUILD)/7_cts.odb $(TOP_BUILD)/7_cts.odb: %/7_cts.odb: %/6_place.odb flow/common/cts.tcl
 $(LINK_BUILD)/8_grt.odb $(TOP_BUILD)/8_grt.odb: %/8_grt.odb: %/7_cts.odb flow/common/grt.tcl flow/common/adjust.tcl
 $(LINK_BUILD)/9_route.odb $(TOP_BUILD)/9_route.odb: %/9_route.odb: %/8_grt.odb flow/common/route.tcl
-$(LINK_BUILD)/10_eco.odb $(TOP_BUILD)/10_eco.odb: %/10_eco.odb: %/9_route.odb flow/common/eco.tcl flow/common/adjust.tcl
+$(LINK_BUILD)/10_eco.odb $(TOP_BUILD)/10_eco.odb: %/10_eco.odb: %/9_route.odb flow/common/eco.tcl
 
 $(LINK_BUILD)/2_floorplan.odb: flow/mvr_link/floorplan.tcl flow/mvr_link/func.sdc flow/mvr_link/shift.sdc
 $(TOP_BUILD)/2_floorplan.odb: flow/mvr_top/floorplan.tcl flow/mvr_top/func.sdc flow/mvr_top/shift.sdc $(LINK_BUILD)/mvr_link.lef

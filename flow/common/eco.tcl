@@ -5,7 +5,6 @@ open_stage 9_route.odb
 read_built_constraints func
 unset_case_analysis [get_ports scan_en]
 set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::env(CLOCK_LAYERS)
-source flow/common/adjust.tcl
 read_spef $build/9_route.spef
 report_clock_slack
 puts "FLOW before the ECO: hold [format %.3f [sta::time_sta_ui [sta::worst_slack_cmd min]]] ns"
@@ -21,13 +20,14 @@ foreach net [$block getNets] {
     dict set pins_before [$net getName] [llength [$net getITerms]]
 }
 
-# Repair slew, capacitance and hold on the extracted wires. The margins cover the difference between
-# the flow's nominal extraction and sign-off's corner extraction, which run signoff-link-2 put near
-# 0.08 ns of hold and 11% of slew. No constraints are read again in this session: reading a second SDC
-# after the netlist had changed crashed the timer (ORD-2018, run route-7).
+# Repair slew, capacitance and hold on the extracted wires. The hold margin covers the difference
+# between the flow's nominal extraction and sign-off's corner extraction, which run signoff-link-2 put
+# near 0.08 ns. Slew and capacitance are repaired without a margin: with 20% the repair touched 160 nets
+# and the router left 267 violations round them (run route-11). No constraints are read again in this
+# session: reading a second SDC after the netlist had changed crashed the timer (ORD-2018, run route-7).
 set start [clock seconds]
 global_route -start_incremental
-repair_design -slew_margin 20 -cap_margin 20
+repair_design
 repair_timing -hold -hold_margin 0.08
 
 # Place the new and resized cells only, with every other cell held
