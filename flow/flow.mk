@@ -21,8 +21,7 @@ LINK_ENV := DESIGN=mvr_link BUILD=$(LINK_BUILD) THREADS=$(THREADS) \
     MACROS="$(LINK_MACROS)" BLOCKS="$(LINK_BLOCKS)" \
     RTL_FILES="$(LINK_RTL)" ABC_PERIOD_PS=$(LINK_PERIOD_PS) \
     SIGNAL_LAYERS=$(LINK_SIGNAL_LAYERS) CLOCK_LAYERS=$(LINK_CLOCK_LAYERS) PLACE_DENSITY=$(LINK_PLACE_DENSITY) \
-    TIMING_DRIVEN=$(LINK_TIMING_DRIVEN) GRT_ITERATIONS=$(LINK_GRT_ITERATIONS) DRT_ITERATIONS=$(LINK_DRT_ITERATIONS) \
-    ECO_REPAIR_DESIGN=0
+    TIMING_DRIVEN=$(LINK_TIMING_DRIVEN) GRT_ITERATIONS=$(LINK_GRT_ITERATIONS) DRT_ITERATIONS=$(LINK_DRT_ITERATIONS)
 TOP_ENV := DESIGN=mvr_top BUILD=$(TOP_BUILD) THREADS=$(THREADS) \
     MACROS="$(TOP_MACROS)" BLOCKS="$(TOP_BLOCKS)" \
     BLOCK_PORTS_mvr_link="$(LINK_PORTS)" BLOCK_BUILD_mvr_link=$(LINK_BUILD) \
@@ -88,6 +87,14 @@ $(TOP_BUILD)/%.odb:
 	$(TOP_ENV) $(OPENROAD) flow/common/$(call stage_of,$@).tcl 2>&1 | tee $(basename $@).log
 	test -f $@
 	$(call check_modes,$(TOP_ENV),$@)
+
+# The partition leaves the ECO out. Every repair on its routed database so far rerouted the SRAM write
+# data across the lower SRAM, and the router could not clear the faults (runs route-11c and route-11e),
+# so its final files come straight from the routed database.
+$(LINK_BUILD)/10_eco.odb: flow/common/finish.tcl
+	rm -f $@
+	$(LINK_ENV) $(OPENROAD) flow/common/finish.tcl 2>&1 | tee $(LINK_BUILD)/10_eco.log
+	test -f $@
 
 link-floorplan: $(LINK_BUILD)/2_floorplan.odb
 link-scan: $(LINK_BUILD)/3_scan.odb
