@@ -20,17 +20,14 @@ foreach net [$block getNets] {
     dict set pins_before [$net getName] [llength [$net getITerms]]
 }
 
-# Repair hold, and where the level asks for it slew and capacitance, on the extracted wires. The hold
-# margin covers the difference between the flow's nominal extraction and sign-off's corner extraction,
-# which run signoff-link-2 put near 0.08 ns. In the partition the slew repair touched 120 nets, and the
-# router left 580 violations where the rerouted SRAM write data crossed the lower SRAM (route-11c), so
-# the partition repairs hold only. No constraints are read again in this session: reading a second SDC
-# after the netlist had changed crashed the timer (ORD-2018, run route-7).
+# Repair slew, capacitance and hold on the extracted wires. The hold margin covers the difference
+# between the flow's nominal extraction and sign-off's corner extraction, which run signoff-link-2 put
+# near 0.08 ns. The partition leaves this stage out (see flow/flow.mk). No constraints are read again
+# in this session: reading a second SDC after the netlist had changed crashed the timer (ORD-2018, run
+# route-7).
 set start [clock seconds]
 global_route -start_incremental
-if {$::env(ECO_REPAIR_DESIGN)} {
-    repair_design
-}
+repair_design
 repair_timing -hold -hold_margin 0.08
 
 # Place the new and resized cells only, with every other cell held
