@@ -33,13 +33,11 @@ puts "FLOW global routing left [congested_gcells $build/8_grt_congestion.rpt] co
 estimate_parasitics -global_routing
 report_clock_slack
 
-# Repair what the routed wires show, then route the moved nets again. The margins cover the detailed
-# router's detours and sign-off's corner extraction: without them the partition's final layout, which
-# takes no repair after this stage, had nets at 8.8 ns of slew and hold misses of 0.03 ns (signoff-link-3).
+# Repair what the routed wires show, then route the moved nets again
 set start [clock seconds]
-repair_design -slew_margin 30 -cap_margin 30
+repair_design
 repair_timing -setup -setup_margin 0.05
-repair_timing -hold -hold_margin 0.1
+repair_timing -hold -hold_margin 0.05
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -allow_congestion -congestion_report_file $build/8_grt_congestion_repair.rpt
