@@ -36,3 +36,10 @@ signoff-link-2,layout of route-5,mvr_link,whole sign-off,+2.458 (func slow),-,me
 route-6,44f9dbd (cts stage) in a scratch build folder,mvr_link,stopped in the ECO stage,core_clk +1.528 / rx_clk +4.317 (flow extraction),0,-0.003,-,0 router violations before the ECO,-,link-route-5.rst
 balance-trial,"a draft of the 44f9dbd balancing (0.3 ns window), on the 7_cts.odb of top-trial-3 (scratch)",mvr_top,clock tree balancing only,-,-,-,-,-,"region spreads 0.10 to 0.56 ns (before 0.46 to 1.12 ns), 204 delay cells (estimate)",
 ci-top-s7,053aacf,mvr_top,"bench, coverage and mutants",-,-,-,-,-,all pass (bench 21 of 21; mutants 2 of 2),
+route-7,"11f62de (ties paired across the SRAMs, stopped at global route), then e83c795; ECO of 11f62de and an uncommitted two-session variant",mvr_link,global route; after the tie fix detailed route and a crashed ECO,-,-,-,"4,185 after 3 passes (first try); 0 after the tie fix",0 router violations before the ECO,-,link-route-5.rst
+route-8,8f62de6,mvr_link,detailed route from the shift hold stage; stopped,-,-,shift +0.085 (flow estimate at global route),-,396 router violations after 16 passes,-,link-route-5.rst
+route-9,630b80a,mvr_link,detailed route from the shift hold stage; stopped,-,-,shift -0.084 (flow estimate),-,175 router violations after 6 passes,-,link-route-5.rst
+route-10,78befb6,mvr_link,detailed route from the shift hold stage; stopped,-,-,shift -0.084 (flow estimate),-,the same counts as route-9,-,link-route-5.rst
+route-11,"299bfd5; ECO variants of 4187c0c, 8a50f53 and f3db275",mvr_link,detailed route (0 violations) and three ECO variants,-,-,-,0,"ECO left 267 (slew margin), 580 (no margin) and 366 (hold only) router violations",-,link-route-5.rst
+signoff-link-3,layout of route-11 with the final files of a83ff27 (no ECO),mvr_link,whole sign-off with --record,-3.926 (func slow: an 8.8 ns slew net into a clock gate enable),-,-0.032 func fast / -0.125 shift fast,-,"routing, DRC and LVS pass",SIGNOFF OPEN; 25 checks pass; open antenna (7 nets) slack clocks (1 pin 251 ps) electrical (78 slew pins),
+top-1,"route of 299bfd5, ECO of f3db275; partition views of route-5 to global route and of route-11 from the ECO",mvr_top,detailed route and ECO,core_clk +0.236 / pix_clk +18.638 / rx_clk_N +5.26 (flow extraction),0,+0.080 (flow extraction),0 after repair,4 router violations after the ECO,-,
