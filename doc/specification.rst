@@ -312,28 +312,29 @@ partition's trees are balanced the same way from their clock pins.
 === ====== =================================================== ======= ================
 Tap Gate   Sinks                                               Planned Measured (estimate)
 === ====== =================================================== ======= ================
-P2  link 2 ``u_link2`` ``core_clk`` pin                        2.70 ns 2.709 ns
-P0  link 0 ``u_link0`` ``core_clk`` pin                        2.70 ns 2.788 ns
-P3  link 3 ``u_link3`` ``core_clk`` pin                        2.70 ns 2.775 ns
-P1  link 1 ``u_link1`` ``core_clk`` pin                        2.70 ns 2.719 ns
-R   reader reader and pixel FIFO write side                    2.95 ns 3.035 ns
-B0  pair 0 SRAM clocks of banks 0 and 5, capture, pair select  2.75 ns 2.774 ns
-B1  pair 1 SRAM clocks of banks 1 and 6, capture, pair select  2.95 ns 2.873 ns
-B2  pair 2 SRAM clocks of banks 2 and 7, capture, pair select  2.95 ns 2.976 ns
-B3  pair 3 SRAM clocks of banks 3 and 8, capture, pair select  2.95 ns 2.918 ns
-B4  pair 4 SRAM clocks of banks 4 and 9, capture, pair select  2.75 ns 2.704 ns
-S0  none   crossbar and bank inputs of pair 0, queues above    3.30 ns 3.331 ns
-S1  none   crossbar and bank inputs of pair 1, queues above    3.00 ns 3.074 ns
-S2  none   crossbar and bank inputs of pair 2, queues above    2.75 ns 2.803 ns
-S3  none   crossbar and bank inputs of pair 3, queues above    2.80 ns 2.841 ns
-S4  none   crossbar and bank inputs of pair 4, queues above    3.00 ns 3.027 ns
-C   none   manager, configuration, synchronisers, gate enables 3.10 ns 3.176 ns
+P2  link 2 ``u_link2`` ``core_clk`` pin                        2.90 ns 2.132 ns
+P0  link 0 ``u_link0`` ``core_clk`` pin                        2.90 ns 2.672 ns
+P3  link 3 ``u_link3`` ``core_clk`` pin                        2.90 ns 2.656 ns
+P1  link 1 ``u_link1`` ``core_clk`` pin                        2.90 ns 2.079 ns
+R   reader reader and pixel FIFO write side                    2.95 ns 2.775 ns
+B0  pair 0 SRAM clocks of banks 0 and 5, capture, pair select  2.75 ns 1.869 ns
+B1  pair 1 SRAM clocks of banks 1 and 6, capture, pair select  2.95 ns 2.633 ns
+B2  pair 2 SRAM clocks of banks 2 and 7, capture, pair select  2.95 ns 2.779 ns
+B3  pair 3 SRAM clocks of banks 3 and 8, capture, pair select  2.95 ns 2.718 ns
+B4  pair 4 SRAM clocks of banks 4 and 9, capture, pair select  2.80 ns 2.248 ns
+S0  none   crossbar and bank inputs of pair 0, queues above    3.25 ns 2.858 ns
+S1  none   crossbar and bank inputs of pair 1, queues above    2.85 ns 2.685 ns
+S2  none   crossbar and bank inputs of pair 2, queues above    2.60 ns 2.469 ns
+S3  none   crossbar and bank inputs of pair 3, queues above    2.60 ns 2.335 ns
+S4  none   crossbar and bank inputs of pair 4, queues above    2.90 ns 2.495 ns
+C   none   manager, configuration, synchronisers, gate enables 2.95 ns 2.802 ns
 === ====== =================================================== ======= ================
 
-The measured column is the late arrival at each tap at the slow corner,
-after the trunk was padded, in run top-trial-2 (commit 8b76809's scripts,
-the partition's placed views, placement parasitics). It is an estimate until
-it is read on a routed and extracted top.
+The measured column is the late arrival at each tap at the slow corner on
+the routed top of run top-1, read by ``scripts/clock_check.sh`` with the
+flow's nominal extraction. It is an estimate, and an early one: 19 of the
+trunk nets have no parasitics in that extraction, so their wires count as
+no delay. Seven taps miss their plan by more than 0.3 ns.
 
 Column k of the spine lies under bank k, and each writer queue sits in the
 column where its partition's north pins arrive. The trunk lengths are
