@@ -43,6 +43,6 @@ route-10,78befb6,mvr_link,detailed route from the shift hold stage; stopped,-,-,
 route-11,"299bfd5; ECO variants of 4187c0c, 8a50f53 and f3db275",mvr_link,detailed route (0 violations) and three ECO variants,-,-,-,0,"ECO left 267 (slew margin), 580 (no margin) and 366 (hold only) router violations",-,link-route-5.rst
 signoff-link-3,layout of route-11 with the final files of a83ff27 (no ECO),mvr_link,whole sign-off with --record,-3.926 (func slow: an 8.8 ns slew net into a clock gate enable),-,-0.032 func fast / -0.125 shift fast,-,"routing, DRC and LVS pass",SIGNOFF OPEN; 25 checks pass; open antenna (7 nets) slack clocks (1 pin 251 ps) electrical (78 slew pins),
 top-1,"route of 299bfd5, ECO of f3db275; partition views of route-5 to global route and of route-11 from the ECO",mvr_top,detailed route and ECO,core_clk +0.236 / pix_clk +18.638 / rx_clk_N +5.26 (flow extraction),0,+0.080 (flow extraction),0 after repair,4 router violations after the ECO,20162 cells placed,top-1.rst
-signoff-top-2,"layout of top-1 (f3db275 ECO), partition files of route-11 (a83ff27)",mvr_top,whole sign-off with --record,-0.586 (func slow),-,-0.101 func fast / -0.257 shift slow,-,"23 open clock trunk nets; 2 TopMetal1 shorts; 77 antenna nets","SIGNOFF FAIL (DRC unfinished at the landing); equiv rtl structure placement grid crossings corners power ir gatesim mutants pass",top-1.rst
+signoff-top-2,"layout of top-1 (f3db275 ECO), partition files of route-11 (a83ff27)",mvr_top,whole sign-off with --record,-0.586 (func slow),-,-0.101 func fast / -0.257 shift slow,-,"23 open clock trunk nets; 2 TopMetal1 shorts; 77 antenna nets","SIGNOFF FAIL; 20 checks pass (equiv rtl structure placement grid crossings corners power ir gatesim mutants among them); failed macros antenna lvs parasitics; open routing drc (32 M5.d) slack clocks electrical levels",top-1.rst
 checks-2,"018eebc (final files of route-11 and top-1)",both,project scripts on the final layouts,-,-,-,-,-,"reset-sim PASS; tm2-spacing PASS (both GDS); link-clock-check PASS (rx_clk skew 0.46 ns); top-clock-check FAIL (block skew 1.25 ns, 7 taps, 19 trunk nets without parasitics); scan-sim FAIL at the top's chain trace (one lockup latch), shift simulations pass; flat-timing FAIL (23 partly annotated trunk nets); idle-power FAIL (same 23 trunk nets; the workload on the final netlists passes)",top-1.rst
 ci-5,018eebc,both,CI from a clean clone,-,-,-,-,-,every target passes; about 20 min,

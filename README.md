@@ -25,7 +25,7 @@ the router took round the lower FIFO SRAM. The top's whole run on the top-1
 layout (signoff-top-2) says FAIL: equivalence, rtl, crossings, corners,
 power, IR drop and gate-level simulation pass, and the clock trunk nets
 that its ECO rerouted are open, which fails routing, parasitics and LVS.
-Its DRC had not finished when this README was written. Every open item stands in
+Its DRC finds only 32 Metal5 minimum-area faults on the same trunk wiring. Every open item stands in
 `signoff/pending` with its figure.
 
 ## Targets
@@ -120,7 +120,9 @@ Open (each in `signoff/pending`):
   Its floorplan read the partition's LEF of route-5, whose obstructions
   differ from the final one, so the macros check fails; the next top run
   starts from the final partition views. LVS shows the 23 opens and one
-  short of VSS with two link reset nets.
+  short of VSS with two link reset nets, and DRC 32 Metal5 minimum-area
+  faults on the open trunk wiring. The top's power at full load is 52.9 mW
+  (signoff-top-2).
 - The scan trace of the top finds one lockup latch (chain 40) no longer
   opened by the low phase of the clock before it, since the balancing put
   delay cells into the clock branches after stitching; its shift
