@@ -31,3 +31,8 @@ top_supply_layer = "TopMetal1"
 [[goal]]
 figure = "bench_link_words_per_cycle_pct"
 min = 100
+
+# Outline at the specification's 52% starting utilization, fixed at RTL freeze
+[[goal]]
+figure = "die_area_um2"
+max = 850000

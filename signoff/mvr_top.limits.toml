@@ -56,3 +56,8 @@ top_supply_layer = "TopMetal2"
 [[goal]]
 figure = "bench_pixel_underruns"
 max = 0
+
+# Outline from the partitions and bank columns at 3:2, fixed at RTL freeze
+[[goal]]
+figure = "die_area_um2"
+max = 12000000
