@@ -596,23 +596,43 @@ the south come the partitions, bank row A, the spine and bank row B.
 Partition
 ~~~~~~~~~
 
-The two FIFO SRAMs (702.83 x 136.97 um) are stacked in the north-west
-corner, both R0 with their pins on the south edge. The upper SRAM's pins face
-a channel of about 80 um that holds the FIFO and the core side, and the lower
-SRAM's pins face the link side, so its nets need no detour through the
-channel. The first routed run had both pin rows in the channel (the lower
-SRAM MX), and its nets from the link side crossed the SRAM on Metal4. The channel
-is two 20 um halos and 40 um of rows. East of the SRAMs a corridor of about
-217 um carries the link stream north, and the ``wr_``, ``cfg_``, ``crop_``,
-``wake_``, core and scan pins leave the north edge above it. The link side
-fills the south part, with its 40 pins in the middle 60% of the south edge.
+The two FIFO SRAMs (702.83 x 136.97 um) hold the two halves of each FIFO
+word. The link side writes port A of both, the core side reads port B of
+both, and every pin of an SRAM lies on one long edge, with the write data
+pins interleaved with the read data pins along the whole 703 um. Both sides
+must therefore reach the full pin edge of both SRAMs, and no signal may
+cross an SRAM, because Metal2 to Metal4 over an SRAM hold its supply pins
+and Metal5 holds the straps that join them.
+
+The SRAMs sit at the two ends of the core's west side with their pin edges
+facing each other. The upper SRAM is R0 under the north edge, so its pins
+face south, and the lower SRAM is MX on the south edge, so its pins face
+north. Between the two pin edges lies a band of about 585 um that holds the
+FIFO logic, the link side and the core side, and every net reaches both pin
+rows from that band without entering a pocket. East of the SRAMs a corridor
+of about 217 um holds the link pins on the south edge and the ``wr_``,
+``cfg_``, ``crop_``, ``wake_``, core and scan pins on the north edge.
+
+Two earlier arrangements failed at routing. With both SRAMs stacked in the
+north-west corner and both pin rows in the 80 um channel between them, the
+link side's nets crossed the lower SRAM on Metal4. With both SRAMs R0, the
+upper SRAM's pins faced a channel open only to the east, so every net to
+them either went round through that mouth or crossed the lower SRAM. The
+first global route took the long way round, but each later incremental route
+of a repair took nets straight across the lower SRAM, and the detailed
+router could not clear the shorts to its supply pins. Every SRAM also
+carries a routing obstruction on Metal2 to Metal4 over its body, outside a
+15 um strip along its pin edge, which every global route sees.
 
 Starting utilization is 52%, counted as synthesised cell area over the core
-less macros and halos. The first synthesis of the partition gives
-295,535 um² in 13,956 standard cells, so the rows must offer 568,300 um². The
-outline is 960.00 x 884.52 um (2,000 sites by 234 rows) with its core
-10.08 um and 11.34 um inside. Its core of 810,000 um² less 243,500 um² of
-SRAMs and halos leaves 566,500 um², which gives 52.2%.
+less macros and halos. The first synthesis of the partition gave
+295,535 um² in 13,956 standard cells, so the rows had to offer 568,300 um².
+The outline is 960.00 x 884.52 um (2,000 sites by 234 rows) with its core
+10.08 um and 11.34 um inside. The synthesis of the frozen RTL gives
+299,470 um² of cells. The core of 810,000 um² less about 228,500 um² of
+SRAMs and halos (the SRAMs stand on the core's edges, so each has a halo
+only on its inner sides) leaves about 581,500 um², which gives 51.5% in the
+floorplan check.
 
 Top
 ~~~
@@ -660,7 +680,7 @@ between partitions           39.84 um  the plain-channel limit of 40 um on the s
 partitions to row A          41.58 um  40 um rounded up to rows, where the writer buses turn north
 between bank columns         54.08 um  838.56 less 784.48, two 20 um halos and 14.08 um of rows
 macro halos                  20 um     SRAM pin escape and no cells against the macro edge
-SRAM channel (partition)     82.27 um  two halos and about 40 um of rows, rounded to rows
+SRAM band (partition)        585 um    pin edge to pin edge, the logic between the two SRAMs
 ============================ ========= ==============================================================
 
 Each partition sends about 165 signals north across row A (81 ``wr_``, 37

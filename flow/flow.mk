@@ -57,11 +57,11 @@ $(LINK_BUILD)/5_gpl.odb $(TOP_BUILD)/5_gpl.odb: %/5_gpl.odb: %/4_pdn.odb flow/co
 $(LINK_BUILD)/6_place.odb $(TOP_BUILD)/6_place.odb: %/6_place.odb: %/5_gpl.odb flow/common/place.tcl
 $(LINK_BUILD)/7_cts.odb $(TOP_BUILD)/7_cts.odb: %/7_cts.odb: %/6_place.odb flow/common/cts.tcl
 $(LINK_BUILD)/8_grt.odb $(TOP_BUILD)/8_grt.odb: %/8_grt.odb: %/7_cts.odb flow/common/grt.tcl flow/common/adjust.tcl
-$(LINK_BUILD)/9_route.odb $(TOP_BUILD)/9_route.odb: %/9_route.odb: %/8_grt.odb flow/common/route.tcl
-$(LINK_BUILD)/10_eco.odb $(TOP_BUILD)/10_eco.odb: %/10_eco.odb: %/9_route.odb flow/common/eco.tcl
+$(LINK_BUILD)/9_route.odb $(TOP_BUILD)/9_route.odb: %/9_route.odb: %/8_grt.odb flow/common/route.tcl flow/common/incremental.tcl flow/common/adjust.tcl
+$(LINK_BUILD)/10_eco.odb $(TOP_BUILD)/10_eco.odb: %/10_eco.odb: %/9_route.odb flow/common/eco.tcl flow/common/incremental.tcl flow/common/final.tcl flow/common/adjust.tcl
 
 $(LINK_BUILD)/2_floorplan.odb: flow/mvr_link/floorplan.tcl flow/mvr_link/func.sdc flow/mvr_link/shift.sdc
-$(TOP_BUILD)/2_floorplan.odb: flow/mvr_top/floorplan.tcl flow/mvr_top/func.sdc flow/mvr_top/shift.sdc $(LINK_BUILD)/mvr_link.lef
+$(TOP_BUILD)/2_floorplan.odb: flow/mvr_top/floorplan.tcl flow/mvr_top/func.sdc flow/mvr_top/shift.sdc $(TOP_BUILD)/link_views.sha256
 $(LINK_BUILD)/4_pdn.odb: flow/mvr_link/pdn.tcl
 $(TOP_BUILD)/4_pdn.odb: flow/mvr_top/pdn.tcl
 $(LINK_BUILD)/5_gpl.odb: flow/mvr_link/chains.tcl $(wildcard flow/mvr_link/place.tcl)
@@ -86,14 +86,6 @@ $(TOP_BUILD)/%.odb:
 	$(TOP_ENV) $(OPENROAD) flow/common/$(call stage_of,$@).tcl 2>&1 | tee $(basename $@).log
 	test -f $@
 	$(call check_modes,$(TOP_ENV),$@)
-
-# The partition leaves the ECO out. Every repair on its routed database so far rerouted the SRAM write
-# data across the lower SRAM, and the router could not clear the faults (runs route-11c and route-11e),
-# so its final files come straight from the routed database.
-$(LINK_BUILD)/10_eco.odb: flow/common/finish.tcl
-	rm -f $@
-	$(LINK_ENV) $(OPENROAD) flow/common/finish.tcl 2>&1 | tee $(LINK_BUILD)/10_eco.log
-	test -f $@
 
 link-floorplan: $(LINK_BUILD)/2_floorplan.odb
 link-scan: $(LINK_BUILD)/3_scan.odb
@@ -123,6 +115,13 @@ $(LINK_BUILD)/mvr_link.lef $(LINK_VIEWS) &: $(LINK_BUILD)/10_eco.odb flow/common
 	test -f $(LINK_BUILD)/mvr_link_typ.lib
 
 link-abstract: $(LINK_BUILD)/mvr_link.lef
+
+# The top follows the content of the partition's views from its floorplan on. The stamp is rewritten only
+# when a view's content changes, so a partition run that gives the same views leaves the top as it is.
+$(TOP_BUILD)/link_views.sha256: $(LINK_BUILD)/mvr_link.lef $(LINK_VIEWS)
+	mkdir -p $(TOP_BUILD)
+	sha256sum $^ > $@.new
+	if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 # Floorplan and scan targets
 link-check: $(LINK_BUILD)/5_gpl.odb

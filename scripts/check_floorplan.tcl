@@ -150,7 +150,7 @@ if {$off_grid > 0} {
 }
 check [expr {$cells_in_halo == 0}] "no legalised cell stands inside a macro halo ($cells_in_halo found)"
 
-# Check orientations: partition SRAMs both R0, top banks row A MX and row B R0
+# Check orientations: partition SRAMs' pin edges facing each other, top banks row A MX and row B R0
 proc by_height {a b} {
     return [expr {[[$a getBBox] yMin] - [[$b getBBox] yMin]}]
 }
@@ -165,9 +165,9 @@ foreach inst $macros {
 if {$design eq "mvr_link"} {
     check [expr {[llength $srams] == 2}] "the partition holds two FIFO SRAMs"
     lassign [lsort -command by_height $srams] lower upper
-    check [expr {[$upper getOrient] eq "R0" && [$lower getOrient] eq "R0"}] "both SRAMs are R0, with their pins facing south"
+    check [expr {[$upper getOrient] eq "R0" && [$lower getOrient] eq "MX"}] "the upper SRAM is R0 and the lower one MX, with their pins facing each other"
     set gap [expr {[[$upper getBBox] yMin] - [[$lower getBBox] yMax]}]
-    check [expr {$gap >= 80000}] "the channel between the SRAMs is [um $gap] um (80 um or more)"
+    check [expr {$gap >= 400000}] "the logic band between the SRAMs' pin edges is [um $gap] um (400 um or more)"
 } else {
     check [expr {[llength $banks] == 10}] "the top holds ten banks"
     set middle [expr {([$core yMin] + [$core yMax]) / 2}]

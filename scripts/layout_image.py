@@ -44,6 +44,22 @@ for index in source.layer_indexes():
         for shape in design.shapes(index).each():
             top.shapes(pins).insert(shape.bbox().enlarged(int(4 / source.dbu)))
 
+# Mark each router violation of a report, grown so that it shows at the picture's scale
+markers = picture.layer(6, 0)
+marker_count = 0
+if "markers_file" in globals() and markers_file:
+    import re
+    pattern = re.compile(r"bbox = \(\s*([-\d.]+),\s*([-\d.]+)\s*\) - \(\s*([-\d.]+),\s*([-\d.]+)\s*\)")
+    for line in open(markers_file):
+        found = pattern.search(line)
+        if found:
+            x1, y1, x2, y2 = (int(round(float(value) / source.dbu)) for value in found.groups())
+            top.shapes(markers).insert(pya.Box(x1, y1, x2, y2).enlarged(int(3 / source.dbu)))
+            marker_count += 1
+    if marker_count == 0:
+        raise RuntimeError("no violation boxes in " + markers_file)
+    print("IMAGE marked", marker_count, "violations from", markers_file)
+
 view = pya.LayoutView(True)
 view.set_config("background-color", "#ffffff")
 view.set_config("grid-visible", "false")
@@ -66,6 +82,7 @@ show(3, 0x56657a, 0x1c2530, 0, 2)
 show(4, 0xf0cf90, 0xf0cf90, 0, 0)
 show(2, 0x8fb0dc, 0x4a6da5, 0, 0)
 show(1, 0xffffff, 0x000000, 1, 2)
+show(6, 0xd000d0, 0xd000d0, 0, 1)
 
 # Fit and write the picture
 view.max_hier()

@@ -17,6 +17,7 @@ if {$corner eq "slow"} {
 set ::timing_view 1
 read_built_constraints func
 unset_case_analysis [get_ports scan_en]
-read_spef $build/final.spef
+source flow/common/incremental.tcl
+read_corner_spef $build/final
 write_timing_model -scene $corner -library_name ${design}_$corner $build/${design}_$corner.lib
 puts "FLOW wrote the $corner view of $design"

@@ -1,35 +1,48 @@
-# Detailed routing stage
+# Shift-mode hold repair and detailed routing stage
 
 source flow/common/setup.tcl
+source flow/common/incremental.tcl
 open_stage 8_grt.odb
-read_built_constraints func
 set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::env(CLOCK_LAYERS)
 if {![grt::have_routes]} {
     fail "the database holds no global routes"
 }
+
+# Repair hold in shift mode on the global routes. Shift mode clocks both sides of every crossing from
+# scan_clk, and leaves scan_en free so that the capture pulse is timed too, so the paths into each
+# synchroniser's first stage are real there. This is the session's only SDC: reading a second one after
+# the netlist had changed crashed the timer (ORD-2018, run route-7), and the functional repairs were
+# made at global route. The margin covers the difference between these estimates and sign-off's
+# extraction.
+source flow/common/adjust.tcl
+read_built_constraints shift
+estimate_parasitics -global_routing
+report_clock_slack
+set start [clock seconds]
+note_design
+file delete -force $build/9_route_congestion.rpt
+global_route -start_incremental
+repair_timing -hold -hold_margin 0.1
+place_changed
+check_supplies
+global_route -end_incremental -allow_congestion -congestion_report_file $build/9_route_congestion.rpt
+puts "FLOW shift-mode hold repair took [expr {[clock seconds] - $start}] s"
+if {[file exists $build/9_route_congestion.rpt]} {
+    puts "FLOW global routing after the shift-mode repair left congestion ($build/9_route_congestion.rpt)"
+}
+estimate_parasitics -global_routing
+report_clock_slack
 
 # Route with a fixed seed so that runs repeat
 set start [clock seconds]
 detailed_route -output_drc $build/9_route_drc.rpt \
     -or_seed 7 -droute_end_iter $::env(DRT_ITERATIONS) -verbose 1
 puts "FLOW detailed routing took [expr {[clock seconds] - $start}] s"
-
-# Count what the router left
-set drc_count 0
-if {[file exists $build/9_route_drc.rpt]} {
-    set report [open $build/9_route_drc.rpt]
-    set drc_count [regexp -all -line {^\s*violation type} [read $report]]
-    close $report
-}
-puts "FLOW detailed routing left $drc_count violations"
+puts "FLOW detailed routing left [router_markers $build/9_route_drc.rpt] violations"
 save_stage 9_route.odb
 
-# Extract the routed wires for the ECO stage. The database is not saved again, because extraction
-# rewrites each net's wires without the router's minimum-area patches.
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform/IHP_rcx_patterns.rules
-write_spef $build/9_route.spef
-read_built_constraints func
+# Extract the routed wires at each corner for the ECO stage. The database is not saved again, because
+# extraction rewrites each net's wires without the router's minimum-area patches.
+extract_corners $build/9_route
+read_corner_spef $build/9_route
 report_clock_slack
-report_checks -path_delay max -scenes slow -group_path_count 3 -format full_clock -fields {slew capacitance fanout}
-report_checks -path_delay min -scenes fast -group_path_count 3 -format full_clock

@@ -31,19 +31,21 @@ if {[llength $srams] != 2} {
 set srams [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $srams]
 lassign $srams upper lower
 
-# Stack them in the north-west corner with an 80 um channel, both with their pins facing south. The upper
-# one's pins face the channel and the lower one's face the link logic, which reaches them without a detour.
+# Put one SRAM at each end of the core's west side, with both pin edges facing the logic band between
+# them: the upper one R0 under the north edge, its pins facing south, and the lower one MX on the south
+# edge, its pins facing north. Each SRAM's data pins run along its whole 703 um edge, with the link side's
+# write pins (port A) between the core side's read pins (port B), so both sides reach every pin of both
+# SRAMs from the band, and no net has to enter a pocket or cross an SRAM.
 set row 3.78
 set site 0.48
 set sram_height [expr {[[$upper getMaster] getHeight] / 1000.0}]
 set core_x [expr {[$core xMin] / 1000.0}]
 set core_y [expr {[$core yMin] / 1000.0}]
 set core_top [expr {[$core yMax] / 1000.0}]
-set channel 80.0
 set upper_y [expr {$core_y + floor(($core_top - $core_y - $sram_height) / $row) * $row}]
-set lower_y [expr {$core_y + floor(($upper_y - $channel - $sram_height - $core_y) / $row) * $row}]
+set lower_y $core_y
 place_macro -macro_name [$upper getName] -location [list $core_x $upper_y] -orientation R0 -exact
-place_macro -macro_name [$lower getName] -location [list $core_x $lower_y] -orientation R0 -exact
+place_macro -macro_name [$lower getName] -location [list $core_x $lower_y] -orientation MX -exact
 foreach sram $srams {
     $sram setPlacementStatus FIRM
 }
@@ -52,11 +54,12 @@ foreach sram $srams {
 set halo 20.0
 cut_rows -halo_width_x $halo -halo_width_y $halo
 
-# Place link pins on the south edge and core-side and test pins on the north edge over the east corridor
+# Place link pins on the south edge and core-side and test pins on the north edge, both over the east
+# corridor beside the SRAMs
 set sram_width [expr {[[$upper getMaster] getWidth] / 1000.0}]
 set corridor_x [expr {$core_x + $sram_width + $halo}]
 set south_pins [get_ports {rx_clk rx_rst_n rx_data* rx_ctrl*}]
 set north_pins [get_ports {core_clk core_rst_n wr_* cfg_* crop_* wake_* scan_*}]
-set_io_pin_constraint -pin_names $south_pins -region bottom:[expr {0.2 * $die_width}]-[expr {0.8 * $die_width}]
+set_io_pin_constraint -pin_names $south_pins -region bottom:$corridor_x-[expr {$die_width - $margin_x}]
 set_io_pin_constraint -pin_names $north_pins -region top:$corridor_x-[expr {$die_width - $margin_x}]
 place_pins -hor_layers Metal3 -ver_layers {Metal2 Metal4} -min_distance 2 -min_distance_in_tracks

@@ -95,11 +95,27 @@ foreach row [$block getRows] {
     }
 }
 
-# Place each link's pins under its partition, then the pixel pins, on the south edge
+# Place each link's pins under its partition's own link pins, then the pixel pins, on the south edge
+set link_pins_low 1e9
+set link_pins_high -1e9
+foreach mterm [$partition_master getMTerms] {
+    if {![string match rx_* [$mterm getName]]} {
+        continue
+    }
+    foreach mpin [$mterm getMPins] {
+        foreach box [$mpin getGeometry] {
+            set link_pins_low [expr {min($link_pins_low, [$box xMin] / 1000.0)}]
+            set link_pins_high [expr {max($link_pins_high, [$box xMax] / 1000.0)}]
+        }
+    }
+}
+if {$link_pins_high < $link_pins_low} {
+    fail "the partition abstract has no rx_ pins"
+}
 foreach link {2 0 3 1} {
     set x [dict get $slots $link]
     set_io_pin_constraint -pin_names [get_ports [list rx_clk_$link rx_rst_n_$link rx_data_$link* rx_ctrl_$link*]] \
-        -region bottom:[expr {$x + 0.2 * $partition_width}]-[expr {$x + 0.8 * $partition_width}]
+        -region bottom:[expr {$x + $link_pins_low}]-[expr {$x + $link_pins_high}]
 }
 set_io_pin_constraint -pin_names [get_ports {pix_clk pix_rst_n pix_data* pix_line_valid pix_frame_valid}] \
     -region bottom:[expr {$pixel_x + 20.0}]-[expr {$die_width - $margin}]
