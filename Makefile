@@ -15,7 +15,7 @@ help:
 
 -include flow/flow.mk
 include scripts/reset_sim.mk scripts/scan_sim.mk scripts/clock_check.mk scripts/flat_timing.mk \
-    scripts/idle_power.mk scripts/tm2_spacing.mk
+    scripts/idle_power.mk scripts/tm2_spacing.mk scripts/handoff.mk
 
 # Run the partition's and the top's benches, mutants and coverage
 ci-link:

@@ -1,63 +1,505 @@
 Integration notes
 =================
 
-``mvr_top`` is a hard macro of IHP SG13G2 that receives four ARINC 818
+``mvr_top`` is a hard macro in IHP SG13G2 that receives four ARINC 818
 links from their PHYs and drives a 640 x 480, 60 Hz monochrome pixel stream.
-It is placed with its long south edge toward the I/O block, and every wide
-interface is on that edge in the I/O block's order. Its ports and registers
-are given in the `Interface <interface.html>`_ page and its design in the
+Inside it, four placements of the hardened partition ``mvr_link`` sit along
+the south edge, and ten SRAM banks fill the rest. You place it with its long
+south edge toward the I/O block, where every wide interface lies in the I/O
+block's order. Its ports and registers are given in the
+`Interface <interface.html>`_ page and its design in the
 `Specification <specification.html>`_. These notes give what you need to
-place, time and test it on the chip.
+place, connect, time and test it on the chip.
 
-The design is not signed off. The views below are what the block's make
-flow writes, and the list at the end says what is not yet delivered.
+The design is not signed off. The open items are listed at the end of this
+page, and you should read them before you use any figure of the views.
 
 
 Hand-off views
 --------------
 
-================ ========================================== ============================================
-View             Content                                    Corners or modes
-================ ========================================== ============================================
-GDS              layout of ``mvr_top`` with the four        one
-                 ``mvr_link`` and every SRAM merged
-LEF              abstract with pins, obstructions on        one
-                 Metal1 to TopMetal1, supply pins on
-                 TopMetal2
-Liberty          timing model of the ports                  slow 1.08 V 125 C, fast 1.32 V -40 C,
-                                                            typical 1.20 V 25 C
-netlist          Verilog of the final layout, with scan     one
-                 cells and clock tree
-SPEF             extracted parasitics                       slow with max RC, fast with min RC
-SDC              constraints of the block's ports           ``func`` and ``shift``
-================ ========================================== ============================================
+``make handoff`` builds the views of both levels from the final databases of
+one ``make signoff`` run and writes them into ``build/handoff/mvr_top`` and
+``build/handoff/mvr_link``. The partition's views are delivered too, because
+the top's netlist instantiates ``mvr_link`` as a macro and needs its LEF and
+Liberty.
 
-The SRAM views in the fast corner are characterised at -55 C, and the
-standard cells at -40 C. Each Liberty view holds one corner, so load one
-corner per timing session.
+.. list-table::
+   :header-rows: 1
+   :widths: 26 54 20
+
+   * - File
+     - Content
+     - Corners or modes
+   * - ``LEVEL.gds``
+     - layout, with every cell and SRAM merged, and at the top the four
+       partitions
+     - one
+   * - ``LEVEL.lef``
+     - abstract with signal pins, supply pins and obstructions
+     - one
+   * - ``LEVEL_CORNER.lib``
+     - timing model of the ports in functional mode
+     - slow, fast, typ
+   * - ``LEVEL.v``
+     - netlist of the final layout, with scan cells, clock tree and filler
+       cells
+     - one
+   * - ``LEVEL_supply.v``
+     - the same netlist with ``VDD`` and ``VSS`` joined at every cell
+     - one
+   * - ``LEVEL_CORNER.spef``
+     - extracted parasitics of the final layout
+     - slow, fast, typ
+   * - ``LEVEL.def``
+     - the final layout
+     - one
+   * - ``LEVEL_MODE.sdc``
+     - the block's own constraints
+     - func, shift
+   * - ``manifest.json``, ``SHA256SUMS``
+     - checksum of every file, the commit and the run
+     -
+   * - ``readback/``
+     - logs and results of the read-back of every view
+     -
+
+The corners are slow (1.08 V, 125 C), fast (1.32 V, -40 C) and typical
+(1.20 V, 25 C). The SRAM views of the fast corner are characterised at
+-55 C. Each Liberty file holds one corner, and each was written in a session
+of its own, because a session with several corners gives the fast view the
+slow corner's clock-to-output delays. Load one corner per timing session.
+
+The Liberty views are written from the functional constraints with the
+driving cells of the inputs left out, because the timing model would count
+a driving cell into every arc from that input, the clock pins included. The
+SDC files keep their drivers and loads. Each Liberty view also leaves
+``scan_en`` free, so the scan inputs keep their checks for shift mode around
+the block. Note that the views list ``VDD`` and ``VSS`` as input pins without
+arcs, which is how the timing model writer lists them.
+
+The SDC files are the constraints as the timer holds them after it has read
+the block's own constraint files on the final layout: every clock is
+propagated, and the port budgets that the block's files count from the mean
+clock arrival name the register that stands at that mean as their reference
+pin. They need no other file.
+
+Each view is read back once by a tool that uses it, and ``make handoff``
+fails on any missing input and on any failed read-back.
+
+=========================== ===================================================================
+View                        Read back
+=========================== ===================================================================
+GDS                         KLayout: one top cell, extent equal to the DEF's die, the SRAMs and
+                            partitions present
+DEF                         OpenROAD: instance, pin and net counts equal to the final database,
+                            every supply pin joined
+supply netlist              Yosys: every connection names a pin of the cell's LEF, every supply
+                            pin joins ``VDD`` or ``VSS``, the instance count is the database's
+LEF and Liberty             OpenROAD, through the flow's setup as the placing level reads them:
+                            the partition's by the top's netlist, the top's by a chip netlist
+                            that places it once; outline equal to the DEF's die, equal pin sets
+                            and directions at every corner, a timing path through every output
+Liberty arcs                every budgeted arc below is present at every corner, and the
+                            clock-to-output arcs of the partition's slow view are shorter than
+                            those of a view written with the driving cell by the driver's share
+                            of the clock arrival
+netlist, SPEF and SDC       OpenSTA, one mode and corner a session, the top with the partition
+                            views that its sign-off read: the worst setup and hold slack lie
+                            within 20 ps of sign-off's figures for the same database
+pin tables                  the generated tables of this page equal those of the DEF
+=========================== ===================================================================
+
+The manifest names the commit, whether the tree had uncommitted changes, the
+run (``make handoff HANDOFF_RUN=NAME``), the checksum of every input, and
+whether sign-off's report was made on the same databases. ``make
+handoff-selftest`` shows each read-back failing on a damaged input.
+
+
+Outline and pins
+----------------
+
+The tables below are generated by ``scripts/handoff_pins.py`` from the final
+DEF of each level, and ``make handoff-doc`` writes them again after a layout
+changes. Pin positions are the pin centres, and every signal pin touches the
+die edge.
+
+The top's floorplan places each link's pins under its partition's own link
+pins, so the south edge carries link 2, link 0, link 3 and link 1 from the
+west, then the pixel interface. The clock and reset of the core and the test pins are on the
+north edge at its centre. Within an interface the bits are not in order,
+so route each bit to its own position.
+
+.. begin generated pin tables, written by scripts/handoff_pins.py from the final DEF of each level; do not edit
+
+The outline of ``mvr_top`` is 4240.00 x 2826.67 um, with its origin at the south-west corner.
+
+The outline of ``mvr_link`` is 960.00 x 884.52 um, with its origin at the south-west corner.
+
+Interfaces of ``mvr_top`` from the west, with the x of the first and last pin centre:
+
+===== ========= ====================================================================================== ===== ============ =========== ============== ===========
+Edge  Interface Pins                                                                                   Count First x (um) Last x (um) Layers         Size (um)
+===== ========= ====================================================================================== ===== ============ =========== ============== ===========
+south link 2    ``rx_clk_2``, ``rx_ctrl_2[5:0]``, ``rx_data_2[31:0]``, ``rx_rst_n_2``                  40    511.68       817.92      Metal2         0.20 x 0.72
+south link 0    ``rx_clk_0``, ``rx_ctrl_0[5:0]``, ``rx_data_0[31:0]``, ``rx_rst_n_0``                  40    1512.00      1817.28     Metal2         0.20 x 0.72
+south link 3    ``rx_clk_3``, ``rx_ctrl_3[5:0]``, ``rx_data_3[31:0]``, ``rx_rst_n_3``                  40    2242.56      2547.84     Metal2         0.20 x 0.72
+south link 1    ``rx_clk_1``, ``rx_ctrl_1[5:0]``, ``rx_data_1[31:0]``, ``rx_rst_n_1``                  40    3241.92      3548.16     Metal2         0.20 x 0.72
+south pixel     ``pix_clk``, ``pix_data[7:0]``, ``pix_frame_valid``, ``pix_line_valid``, ``pix_rst_n`` 12    4030.08      4040.64     Metal2         0.20 x 0.72
+north core      ``core_clk``, ``core_rst_n``                                                           2     2119.68      2139.84     Metal2         0.20 x 0.72
+north test      ``scan_clk``, ``scan_en``, ``scan_in[43:0]``, ``scan_mode``, ``scan_out[43:0]``        91    2160.96      2359.68     Metal2, Metal4 0.20 x 0.72
+===== ========= ====================================================================================== ===== ============ =========== ============== ===========
+
+Interfaces of ``mvr_link``, as its abstract places them:
+
+===== ============= ========================================================================================================== ===== ============ =========== ============== ===========
+Edge  Interface     Pins                                                                                                       Count First x (um) Last x (um) Layers         Size (um)
+===== ============= ========================================================================================================== ===== ============ =========== ============== ===========
+south link          ``rx_clk``, ``rx_ctrl[5:0]``, ``rx_data[31:0]``, ``rx_rst_n``                                              40    384.00       498.24      Metal2         0.20 x 0.72
+north configuration ``cfg_data[31:0]``, ``cfg_good``, ``cfg_last``, ``cfg_pending``, ``cfg_take``, ``cfg_valid``               37    733.44       757.44      Metal2, Metal4 0.20 x 0.72
+north crop          ``crop_ack``, ``crop_req``, ``crop_span[1:0]``, ``crop_x0[10:0]``, ``crop_y0[10:0]``                       26    733.44       857.28      Metal2, Metal4 0.20 x 0.72
+north core          ``core_clk``, ``core_rst_n``                                                                               2     744.96       757.44      Metal4         0.20 x 0.72
+north test          ``scan_en``, ``scan_in[7:0]``, ``scan_mode``, ``scan_out[7:0]``                                            18    769.92       949.44      Metal2         0.20 x 0.72
+north wake          ``wake_rx``                                                                                                1     778.56       778.56      Metal2         0.20 x 0.72
+north write beats   ``wr_credit``, ``wr_data[63:0]``, ``wr_first``, ``wr_good``, ``wr_index[11:0]``, ``wr_last``, ``wr_valid`` 81    779.52       856.32      Metal2         0.20 x 0.72
+===== ============= ========================================================================================================== ===== ============ =========== ============== ===========
+
+Pins of the south edge of ``mvr_top``, from the west:
+
+===== =================== ========= ======= ======
+Order Pin                 Direction x (um)  Layer
+===== =================== ========= ======= ======
+1     ``rx_ctrl_2[0]``    input     511.68  Metal2
+2     ``rx_data_2[30]``   input     512.64  Metal2
+3     ``rx_data_2[28]``   input     513.60  Metal2
+4     ``rx_data_2[31]``   input     515.52  Metal2
+5     ``rx_data_2[21]``   input     516.48  Metal2
+6     ``rx_data_2[3]``    input     517.44  Metal2
+7     ``rx_data_2[1]``    input     518.40  Metal2
+8     ``rx_data_2[18]``   input     519.36  Metal2
+9     ``rx_data_2[17]``   input     520.32  Metal2
+10    ``rx_data_2[16]``   input     521.28  Metal2
+11    ``rx_data_2[20]``   input     522.24  Metal2
+12    ``rx_data_2[5]``    input     523.20  Metal2
+13    ``rx_data_2[12]``   input     524.16  Metal2
+14    ``rx_data_2[24]``   input     525.12  Metal2
+15    ``rx_data_2[27]``   input     526.08  Metal2
+16    ``rx_data_2[7]``    input     527.04  Metal2
+17    ``rx_ctrl_2[3]``    input     528.00  Metal2
+18    ``rx_ctrl_2[2]``    input     528.96  Metal2
+19    ``rx_data_2[13]``   input     529.92  Metal2
+20    ``rx_data_2[25]``   input     530.88  Metal2
+21    ``rx_data_2[11]``   input     531.84  Metal2
+22    ``rx_data_2[15]``   input     532.80  Metal2
+23    ``rx_ctrl_2[5]``    input     533.76  Metal2
+24    ``rx_data_2[22]``   input     534.72  Metal2
+25    ``rx_data_2[26]``   input     535.68  Metal2
+26    ``rx_data_2[2]``    input     536.64  Metal2
+27    ``rx_data_2[4]``    input     537.60  Metal2
+28    ``rx_data_2[8]``    input     538.56  Metal2
+29    ``rx_data_2[10]``   input     539.52  Metal2
+30    ``rx_data_2[6]``    input     540.48  Metal2
+31    ``rx_data_2[14]``   input     541.44  Metal2
+32    ``rx_data_2[19]``   input     542.40  Metal2
+33    ``rx_data_2[29]``   input     543.36  Metal2
+34    ``rx_data_2[9]``    input     544.32  Metal2
+35    ``rx_ctrl_2[1]``    input     545.28  Metal2
+36    ``rx_data_2[23]``   input     546.24  Metal2
+37    ``rx_data_2[0]``    input     547.20  Metal2
+38    ``rx_ctrl_2[4]``    input     548.16  Metal2
+39    ``rx_rst_n_2``      input     549.12  Metal2
+40    ``rx_clk_2``        input     817.92  Metal2
+41    ``rx_ctrl_0[0]``    input     1512.00 Metal2
+42    ``rx_data_0[30]``   input     1512.96 Metal2
+43    ``rx_data_0[28]``   input     1513.92 Metal2
+44    ``rx_rst_n_0``      input     1514.88 Metal2
+45    ``rx_data_0[31]``   input     1515.84 Metal2
+46    ``rx_data_0[21]``   input     1516.80 Metal2
+47    ``rx_data_0[3]``    input     1517.76 Metal2
+48    ``rx_data_0[1]``    input     1518.72 Metal2
+49    ``rx_data_0[18]``   input     1519.68 Metal2
+50    ``rx_data_0[17]``   input     1520.64 Metal2
+51    ``rx_data_0[16]``   input     1521.60 Metal2
+52    ``rx_data_0[20]``   input     1522.56 Metal2
+53    ``rx_data_0[5]``    input     1523.52 Metal2
+54    ``rx_data_0[12]``   input     1524.48 Metal2
+55    ``rx_data_0[24]``   input     1525.44 Metal2
+56    ``rx_data_0[27]``   input     1526.40 Metal2
+57    ``rx_data_0[7]``    input     1527.36 Metal2
+58    ``rx_ctrl_0[3]``    input     1528.32 Metal2
+59    ``rx_ctrl_0[2]``    input     1529.28 Metal2
+60    ``rx_data_0[13]``   input     1530.24 Metal2
+61    ``rx_data_0[25]``   input     1531.20 Metal2
+62    ``rx_data_0[11]``   input     1532.16 Metal2
+63    ``rx_data_0[15]``   input     1533.12 Metal2
+64    ``rx_ctrl_0[5]``    input     1534.08 Metal2
+65    ``rx_data_0[22]``   input     1535.04 Metal2
+66    ``rx_data_0[26]``   input     1536.00 Metal2
+67    ``rx_data_0[2]``    input     1536.96 Metal2
+68    ``rx_data_0[4]``    input     1537.92 Metal2
+69    ``rx_data_0[8]``    input     1538.88 Metal2
+70    ``rx_data_0[10]``   input     1539.84 Metal2
+71    ``rx_data_0[6]``    input     1540.80 Metal2
+72    ``rx_data_0[14]``   input     1541.76 Metal2
+73    ``rx_data_0[19]``   input     1542.72 Metal2
+74    ``rx_data_0[29]``   input     1543.68 Metal2
+75    ``rx_data_0[9]``    input     1544.64 Metal2
+76    ``rx_ctrl_0[1]``    input     1545.60 Metal2
+77    ``rx_data_0[23]``   input     1546.56 Metal2
+78    ``rx_data_0[0]``    input     1547.52 Metal2
+79    ``rx_ctrl_0[4]``    input     1548.48 Metal2
+80    ``rx_clk_0``        input     1817.28 Metal2
+81    ``rx_clk_3``        input     2242.56 Metal2
+82    ``rx_rst_n_3``      input     2243.52 Metal2
+83    ``rx_ctrl_3[0]``    input     2511.36 Metal2
+84    ``rx_data_3[30]``   input     2512.32 Metal2
+85    ``rx_data_3[28]``   input     2513.28 Metal2
+86    ``rx_data_3[31]``   input     2515.20 Metal2
+87    ``rx_data_3[21]``   input     2516.16 Metal2
+88    ``rx_data_3[3]``    input     2517.12 Metal2
+89    ``rx_data_3[1]``    input     2518.08 Metal2
+90    ``rx_data_3[18]``   input     2519.04 Metal2
+91    ``rx_data_3[17]``   input     2520.00 Metal2
+92    ``rx_data_3[16]``   input     2520.96 Metal2
+93    ``rx_data_3[20]``   input     2521.92 Metal2
+94    ``rx_data_3[5]``    input     2522.88 Metal2
+95    ``rx_data_3[12]``   input     2523.84 Metal2
+96    ``rx_data_3[24]``   input     2524.80 Metal2
+97    ``rx_data_3[27]``   input     2525.76 Metal2
+98    ``rx_data_3[7]``    input     2526.72 Metal2
+99    ``rx_ctrl_3[3]``    input     2527.68 Metal2
+100   ``rx_ctrl_3[2]``    input     2528.64 Metal2
+101   ``rx_data_3[13]``   input     2529.60 Metal2
+102   ``rx_data_3[25]``   input     2530.56 Metal2
+103   ``rx_data_3[11]``   input     2531.52 Metal2
+104   ``rx_data_3[15]``   input     2532.48 Metal2
+105   ``rx_ctrl_3[5]``    input     2533.44 Metal2
+106   ``rx_data_3[22]``   input     2534.40 Metal2
+107   ``rx_data_3[26]``   input     2535.36 Metal2
+108   ``rx_data_3[2]``    input     2536.32 Metal2
+109   ``rx_data_3[4]``    input     2537.28 Metal2
+110   ``rx_data_3[8]``    input     2538.24 Metal2
+111   ``rx_data_3[10]``   input     2539.20 Metal2
+112   ``rx_data_3[6]``    input     2540.16 Metal2
+113   ``rx_data_3[14]``   input     2541.12 Metal2
+114   ``rx_data_3[19]``   input     2542.08 Metal2
+115   ``rx_data_3[29]``   input     2543.04 Metal2
+116   ``rx_data_3[9]``    input     2544.00 Metal2
+117   ``rx_ctrl_3[1]``    input     2544.96 Metal2
+118   ``rx_data_3[23]``   input     2545.92 Metal2
+119   ``rx_data_3[0]``    input     2546.88 Metal2
+120   ``rx_ctrl_3[4]``    input     2547.84 Metal2
+121   ``rx_clk_1``        input     3241.92 Metal2
+122   ``rx_rst_n_1``      input     3242.88 Metal2
+123   ``rx_ctrl_1[0]``    input     3511.68 Metal2
+124   ``rx_data_1[30]``   input     3512.64 Metal2
+125   ``rx_data_1[28]``   input     3513.60 Metal2
+126   ``rx_data_1[31]``   input     3515.52 Metal2
+127   ``rx_data_1[21]``   input     3516.48 Metal2
+128   ``rx_data_1[3]``    input     3517.44 Metal2
+129   ``rx_data_1[1]``    input     3518.40 Metal2
+130   ``rx_data_1[18]``   input     3519.36 Metal2
+131   ``rx_data_1[17]``   input     3520.32 Metal2
+132   ``rx_data_1[16]``   input     3521.28 Metal2
+133   ``rx_data_1[20]``   input     3522.24 Metal2
+134   ``rx_data_1[5]``    input     3523.20 Metal2
+135   ``rx_data_1[12]``   input     3524.16 Metal2
+136   ``rx_data_1[24]``   input     3525.12 Metal2
+137   ``rx_data_1[27]``   input     3526.08 Metal2
+138   ``rx_data_1[7]``    input     3527.04 Metal2
+139   ``rx_ctrl_1[3]``    input     3528.00 Metal2
+140   ``rx_ctrl_1[2]``    input     3528.96 Metal2
+141   ``rx_data_1[13]``   input     3529.92 Metal2
+142   ``rx_data_1[25]``   input     3530.88 Metal2
+143   ``rx_data_1[11]``   input     3531.84 Metal2
+144   ``rx_data_1[15]``   input     3532.80 Metal2
+145   ``rx_ctrl_1[5]``    input     3533.76 Metal2
+146   ``rx_data_1[22]``   input     3534.72 Metal2
+147   ``rx_data_1[26]``   input     3535.68 Metal2
+148   ``rx_data_1[2]``    input     3536.64 Metal2
+149   ``rx_data_1[4]``    input     3537.60 Metal2
+150   ``rx_data_1[8]``    input     3538.56 Metal2
+151   ``rx_data_1[10]``   input     3539.52 Metal2
+152   ``rx_data_1[6]``    input     3540.48 Metal2
+153   ``rx_data_1[14]``   input     3541.44 Metal2
+154   ``rx_data_1[19]``   input     3542.40 Metal2
+155   ``rx_data_1[29]``   input     3543.36 Metal2
+156   ``rx_data_1[9]``    input     3544.32 Metal2
+157   ``rx_ctrl_1[1]``    input     3545.28 Metal2
+158   ``rx_data_1[23]``   input     3546.24 Metal2
+159   ``rx_data_1[0]``    input     3547.20 Metal2
+160   ``rx_ctrl_1[4]``    input     3548.16 Metal2
+161   ``pix_data[0]``     output    4030.08 Metal2
+162   ``pix_data[2]``     output    4031.04 Metal2
+163   ``pix_line_valid``  output    4032.00 Metal2
+164   ``pix_data[6]``     output    4032.96 Metal2
+165   ``pix_frame_valid`` output    4033.92 Metal2
+166   ``pix_data[5]``     output    4034.88 Metal2
+167   ``pix_data[1]``     output    4035.84 Metal2
+168   ``pix_data[4]``     output    4036.80 Metal2
+169   ``pix_data[7]``     output    4037.76 Metal2
+170   ``pix_rst_n``       input     4038.72 Metal2
+171   ``pix_data[3]``     output    4039.68 Metal2
+172   ``pix_clk``         input     4040.64 Metal2
+===== =================== ========= ======= ======
+
+Pins of the north edge of ``mvr_top``, from the west:
+
+===== ================ ========= ======= ======
+Order Pin              Direction x (um)  Layer
+===== ================ ========= ======= ======
+1     ``core_clk``     input     2119.68 Metal2
+2     ``core_rst_n``   input     2139.84 Metal2
+3     ``scan_in[20]``  input     2160.96 Metal2
+4     ``scan_in[2]``   input     2160.96 Metal4
+5     ``scan_in[19]``  input     2161.92 Metal2
+6     ``scan_in[22]``  input     2161.92 Metal4
+7     ``scan_in[17]``  input     2162.88 Metal2
+8     ``scan_in[6]``   input     2162.88 Metal4
+9     ``scan_in[0]``   input     2163.84 Metal2
+10    ``scan_in[4]``   input     2163.84 Metal4
+11    ``scan_in[1]``   input     2164.80 Metal2
+12    ``scan_in[3]``   input     2164.80 Metal4
+13    ``scan_in[16]``  input     2165.76 Metal2
+14    ``scan_in[21]``  input     2165.76 Metal4
+15    ``scan_clk``     input     2166.72 Metal2
+16    ``scan_in[5]``   input     2166.72 Metal4
+17    ``scan_in[18]``  input     2167.68 Metal2
+18    ``scan_in[23]``  input     2167.68 Metal4
+19    ``scan_out[0]``  output    2168.64 Metal2
+20    ``scan_out[16]`` output    2169.60 Metal2
+21    ``scan_out[17]`` output    2170.56 Metal2
+22    ``scan_out[18]`` output    2171.52 Metal2
+23    ``scan_out[19]`` output    2172.48 Metal2
+24    ``scan_out[1]``  output    2173.44 Metal2
+25    ``scan_out[20]`` output    2174.40 Metal2
+26    ``scan_out[21]`` output    2175.36 Metal2
+27    ``scan_out[22]`` output    2176.32 Metal2
+28    ``scan_out[23]`` output    2177.28 Metal2
+29    ``scan_out[2]``  output    2178.24 Metal2
+30    ``scan_out[32]`` output    2179.20 Metal2
+31    ``scan_out[33]`` output    2180.16 Metal2
+32    ``scan_out[34]`` output    2181.12 Metal2
+33    ``scan_out[35]`` output    2182.08 Metal2
+34    ``scan_out[36]`` output    2183.04 Metal2
+35    ``scan_out[37]`` output    2184.00 Metal2
+36    ``scan_out[38]`` output    2184.96 Metal2
+37    ``scan_out[39]`` output    2185.92 Metal2
+38    ``scan_out[3]``  output    2186.88 Metal2
+39    ``scan_out[40]`` output    2187.84 Metal2
+40    ``scan_out[41]`` output    2188.80 Metal2
+41    ``scan_out[42]`` output    2189.76 Metal2
+42    ``scan_out[43]`` output    2190.72 Metal2
+43    ``scan_out[4]``  output    2191.68 Metal2
+44    ``scan_out[5]``  output    2192.64 Metal2
+45    ``scan_out[6]``  output    2193.60 Metal2
+46    ``scan_out[7]``  output    2194.56 Metal2
+47    ``scan_in[7]``   input     2195.52 Metal2
+48    ``scan_mode``    input     2316.48 Metal2
+49    ``scan_in[43]``  input     2317.44 Metal2
+50    ``scan_in[42]``  input     2318.40 Metal2
+51    ``scan_in[41]``  input     2319.36 Metal2
+52    ``scan_in[40]``  input     2320.32 Metal2
+53    ``scan_in[39]``  input     2321.28 Metal2
+54    ``scan_in[38]``  input     2322.24 Metal2
+55    ``scan_in[37]``  input     2323.20 Metal2
+56    ``scan_in[36]``  input     2324.16 Metal2
+57    ``scan_in[35]``  input     2325.12 Metal2
+58    ``scan_in[34]``  input     2326.08 Metal2
+59    ``scan_in[33]``  input     2327.04 Metal2
+60    ``scan_in[32]``  input     2328.00 Metal2
+61    ``scan_en``      input     2328.96 Metal2
+62    ``scan_in[10]``  input     2329.92 Metal2
+63    ``scan_out[9]``  output    2330.88 Metal2
+64    ``scan_in[25]``  input     2331.84 Metal2
+65    ``scan_in[26]``  input     2332.80 Metal2
+66    ``scan_in[14]``  input     2333.76 Metal2
+67    ``scan_out[25]`` output    2334.72 Metal2
+68    ``scan_out[30]`` output    2335.68 Metal2
+69    ``scan_out[26]`` output    2336.64 Metal2
+70    ``scan_out[15]`` output    2337.60 Metal2
+71    ``scan_out[12]`` output    2338.56 Metal2
+72    ``scan_in[9]``   input     2339.52 Metal2
+73    ``scan_in[30]``  input     2340.48 Metal2
+74    ``scan_in[27]``  input     2341.44 Metal2
+75    ``scan_in[24]``  input     2342.40 Metal2
+76    ``scan_in[13]``  input     2343.36 Metal2
+77    ``scan_out[13]`` output    2344.32 Metal2
+78    ``scan_out[8]``  output    2345.28 Metal2
+79    ``scan_in[31]``  input     2346.24 Metal2
+80    ``scan_out[28]`` output    2347.20 Metal2
+81    ``scan_in[29]``  input     2348.16 Metal2
+82    ``scan_out[24]`` output    2349.12 Metal2
+83    ``scan_out[14]`` output    2350.08 Metal2
+84    ``scan_out[29]`` output    2351.04 Metal2
+85    ``scan_out[10]`` output    2352.00 Metal2
+86    ``scan_in[8]``   input     2352.96 Metal2
+87    ``scan_out[27]`` output    2353.92 Metal2
+88    ``scan_in[28]``  input     2354.88 Metal2
+89    ``scan_in[11]``  input     2355.84 Metal2
+90    ``scan_in[15]``  input     2356.80 Metal2
+91    ``scan_out[31]`` output    2357.76 Metal2
+92    ``scan_in[12]``  input     2358.72 Metal2
+93    ``scan_out[11]`` output    2359.68 Metal2
+===== ================ ========= ======= ======
+
+.. end generated pin tables
 
 
 Clocks
 ------
 
-================ ============== =========================================================================
-Pin              Frequency      Requirement
-================ ============== =========================================================================
-``core_clk``     87.5 MHz       from the chip clock generator, north edge centre
-``rx_clk_N``     53.125 MHz     the recovered clock of link N's PHY, south edge under its partition
-``pix_clk``      25.175 MHz     display clock, south edge east of link 1
-``scan_clk``     25 MHz         shift clock, north edge beside ``core_clk``, used only in shift mode
-================ ============== =========================================================================
-
 The functional clocks are asynchronous to each other, and you may drive them
-from independent sources. Only rising edges are used. Every clock is
-muxed with ``scan_clk`` at its root inside the block, so you connect each pin
-to its functional source and nothing else.
+from independent sources. Only rising edges are used. Each clock pin passes a
+scan clock mux at its root inside the block, so you connect each pin to its
+functional source and nothing else. Insertion and skew are the block's own
+budgets from the pin to every register and SRAM clock pin. The Liberty views
+carry the insertion of the final layout in their arcs.
 
-A link's reset is released only by edges of its own recovered clock. If a
-PHY stops its clock while the link's reset is low, that link's crossing stays
-in its flush until the clock returns. This is harmless to the other links
-and to the display, and the link writes again from its next container
+.. list-table::
+   :header-rows: 1
+   :widths: 12 30 12 11 11 10 14
+
+   * - Pin
+     - Source
+     - Period
+     - Setup uncertainty
+     - Hold uncertainty
+     - Insertion
+     - Skew
+   * - ``core_clk``
+     - chip clock generator, 87.5 MHz
+     - 11.42857 ns
+     - 0.343 ns
+     - 0.05 ns
+     - 5.1 ns
+     - 0.6 ns in a partition or region, 0.8 ns across the block
+   * - ``rx_clk_N``
+     - recovered clock of link N's PHY, 53.125 MHz
+     - 18.82353 ns
+     - 0.565 ns
+     - 0.05 ns
+     - 4.6 ns
+     - 0.5 ns
+   * - ``pix_clk``
+     - display clock, 25.175 MHz
+     - 39.72195 ns
+     - 1.192 ns
+     - 0.05 ns
+     - 2.7 ns
+     - 0.5 ns
+   * - ``scan_clk``
+     - tester, 25 MHz at most, shift mode only
+     - 40.0 ns
+     - 1.2 ns
+     - 0.05 ns
+     - not budgeted
+     - not budgeted
+
+The setup uncertainty is 3% of each period. A link's logic is clocked only by
+its own recovered clock. If a PHY stops its clock, that link's crossing
+waits in its flush until the clock returns, which is harmless to the other
+links and to the display, and the link writes again from its next container
 start.
 
 
@@ -66,7 +508,7 @@ Resets
 
 Each reset is active low and asynchronous at its pin. You can drive it from
 any clock or from none, because the block asserts it at once and releases it
-through a synchroniser in its own domain.
+through a two-stage synchroniser in its own domain.
 
 ================ ========== ================================================================
 Pin              Domain     Effect
@@ -80,15 +522,14 @@ Pin              Domain     Effect
 Every low pulse on a reset pin must last at least 160 ns, which is four
 periods of ``pix_clk``. A shorter pulse, a glitch included, can start a flush
 that the far side of a crossing does not see, so filter each reset at its
-source. The derivation is in the Resets section of the specification.
-
-Sequencing
-~~~~~~~~~~
+source. The derivation is in the Minimum reset length section of the
+Specification, and the effect of each reset alone in the Clocks and resets
+section of the Interface.
 
 At power-up, hold every reset low until ``core_clk`` and ``pix_clk`` run,
 and for at least 160 ns after that. A link reset may be released before its
 recovered clock runs, for example with no camera connected. You may release
-the resets in any order and at any time, and any reset may later be pulsed
+the domains in any order and at any time, and any reset may later be pulsed
 alone. No order is needed because each crossing completes its own flush
 after the later of its two resets is released.
 
@@ -104,12 +545,13 @@ Port timing budgets
 -------------------
 
 The link words and the pixel outputs are timed from the clock pin, as the
-PHY and the display controller see them, not from the clock's arrival at
-the registers.
+PHY and the display controller see them at the I/O block, not from the
+clock's arrival at the registers. The block's insertion on those clocks is
+inside these budgets.
 
 .. list-table::
    :header-rows: 1
-   :widths: 36 12 10 10 10 22
+   :widths: 34 12 8 9 9 28
 
    * - Ports
      - Clock
@@ -118,89 +560,222 @@ the registers.
      - Min
      - Meaning
    * - ``rx_data_N[31:0]``, ``rx_ctrl_N[5:0]``
-     - ``rx_clk_N``
+     - ``rx_clk_N`` pin
      - func
      - 8.5 ns
      - 0.0 ns
      - input delay after the pin's rising edge
    * - ``pix_data[7:0]``, ``pix_line_valid``, ``pix_frame_valid``
-     - ``pix_clk``
+     - ``pix_clk`` pin
      - func
      - 16.0 ns
      - 0.0 ns
      - output delay before the pin's next rising edge
-   * - ``scan_in[43:0]``, ``scan_en``, the resets and the link inputs
+   * - ``scan_in`` and ``scan_out`` of each chain
+     - the chain's clock
+     - func
+     - 6.0 ns
+     - 0.0 ns
+     - input and output delay, from the clock's mean arrival at the registers
+   * - the resets, the link words, ``scan_en`` and ``scan_in``
      - ``scan_clk``
      - shift
      - 16.0 ns
      - 0.0 ns
-     - input delay, from the clock's mean arrival
+     - input delay, from the clock's mean arrival at the registers
    * - every output
      - ``scan_clk``
      - shift
      - 16.0 ns
      - 0.0 ns
-     - output delay, from the clock's mean arrival
+     - output delay, from the clock's mean arrival at the registers
 
-Every input is taken as driven by ``sg13g2_buf_4`` and every output as
-loaded by 20 fF. In functional mode the resets are asynchronous and
-``scan_mode`` is static. The link inputs are captured by a register after
-the block's hold delay cells, so a PHY that changes its words right at the
-clock edge still meets hold.
+Every input is driven by ``sg13g2_buf_4`` and every output is loaded by
+20 fF in the block's own timing. In functional mode the resets are
+asynchronous, ``scan_mode`` and ``scan_en`` are held low, and the crop and
+reset paths inside the block are bounded by its own constraints. The link
+inputs are captured by a register after the block's hold delay cells, so a
+PHY that changes its words right at the clock edge still meets hold.
 
 
 Scan
 ----
 
-The block has full scan with 44 chains of at most 600 flops each. Each chain
-stays in one clock domain and never ends on the first stage of a
-synchroniser.
+The block has full scan in 44 chains. Each chain stays in one clock domain,
+holds at most 600 flops and never ends on the first stage of a synchroniser.
+In scan mode every clock root passes ``scan_clk``, ``scan_en`` opens every
+clock gate, and every reset synchroniser passes its pin reset straight to
+its registers.
 
 =================== ========================================================
 Pin                 Use
 =================== ========================================================
 ``scan_mode``       high for the whole test, low in functional use
-``scan_en``         high to shift, which also opens every clock gate
+``scan_en``         high to shift
 ``scan_clk``        shift clock at 25 MHz or less
 ``scan_in[43:0]``   chain inputs
 ``scan_out[43:0]``  chain outputs
 =================== ========================================================
 
-Chains 0 to 31 run through the partitions (link N's chain j is chain
-8·N + j, with j from 0 to 6 on ``rx_clk`` and 7 on ``core_clk``), chains 32
-to 42 hold the top's ``core_clk`` registers and chain 43 its ``pix_clk``
-registers. In scan mode every reset pin drives its registers directly, so
-the tester controls them. Tie ``scan_mode`` and ``scan_en`` low on the chip
-when you do not connect them to the test controller.
+Top chain 8·N + j runs through partition ``u_linkN`` (its chain j). The
+lengths below are those that the chain trace of the scan simulation found on
+the final netlists of run checks-2.
+
+============== ======================= ============ ============ ===============
+Top chains     Level                   Clock        Flops        Lockup latches
+============== ======================= ============ ============ ===============
+8·N to 8·N + 5 ``mvr_link`` chains 0-5 ``rx_clk_N`` 575 each     none
+8·N + 6        ``mvr_link`` chain 6    ``rx_clk_N`` 574          none
+8·N + 7        ``mvr_link`` chain 7    ``core_clk`` 280          none
+32 to 41       top                     ``core_clk`` 465 each     2 in chain 32, 1 in 33, 1 in 40
+42             top                     ``core_clk`` 461          2
+43             top                     ``pix_clk``  124          none
+============== ======================= ============ ============ ===============
+
+A lockup latch (``sg13g2_dllrq_1``) stands where a top chain passes from the
+branch of one regional clock gate to another. It is open while the clock of
+the flop before it is low, so it holds that flop's data for the next flop
+through the skew between the two branches.
+
+To shift, set ``scan_mode`` high and hold every reset pin high, then set
+``scan_en`` high and apply ``scan_clk``. Each rising edge moves every chain by
+one flop. The longest chain takes 575 edges to load or unload. Apply
+``scan_in`` and sample ``scan_out`` within the shift budgets above. Capture
+with ``scan_mode`` high and ``scan_en`` low is clocked by ``scan_clk``, but
+it is not a sign-off mode, so its timing is not checked. Tie ``scan_mode``
+and ``scan_en`` low on the chip when you do not connect them to the test
+controller.
 
 
 Power
 -----
 
-The block has one supply, ``VDD`` at 1.2 V nominal, and its ground
-``VSS``. The SRAM array supply is joined to ``VDD`` inside the block. The
-supply pins are the block's TopMetal2 straps and ring, and TopMetal2 is the
-kit's top metal, so the chip grid joins them on TopMetal2 at the block's
-edge. TopMetal2 carries only power over the block. The block's TopMetal2
-lines are at most 4.5 um wide. Where a chip line wider than 5 um runs beside
-one of them for more than 50 um, keep 5 um between the two (the kit's
-TM2.bR).
+The block has one supply, ``VDD`` at 1.2 V nominal, and its ground ``VSS``.
+The SRAM array supply is joined to ``VDD`` inside the block. The supply pins
+are the block's TopMetal2 straps (4.5 um wide at a 60 um pitch, running east
+to west over the whole core) and the north and south sides of its supply
+ring. The ring is 4.5 um wide, on TopMetal2 along the north and south edges
+and on TopMetal1 along the west and east edges. TopMetal2 is the kit's top
+metal and carries only power over the block, so the chip grid joins the
+straps on TopMetal2. Each partition's supply pins are TopMetal1 straps
+(2.2 um at 50.16 um), which the top joins from its TopMetal2 straps.
 
-Static IR drop is budgeted at 3% per rail inside the block, 1.0% in each
-partition and 2.0% in the top, measured from the block's supply pins. The
-drop of the chip grid up to those pins is outside that budget.
+.. begin generated supply pin table, written by scripts/handoff_pins.py from the final DEF of each level; do not edit
+
+Supply pins of ``mvr_top``:
+
+======= ========= ========== ====== ========== ==================
+Net     Layer     Direction  Shapes Width (um) Length (um)
+======= ========= ========== ====== ========== ==================
+``VDD`` TopMetal2 horizontal 48     4.50       4212.36
+``VSS`` TopMetal2 horizontal 48     4.50       4197.36 to 4212.36
+======= ========= ========== ====== ========== ==================
+
+.. end generated supply pin table
+
+No TopMetal2 line of the block is wider than 4.5 um. Where a chip line wider
+than 5 um runs beside one of them for more than 50 um, keep 5 um between
+the two (the kit's TM2.bR).
+
+Static IR drop is budgeted at 3% per rail inside the block, shared as 1.0%
+in each partition and 2.0% in the top (12 mV and 24 mV of the nominal
+supply), because the drops of the two levels add. Both are measured from the
+block's supply pins with ideal supplies there, so the drop of the chip grid
+up to those pins is outside this budget.
 
 
-Not yet delivered
------------------
+Configuration
+-------------
 
-The block is in design and none of the views above has been released.
+The block is configured in band, by packets that the cameras' containers
+carry. A packet stands at the start of the ancillary object of a container
+on any link. Its format, and the checks that its container must pass before
+a partition forwards it, are given in the Configuration packet section of
+the Interface, and the registers that it writes in the Registers section.
+No port of the block configures it, so you connect nothing for it on the
+chip.
 
-* The RTL is not frozen. Both levels have a first synthesis, which sets the
-  partition's outline, but none has been routed or signed off, so no GDS,
-  LEF, Liberty, netlist or SPEF of a final layout exists.
-* The floorplans, power grids and constraints of both levels are first
-  versions.
-* The scan chains are not stitched, so ``scan_out`` is driven low.
-* The trunk latencies, skew, idle power ratio and IR drop have not been
-  measured.
+
+Open items
+----------
+
+The list below stands as of sign-off runs signoff-link-3 (partition, on the
+layout of route-11) and signoff-top-2 (top, on the layout of top-1) and the
+project's checks of run checks-2. Figures are those of the named runs, and
+figures from the flow's extraction are estimates.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 52 30
+
+   * - Item
+     - State
+     - What it means for you
+   * - Sign-off verdicts
+     - The partition's whole run says OPEN (25 checks pass) and the top's
+       says FAIL (20 checks pass).
+     - Neither level is signed off.
+   * - Partition timing
+     - Setup -3.926 ns at func slow, through one net of 8.8 ns slew into a
+       clock gate enable. Hold -0.032 ns at func fast and -0.125 ns in shift
+       at fast, 78 pins over the slew limit and 21 over the capacitance
+       limit, on nets that the router took round the lower FIFO SRAM.
+     - The partition's Liberty arcs are those of this layout. Its
+       core-side timing is not met.
+   * - Partition antennas and clock slew
+     - 7 nets over the antenna ratio (worst 528 against 200), and one clock
+       pin at 251 ps against 150 ps at typical.
+     - The partition's GDS is not clean for the antenna rule.
+   * - Top routing and LVS
+     - 23 clock trunk nets near the root are open after the ECO, 2 TopMetal1
+       shorts to ``VSS`` at partitions 0 and 3, and 32 Metal5 minimum-area
+       faults on the trunk wiring. LVS shows the opens and one short of
+       ``VSS`` with two link reset nets.
+     - The top's GDS, netlist and SPEF are not a working layout.
+   * - Top timing and clocks
+     - Setup -0.586 ns at func slow (writer queue 3 to bank data), hold
+       -0.101 ns at func fast and -0.257 ns in shift at slow, clock-pin slew
+       337 ps on 26 pins, port-register skew 0.845 ns against 0.5 ns, 86 slew
+       and 33 capacitance pins over. The block skew of ``core_clk`` is
+       1.25 ns against 0.8 ns, and 7 of 16 trunk taps miss their plan by
+       more than 0.3 ns (estimate). The open trunk nets leave 23 nets
+       without full parasitics, so clock arrivals there are not reliable.
+     - The top's Liberty arcs and port budgets rest on clock arrivals that
+       are not final.
+   * - Top antennas and abstract
+     - 77 nets over the antenna ratio (worst 580 against 200). The top was
+       laid out with a partition LEF of an earlier run, whose obstructions
+       differ from the final one.
+     - The partition's abstract carries no antenna values, so nets into the
+       partitions are not held to the antenna rule at the top.
+   * - Scan
+     - One lockup latch of chain 40 is not opened by the low phase of the
+       clock before it, because delay cells went into the clock branches
+       after stitching. The shift simulation of the same netlist passes,
+       but it has no delays, so it does not show hold races in shift.
+     - Chain 40 is not shown to shift with the delays of the clock tree.
+   * - Flat timing and idle power
+     - Timing flat across both levels and the idle power ratio on the final
+       netlists both stop on the 23 partly annotated trunk nets, before any
+       figure. The idle ratio on the placed netlists is 8.49% against 18%
+       (estimate).
+     - No figure across the partition boundary is signed off.
+   * - Verification
+     - The rows of the Design review page marked not yet covered, the top's
+       reset sweep (link resets only, one clock phase), and one coverage
+       exclusion that rests on reading the RTL.
+     - None of these changes a port or a budget.
+   * - Hand-off parasitics
+     - ``make handoff`` on the databases of signoff-link-3 and
+       signoff-top-2 reads back every view, and its worst
+       slack equals sign-off's at the typical corner (within 5 ps), but not
+       at slow and fast: the partition's setup is -3.839 ns against
+       -3.926 ns at func slow and the top's -0.517 ns against -0.586 ns.
+       The flow's slow and fast SPEF files scale resistance and capacitance
+       by 1.11 and 0.89 (and the fast capacitance comes out at 0.80 of
+       nominal), while sign-off's scale only capacitance, by 1.12 and 0.88.
+       With sign-off's parasitics in their place every slack is within
+       7 ps.
+     - Until the flow's corner extraction agrees with sign-off's, the slow
+       and fast SPEF, and the Liberty views made from them, carry other
+       parasitics than sign-off's, and ``make handoff`` fails.

@@ -40,7 +40,8 @@ $(LINK_BUILD)/1_synth.v: $(LINK_RTL) flow/common/synth.tcl flow/mvr_link/config.
 	$(LINK_ENV) $(YOSYS) -c flow/common/synth.tcl > $(LINK_BUILD)/1_synth.log 2>&1 || (tail -20 $(LINK_BUILD)/1_synth.log; exit 1)
 	grep -E "cells$$|Chip area" $(LINK_BUILD)/synth_stat.txt | tail -2
 
-$(TOP_BUILD)/1_synth.v: $(TOP_RTL) $(LINK_PORTS) flow/common/synth.tcl flow/mvr_top/config.mk $(wildcard $(LINK_BUILD)/mvr_link_slow.lib)
+# The partition enters the top's synthesis as a black box, so its views do not change the netlist
+$(TOP_BUILD)/1_synth.v: $(TOP_RTL) $(LINK_PORTS) flow/common/synth.tcl flow/mvr_top/config.mk
 	mkdir -p $(TOP_BUILD)
 	$(TOP_ENV) $(YOSYS) -c flow/common/synth.tcl > $(TOP_BUILD)/1_synth.log 2>&1 || (tail -20 $(TOP_BUILD)/1_synth.log; exit 1)
 	cp $(TOP_BUILD)/1_synth.v $(TOP_BUILD)/synth.v

@@ -18,6 +18,7 @@ set start [clock seconds]
 note_design
 global_route -start_incremental
 repair_design -slew_margin 10 -cap_margin 10
+buffer_macro_outputs sg13g2_buf_4
 repair_timing -setup -setup_margin 0.03
 repair_timing -hold -hold_margin 0.03
 place_changed

@@ -82,6 +82,35 @@ proc unroute_touched {} {
     return [llength $nets]
 }
 
+# Give each macro output over its capacitance limit a buffer beside the pin. repair_design left an SRAM
+# read data pin over its limit (signoff-link-4), so these are found from the timer's report and buffered
+# here.
+proc buffer_macro_outputs {buffer} {
+    with_output_to_variable report {report_check_types -max_capacitance -violators}
+    set added 0
+    foreach line [split $report "\n"] {
+        if {![regexp {^(\S+/\S+)\s+[-\d.]+\s+[-\d.]+\s+[-\d.]+\s+\(VIOLATED\)} $line -> name]} {
+            continue
+        }
+        set pin [get_pins $name]
+        set inst [[ord::get_db_block] findInst [get_full_name [get_cells -of_objects $pin]]]
+        if {$inst eq "NULL" || ![[$inst getMaster] isBlock]} {
+            continue
+        }
+        set net [get_nets -of_objects $pin]
+        set loads {}
+        foreach load [get_pins -of_objects $net -filter "direction == input"] {
+            lappend loads $load
+        }
+        set iterm [$inst findITerm [get_property $pin lib_pin_name]]
+        lassign [$iterm getAvgXY] found x y
+        insert_buffer -buffer_cell $buffer -load_pins $loads -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]] \
+            -buffer_name macro_output_$added -net_name macro_output_${added}_net
+        incr added
+    }
+    puts "FLOW buffered $added macro outputs over their capacitance limit"
+}
+
 # Count the markers in a router report; a missing report counts as none only when the router wrote none
 proc router_markers {report_file} {
     if {![file exists $report_file]} {
@@ -93,18 +122,25 @@ proc router_markers {report_file} {
     return $count
 }
 
-# Extract the routed wires at each corner into SPEF files named PREFIX_slow.spef, PREFIX_fast.spef and
-# PREFIX.spef (nominal). The kit has one set of extraction rules; sign-off reads the slow corner about
-# 11% above it and the fast corner about 11% below (route-5), so the corner files scale it by that.
+# Extract the routed wires into PREFIX.spef (nominal), and write PREFIX_slow.spef and PREFIX_fast.spef
+# with its capacitance unit scaled by 1.12 and 0.88, which is how sign-off's corner files differ from its
+# nominal extraction. A second extraction with adjust_rc in the same session compounds the first one's
+# factors, so the corner files are written from the nominal one instead.
 proc extract_corners {prefix} {
     global platform
-    foreach {name factor} {"" 1.0 _slow 1.11 _fast 0.89} {
-        define_process_corner -ext_model_index 0 X
-        extract_parasitics -ext_model_file $platform/IHP_rcx_patterns.rules
-        if {$factor != 1.0} {
-            adjust_rc -res_factor $factor -cc_factor $factor -gndc_factor $factor
+    define_process_corner -ext_model_index 0 X
+    extract_parasitics -ext_model_file $platform/IHP_rcx_patterns.rules
+    write_spef $prefix.spef
+    set input [open $prefix.spef]
+    set text [read $input]
+    close $input
+    foreach {name factor} {_slow 1.12 _fast 0.88} {
+        if {![regsub -line {^\*C_UNIT\s+1\s+PF\s*$} $text "*C_UNIT $factor PF" scaled]} {
+            fail "no '*C_UNIT 1 PF' line in $prefix.spef"
         }
-        write_spef $prefix$name.spef
+        set output [open $prefix$name.spef w]
+        puts -nonewline $output $scaled
+        close $output
     }
 }
 
