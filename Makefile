@@ -12,10 +12,11 @@ help:
 	@echo "make model      the Murphi model of the buffer handshake (needs rumur)"
 	@echo "make cases      regenerate the bench inputs in tests/cases from the model"
 	@echo "make signoff    rebuild every level and run the whole sign-off"
+	@echo "make trunk-table TRUNK_RUN=NAME  write doc/trunk_taps.rst from the top's last clock check"
 
 -include flow/flow.mk
 include scripts/reset_sim.mk scripts/scan_sim.mk scripts/clock_check.mk scripts/flat_timing.mk \
-    scripts/idle_power.mk scripts/tm2_spacing.mk scripts/handoff.mk
+    scripts/idle_power.mk scripts/tm2_spacing.mk scripts/handoff.mk scripts/gate_enable_timing.mk
 
 # Run the partition's and the top's benches, mutants and coverage
 ci-link:
@@ -64,7 +65,7 @@ signoff:
 	$(SIGNOFF) run signoff/mvr_link.toml -j 4 --out $(SIGNOFF_OUT)/mvr_link || echo "signoff mvr_link" >> $(CHECKS_LOG)/failed
 	$(MAKE) -f flow/flow.mk top-final
 	$(SIGNOFF) run signoff/mvr_top.toml -j 4 --out $(SIGNOFF_OUT)/mvr_top || echo "signoff mvr_top" >> $(CHECKS_LOG)/failed
-	for check in reset-sim scan-sim link-clock-check top-clock-check flat-timing idle-power tm2-spacing tm2-spacing-selftest; do \
+	for check in reset-sim scan-sim link-clock-check top-clock-check gate-enable-timing flat-timing idle-power tm2-spacing tm2-spacing-selftest; do \
 	    echo "checks: $$check"; \
 	    $(MAKE) --no-print-directory $$check > $(CHECKS_LOG)/$$check.log 2>&1 && echo "checks: $$check PASS" || { echo "checks: $$check FAIL"; echo "$$check" >> $(CHECKS_LOG)/failed; }; \
 	done

@@ -284,64 +284,144 @@ rule (0.40 um lines at 0.42 um space on Metal5, 3.28 um at 3.28 um on
 TopMetal1). The tree builder works only below the taps, and each gated
 branch is balanced by buffers on its trunk.
 
-Every sink is planned at one latency L, 4.0 ns at the slow corner, which
-keeps 1.1 ns below the 5.1 ns insertion limit. A tap's planned latency is L
-less the mean insertion below it, as measured on balanced trees (1.1 ns
-inside a routed partition from its ``core_clk`` pin, 0.73 to 1.42 ns below
-the region taps). The plan is kept in ``flow/mvr_top/clock_plan.tcl``, which
-the clock tree stage reads.
+The middle of every sink's insertion span is planned at one latency L,
+4.0 ns at the slow corner. The clock tree stage derives each tap's planned
+latency from the trees it has built: L less the middle of the insertion
+span below the tap. For a region that span is measured on the balanced tree
+below its tap. For a partition it is the span that the partition's slow
+timing view gives its ``core_clk`` pin (its minimum and maximum clock tree
+paths, 0.79 and 0.96 ns in the view read for this plan). The stage writes
+the planned taps to ``trunk_plan.tcl`` in its build folder, and the taps are
+measured against that file. ``flow/mvr_top/clock_plan.tcl`` holds L, the
+region window and the padding tolerance, and names each tap's gate and pin.
 
 The clock tree stage builds the trunk before the tree builder runs. It
-places the root mux, a root buffer and the ten gates in the spine centre,
-lays a ``sg13g2_buf_16`` every 400 um along the spine from each gate (or from
-the root for the ungated columns) and a last buffer at the middle of the
-region's sinks, which is the tap. A partition's trunk ends above the
-partition, and its last buffer drives the ``core_clk`` pin over bank row A.
-Each trunk is then padded with delay cells next to its gate until the tap
-comes within 0.1 ns of its plan, and the trunk nets get the double-width,
-double-space rule. The tree builder works only on the nets below the taps.
+places the root mux, a root buffer and the ten gates in the spine centre.
+Each trunk starts with a ``sg13g2_buf_16`` launch buffer beside its gate (or
+below the root for the ungated columns), so that the gate's weak output
+drives a short wire only. A buffer follows every 400 um along the spine,
+and a last buffer at the middle of the region's sinks is the tap. A
+partition's trunk ends at the spine's edge above the partition, and its
+last buffer drives the ``core_clk`` pin across bank row A, since no row lies
+between that bank row and the partitions. The port net from the
+``core_clk`` pin to the root mux crosses bank row B and is a trunk net too.
 
-The tree builder times each gated net on its own, so sinks on a tap's own
-tree arrive up to 1 ns before those behind the region's local gates. After
-the tree is built, each gated tree's root buffer is moved beside its gate,
-and every leaf driver whose latest sink is more than 0.25 ns ahead of its
-region's 95th percentile gets a delay cell. A driver that also feeds the
-rest of the tree gives its own sinks a delay cell and a buffer instead. The
-partition's trees are balanced the same way from their clock pins.
+The tree builder works only on the nets below the taps. It times each gated
+net on its own, so sinks on a tap's own tree arrive up to 1 ns before those
+behind the region's local gates, and some leaves end far from their
+sinks. After the tree is built, each gated tree's root buffer is moved
+beside its gate, and clock pins over the slew limit get a leaf buffer
+beside them (see below). Each region is then balanced from its latest sink:
+every leaf driver whose latest sink is more than 0.35 ns ahead of the
+region's latest gets a delay cell, until the region's span fits the
+window. Balancing against the latest sink, rather than a percentile,
+bounds the whole span, because no sink is ever made earlier.
 
-=== ====== =================================================== ======= ================
-Tap Gate   Sinks                                               Planned Measured (estimate)
-=== ====== =================================================== ======= ================
-P2  link 2 ``u_link2`` ``core_clk`` pin                        2.90 ns 2.132 ns
-P0  link 0 ``u_link0`` ``core_clk`` pin                        2.90 ns 2.672 ns
-P3  link 3 ``u_link3`` ``core_clk`` pin                        2.90 ns 2.656 ns
-P1  link 1 ``u_link1`` ``core_clk`` pin                        2.90 ns 2.079 ns
-R   reader reader and pixel FIFO write side                    2.95 ns 2.775 ns
-B0  pair 0 SRAM clocks of banks 0 and 5, capture, pair select  2.75 ns 1.869 ns
-B1  pair 1 SRAM clocks of banks 1 and 6, capture, pair select  2.95 ns 2.633 ns
-B2  pair 2 SRAM clocks of banks 2 and 7, capture, pair select  2.95 ns 2.779 ns
-B3  pair 3 SRAM clocks of banks 3 and 8, capture, pair select  2.95 ns 2.718 ns
-B4  pair 4 SRAM clocks of banks 4 and 9, capture, pair select  2.80 ns 2.248 ns
-S0  none   crossbar and bank inputs of pair 0, queues above    3.25 ns 2.858 ns
-S1  none   crossbar and bank inputs of pair 1, queues above    2.85 ns 2.685 ns
-S2  none   crossbar and bank inputs of pair 2, queues above    2.60 ns 2.469 ns
-S3  none   crossbar and bank inputs of pair 3, queues above    2.60 ns 2.335 ns
-S4  none   crossbar and bank inputs of pair 4, queues above    2.90 ns 2.495 ns
-C   none   manager, configuration, synchronisers, gate enables 2.95 ns 2.802 ns
-=== ====== =================================================== ======= ================
+Each tap is then padded with delay cells between its gate and its launch
+buffer until it comes within 0.05 ns of its plan by the flow's estimate.
+The estimate gives the long clock wires the resistance and capacitance per
+um that the nominal extraction of run top-1 gave them, because the kit's
+clock figures suit short leaf nets only.
 
-The measured column is the late arrival at each tap at the slow corner on
-the routed top of run top-1, read by ``scripts/clock_check.sh`` with the
-flow's nominal extraction. It is an estimate, and an early one: 19 of the
-trunk nets have no parasitics in that extraction, so their wires count as
-no delay. Seven taps miss their plan by more than 0.3 ns.
+============================= ============== ================= =============================
+Wires                         Resistance     Capacitance       Source
+============================= ============== ================= =============================
+trunk nets                    1.05 ohm/um    0.130 fF/um       73 trunk nets of run top-1
+tree nets of 400 um and more  1.18 ohm/um    0.171 fF/um       57 tree nets of run top-1
+shorter tree nets             2.49 ohm/um    0.145 fF/um       the kit's clock estimate
+============================= ============== ================= =============================
+
+On run top-1's routed database the taps read 0.10 to 0.47 ns later with the
+kit's figures than its extraction gave, 0.0 to 0.2 ns earlier when
+estimated from the global routes, and between 0.08 ns earlier and 0.07 ns
+later with the figures above.
+
+The block's skew bar of 0.8 ns must hold the widest region, the tap errors
+of two taps and the partition's own spread. The budget below takes the two
+worst taps at opposite errors.
+
+========================================= ============ ==================================
+Item                                      Budget       Basis
+========================================= ============ ==================================
+region span after balancing               0.35 ns      balancing window
+partition span below its pin              0.18 ns      timing view, 0.79 to 0.96 ns
+tap against plan, by the flow's estimate  +/- 0.05 ns  padding tolerance
+estimate against extraction               +/- 0.08 ns  calibration on run top-1
+partition read by the clock check         +0.11 ns     see below
+two regions                               0.61 ns      0.35 + 2 x (0.05 + 0.08)
+a region and a partition                  0.64 ns      0.175 + 0.09 + 0.11 + 2 x 0.13
+========================================= ============ ==================================
+
+Either pair leaves at least 0.16 ns of the 0.8 ns bar for the changes that
+routing and the ECO bring. A region stays well inside its own bar of 0.6 ns,
+and the latest sink is planned near 4.4 ns, inside the 5.1 ns insertion
+limit. The partition's own clock check reads its sinks 0.90 to 1.08 ns below
+the pin, on the routed partition that the views were written from. It
+drives the pin from the SDC's driving cell, while the view counts from an
+ideal edge, so the top's clock check, which adds those figures to the pin's
+arrival, reads partition sinks about 0.11 ns later than the plan.
+
+Clock slew at the typical corner must stay within 150 ps, while the flow
+times the slow and fast corners only. In the kit's tables a chain of
+``sg13g2_buf_4``, ``buf_8`` or ``buf_16`` stages, each driving 0.01 to
+0.4 pF, settles at a typical transition 0.61 to 0.65 of its slow one, and
+``sg13g2_slgcp_1`` and the delay cells average 0.62 to 0.65. The tree
+is therefore built to a clock-path transition of 0.231 ns at the slow
+corner (150 ps over 0.65). A wire's own share of a pin's slew does not
+shrink at the typical corner, so each register, latch and macro clock pin
+is judged by an estimate of its typical slew: the driver's slow transition
+scaled by 0.65, with what the wire adds to it in quadrature. On run top-1's
+extraction that estimate flagged 40 registers against the 39 over 150 ps at
+typical, and missed none. A leaf buffer that feeds only clock pins and
+stands away from them is moved to their middle, and other pins over the
+limit get a buffer of their own beside them.
+
+Every cell pin on the trunk gets an ``sg13g2_antennanp`` diode beside it when
+the trunk is built, and each padding cell gets one as it is added. The
+trunk nets are kept from repair through global routing and the ECO, and
+``repair_antennas`` stops with ODB-0373 when it adds a diode to such a net
+(in a test on run top-1's global routes), so they cannot take one later. A
+partition's ``core_clk`` pin has no row within 600 um and no antenna figures
+in the partition's abstract, so it has no diode at the top.
+
+Each lockup latch is moved beside the register that launches into it before
+the tree is built, so that the tree builder puts both on one leaf. After
+balancing, a latch that lies on another leaf joins its register's leaf, and
+its scan wire to the next register is repeated every 600 um. In run top-1
+the tree builder gave the latch of chain 40, left halfway between its two
+registers, a cloned gate of its own behind a balancing delay cell, and the
+chain trace refused it.
+
+=== ====== ===================================================
+Tap Gate   Sinks
+=== ====== ===================================================
+P2  link 2 ``u_link2`` ``core_clk`` pin
+P0  link 0 ``u_link0`` ``core_clk`` pin
+P3  link 3 ``u_link3`` ``core_clk`` pin
+P1  link 1 ``u_link1`` ``core_clk`` pin
+R   reader reader and pixel FIFO write side
+B0  pair 0 SRAM clocks of banks 0 and 5, capture, pair select
+B1  pair 1 SRAM clocks of banks 1 and 6, capture, pair select
+B2  pair 2 SRAM clocks of banks 2 and 7, capture, pair select
+B3  pair 3 SRAM clocks of banks 3 and 8, capture, pair select
+B4  pair 4 SRAM clocks of banks 4 and 9, capture, pair select
+S0  none   crossbar and bank inputs of pair 0, queues above
+S1  none   crossbar and bank inputs of pair 1, queues above
+S2  none   crossbar and bank inputs of pair 2, queues above
+S3  none   crossbar and bank inputs of pair 3, queues above
+S4  none   crossbar and bank inputs of pair 4, queues above
+C   none   manager, configuration, synchronisers, gate enables
+=== ====== ===================================================
+
+The planned and measured latency of each tap follow.
+
+.. include:: trunk_taps.rst
 
 Column k of the spine lies under bank k, and each writer queue sits in the
-column where its partition's north pins arrive. The trunk lengths are
-Manhattan distances from the root in the spine centre. Every tap must come within 0.3 ns of its planned
-latency. Every register group below an ungated tap (writer queues, crossbar
-and bank input registers, manager, configuration) has its own local gate,
-because the idle ratio cannot be met otherwise.
+column where its partition's north pins arrive. Every tap must come within
+0.3 ns of its planned latency. Every register group below an ungated tap
+(writer queues, crossbar and bank input registers, manager, configuration)
+has its own local gate, because the idle ratio cannot be met otherwise.
 
 Regional gates
 ~~~~~~~~~~~~~~

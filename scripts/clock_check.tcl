@@ -1,4 +1,4 @@
-# Clock insertion, skew and tap check
+# Clock insertion, skew, tap and slew check
 
 source flow/common/setup.tcl
 package require json
@@ -7,6 +7,9 @@ package require json::write
 set started [clock seconds]
 set failures 0
 set misses {}
+set corner $::env(CLOCK_CORNER)
+set mode $::env(CLOCK_MODE)
+set full [expr {$::env(CLOCK_FULL) eq "1"}]
 
 proc stop {message} {
     puts "CLOCK FAIL $message"
@@ -37,6 +40,8 @@ set limits {
     pix_clk {insertion 2.7 region 0.5 block 0.5}
 }
 set tap_tolerance 0.3
+set slew_limit 0.150
+set slew_corner typ
 set scale [expr {[info exists ::env(CLOCK_LIMIT_SCALE)] ? $::env(CLOCK_LIMIT_SCALE) : 1.0}]
 if {![string is double -strict $scale] || $scale <= 0.0 || $scale > 1.0} {
     stop "CLOCK_LIMIT_SCALE must lie in (0, 1], not '$scale'"
@@ -46,6 +51,7 @@ if {$scale != 1.0} {
         dict map {name value} $figures {expr {$value * $scale}}
     }]
     set tap_tolerance [expr {$tap_tolerance * $scale}]
+    set slew_limit [expr {$slew_limit * $scale}]
     puts "CLOCK limits tightened to [expr {$scale * 100}]% for the self-test"
 }
 
@@ -57,15 +63,15 @@ proc limit_of {clock name} {
     return [dict get $limits $family $name]
 }
 
-# Read the layout and the functional constraints
+# Read the layout and the constraints of the mode
 set database $::env(CLOCK_DB)
 if {![file isfile $database]} {
     stop "no database $database"
 }
-puts "CLOCK reading $database"
+puts "CLOCK reading $database for the $corner corner in $mode mode"
 read_db $database
 source $::platform/setRC.tcl
-read_constraints func
+read_constraints $mode
 set clocks {}
 foreach clock [all_clocks] {
     if {![$clock is_virtual]} {
@@ -73,7 +79,7 @@ foreach clock [all_clocks] {
     }
 }
 if {![llength $clocks]} {
-    stop "no clock in flow/$design/func.sdc"
+    stop "no clock in flow/$design/$mode.sdc"
 }
 set_propagated_clock $clocks
 
@@ -98,6 +104,7 @@ puts "CLOCK timing updated at [elapsed]"
 # Leaves are clock pins with checks or clock-to-output arcs, and every clock pin of a hardened
 # partition, whose timing view may also carry arcs onward. A pin in stops is not entered.
 proc trace_clock {start {stops {}}} {
+    set pins {}
     set leaves {}
     set gates {}
     set drivers {}
@@ -116,6 +123,7 @@ proc trace_clock {start {stops {}}} {
             lappend reached $name
             continue
         }
+        lappend pins $pin
         set roles {}
         set onward {}
         foreach vertex [$pin vertices] {
@@ -156,7 +164,7 @@ proc trace_clock {start {stops {}}} {
         }
         lappend queue {*}$onward
     }
-    return [dict create leaves $leaves gates $gates drivers $drivers others $others reached $reached]
+    return [dict create pins $pins leaves $leaves gates $gates drivers $drivers others $others reached $reached]
 }
 
 # Return the edge that clocks a sink: that of its clock-to-output arcs, else of its checks
@@ -220,18 +228,22 @@ foreach inst [$block getInsts] {
     }
 }
 set sinks [dict create]
+set tree_pins [dict create]
+set clock_pins [dict create]
 set clock_drivers {}
 set stray 0
 foreach clock $clocks {
     set clock_name [get_name $clock]
-    set network [dict create leaves {} gates {} drivers {} others {}]
+    set network [dict create pins {} leaves {} gates {} drivers {} others {}]
     foreach source [get_property $clock sources] {
         set found [trace_clock [sta::find_pin [get_full_name $source]]]
-        foreach key {leaves gates drivers others} {
+        foreach key {pins leaves gates drivers others} {
             dict lappend network $key {*}[dict get $found $key]
         }
     }
-    foreach kind {leaves gates} {
+    dict set tree_pins $clock_name [dict get $network pins]
+    dict set clock_pins $clock_name [concat [dict get $network leaves] [dict get $network gates]]
+    foreach kind [expr {$full ? {leaves gates} : {}}] {
         foreach pin [dict get $network $kind] {
             set name [get_full_name $pin]
             set arrival [late_arrival $pin [expr {$kind eq "gates" ? "rise" : [active_edge $pin]}]]
@@ -246,8 +258,8 @@ foreach clock $clocks {
     }
     lappend clock_drivers {*}[lmap pin [dict get $network drivers] {get_full_name $pin}]
     incr stray [llength [dict get $network others]]
-    set count [expr {[dict exists $sinks $clock_name] ? [dict size [dict get $sinks $clock_name]] : 0}]
-    puts "CLOCK $clock_name reaches $count sinks, [llength [dict get $network drivers]] clock nets and [llength [dict get $network others]] loads that are not clock pins"
+    set count [llength [dict get $clock_pins $clock_name]]
+    puts "CLOCK $clock_name reaches $count clock pins, [llength [dict get $network drivers]] clock nets and [llength [dict get $network others]] loads that are not clock pins"
 }
 puts "CLOCK traced the clock networks at [elapsed]"
 
@@ -266,14 +278,22 @@ foreach inst [$block getInsts] {
     }
 }
 set clocked {}
-dict for {clock_name members} $sinks {
-    foreach name [dict keys $members] {
-        dict set clocked $name 1
+if {$full} {
+    dict for {clock_name members} $sinks {
+        foreach name [dict keys $members] {
+            dict set clocked $name 1
+        }
+    }
+} else {
+    dict for {clock_name members} $clock_pins {
+        foreach pin $members {
+            dict set clocked [get_full_name $pin] 1
+        }
     }
 }
 set unclocked [lsort [lmap name [dict keys $required] {expr {[dict exists $clocked $name] ? [continue] : $name}}]]
 if {[llength $unclocked]} {
-    miss "[llength $unclocked] sinks have no clock arrival, among them: [join [lrange $unclocked 0 9] {, }]"
+    miss "[llength $unclocked] sinks have no clock arrival in $mode mode, among them: [join [lrange $unclocked 0 9] {, }]"
 }
 
 # Fail where a clock net has no parasitics in the SPEF
@@ -287,13 +307,13 @@ if {$basis eq "SPEF"} {
         }
     }
     if {[llength $missing]} {
-        miss "[llength $missing] clock nets have no parasitics in $spef, among them: [join [lrange $missing 0 9] {, }]"
+        miss "[llength $missing] clock nets have no or partial parasitics in $spef, among them: [join [lrange $missing 0 9] {, }]"
     }
 }
 
 # Read each hardened partition's own figures, written by its run of this check
 set results {}
-foreach block_name [lsort -unique [dict values $hardened]] {
+foreach block_name [expr {$full ? [lsort -unique [dict values $hardened]] : {}}] {
     set file $::env(CLOCK_RESULT)
     if {![file isfile $file]} {
         stop "no clock result $file of $block_name (run this check on $block_name first)"
@@ -408,7 +428,7 @@ proc judge {clock_name region members skew_limit {misses {}}} {
 # Those leave out the SDC's driving cell, which sits before the first load on the port net,
 # because the top's arrival at the partition pin already counts the real driver.
 set output {}
-if {$design ne "mvr_top"} {
+if {$full && $design ne "mvr_top"} {
     foreach clock $clocks {
         set clock_name [get_name $clock]
         set members [expr {[dict exists $sinks $clock_name] ? [dict get $sinks $clock_name] : {}}]
@@ -440,7 +460,8 @@ if {$design ne "mvr_top"} {
 
 # Judge the top: core_clk by trunk tap and across the block, every other clock as one region
 set tap_rows {}
-if {$design eq "mvr_top"} {
+set tap_results {}
+if {$full && $design eq "mvr_top"} {
     set plan_file $::env(CLOCK_PLAN)
     set plan [interp create -safe]
     if {[catch {$plan eval [read [set channel [open $plan_file]]]} message]} {
@@ -449,6 +470,16 @@ if {$design eq "mvr_top"} {
     close $channel
     set taps [$plan eval {set core_taps}]
     interp delete $plan
+    dict for {tap entry} $taps {
+        foreach key {gate pin planned} {
+            if {![dict exists $entry $key]} {
+                stop "the trunk plan $plan_file gives tap $tap no $key"
+            }
+        }
+        if {![string is double -strict [dict get $entry planned]]} {
+            stop "the trunk plan $plan_file gives tap $tap the latency '[dict get $entry planned]'"
+        }
+    }
     puts "CLOCK trunk plan $plan_file with [dict size $taps] taps"
     set tap_pins [lmap {tap entry} $taps {dict get $entry pin}]
     set core_sinks [expr {[dict exists $sinks core_clk] ? [dict get $sinks core_clk] : {}}]
@@ -460,6 +491,8 @@ if {$design eq "mvr_top"} {
         set members {}
         if {$pin eq "NULL" || $pin eq ""} {
             lappend tap_rows [format "%-4s %-22s %10.3f %11s %10s  %-4s  %-8s  %s" $tap $pin_name $planned missing - - $basis "FAIL missing"]
+            lappend tap_results [dict create tap $tap pin $pin_name gate [dict get $entry gate] planned $planned \
+                measured - offset - below - verdict "FAIL missing"]
             incr failures
         } else {
             set found [trace_clock $pin [lsearch -all -inline -not -exact $tap_pins $pin_name]]
@@ -504,6 +537,8 @@ if {$design eq "mvr_top"} {
                 incr failures
             }
             lappend tap_rows [format "%-4s %-22s %10.3f %11s %10s  %-4s  %-8s  %s" $tap $pin_name $planned $measured $difference $below $basis $verdict]
+            lappend tap_results [dict create tap $tap pin $pin_name gate $gate planned $planned \
+                measured $measured offset $difference below $below verdict $verdict]
         }
         judge core_clk $tap $members [limit_of core_clk region]
     }
@@ -536,13 +571,58 @@ if {$design eq "mvr_top"} {
     }
 }
 
+# Read the late transition at every pin of each clock tree; the limit holds at clock pins at typical
+proc worse {worst slew name} {
+    return [expr {$slew > [lindex $worst 0] ? [list $slew $name] : $worst}]
+}
+
+set slew_rows {}
+set over {}
+set all_sinks {0.0 -}
+set all_tree {0.0 -}
+dict for {clock_name pins} $tree_pins {
+    set sink_names [dict create]
+    foreach pin [dict get $clock_pins $clock_name] {
+        dict set sink_names [get_full_name $pin] 1
+    }
+    set sink_worst {0.0 -}
+    set tree_worst {0.0 -}
+    foreach pin $pins {
+        set slew [get_property $pin slew_max]
+        if {![string is double -strict $slew]} {
+            stop "unparsed slew '$slew' at [get_full_name $pin]"
+        }
+        set name [get_full_name $pin]
+        set tree_worst [worse $tree_worst $slew $name]
+        if {[dict exists $sink_names $name]} {
+            set sink_worst [worse $sink_worst $slew $name]
+            if {$corner eq $slew_corner && $slew > $slew_limit + 1e-9} {
+                lappend over [list $slew $name]
+            }
+        }
+    }
+    set all_sinks [worse $all_sinks {*}$sink_worst]
+    set all_tree [worse $all_tree {*}$tree_worst]
+    lappend slew_rows [format "%-10s %10d %9.3f  %-50s %9d %9.3f  %s" $clock_name [dict size $sink_names] {*}$sink_worst \
+        [llength $pins] {*}$tree_worst]
+}
+set slew_verdict [expr {$corner ne $slew_corner ? "reported" : ([llength $over] ? "FAIL" : "PASS")}]
+if {[llength $over]} {
+    set over [lsort -real -decreasing -index 0 $over]
+    miss [format "%d clock pins over %.0f ps at %s in %s mode, worst %.0f ps at %s" [llength $over] [expr {$slew_limit * 1e3}] \
+        $corner $mode [expr {[lindex $over 0 0] * 1e3}] [lindex $over 0 1]]
+}
+puts "CLOCK read the clock-path slews at [elapsed]"
+
 # Print the tables
-puts ""
-puts "Insertion and skew at the slow corner: late arrivals from each clock's port, with the SDC's derates."
-puts "Skew counts leaves only (registers, latches, SRAM clock pins, partition sinks), and a clock gate is held to the insertion limit."
-puts [format "%-10s %-9s %6s %6s %8s %8s %8s %9s %10s  %-8s  %s" clock region sinks gates "min ns" "max ns" "skew ns" "limit ns" "skew limit" basis verdict]
-foreach row $rows {
-    puts $row
+if {$full} {
+    puts ""
+    puts "Insertion and skew at the slow corner: late arrivals from each clock's port, with the SDC's derates."
+    puts "Skew counts leaves only (registers, latches, SRAM clock pins, partition sinks), and a clock gate is held to the insertion limit."
+    puts [format "%-10s %-9s %6s %6s %8s %8s %8s %9s %10s  %-8s  %s" clock region sinks gates "min ns" "max ns" "skew ns" "limit ns" "skew limit" basis verdict]
+    foreach row $rows {
+        puts $row
+    }
 }
 if {[llength $tap_rows]} {
     puts ""
@@ -552,6 +632,18 @@ if {[llength $tap_rows]} {
         puts $row
     }
 }
+puts ""
+puts "Clock-path slew at the $corner corner in $mode mode: the late transition at each pin of the clock trees, in ns."
+puts [format "Clock pins are those of registers, latches, SRAMs, partitions and clock gates, held to %.3f ns at %s." $slew_limit $slew_corner]
+puts [format "%-10s %10s %9s  %-50s %9s %9s  %s" clock "clock pins" worst pin "tree pins" worst pin]
+foreach row $slew_rows {
+    puts $row
+}
+foreach entry [lrange $over 0 9] {
+    puts [format "CLOCK FAIL slew %.3f ns at %s" {*}$entry]
+}
+puts [format "CLOCK SLEW %s %s clock_pin_ns %.3f %s tree_pin_ns %.3f %s over %d %s" $corner $mode {*}$all_sinks {*}$all_tree \
+    [llength $over] $slew_verdict]
 puts ""
 foreach message $misses {
     puts "CLOCK FAIL $message"
@@ -564,7 +656,7 @@ if {$basis eq "estimate" || [llength [lsearch -all -inline -regexp $rows {  esti
 }
 
 # List every sink with its late arrival and tap
-if {[info exists ::env(CLOCK_SINKS)]} {
+if {$full && [info exists ::env(CLOCK_SINKS)]} {
     set channel [open $::env(CLOCK_SINKS) w]
     puts $channel "clock kind arrival_ns tap pin"
     dict for {clock_name members} $sinks {
@@ -603,10 +695,41 @@ if {[dict size $output]} {
         database_time [file mtime $database] \
         parasitics [json::write string [expr {$basis eq "SPEF" ? $spef : "estimate_parasitics -placement"}]] \
         basis [json::write string $basis] \
-        corner [json::write string slow] \
+        corner [json::write string $corner] \
         limit_scale $scale \
         verdict [json::write string $verdict] \
         clocks [json::write object {*}$clock_objects]]
+    close $channel
+    puts "CLOCK wrote $file"
+}
+
+# Write the tap figures for the trunk table
+if {[llength $tap_results]} {
+    set file $::env(CLOCK_TAPS)
+    file mkdir [file dirname $file]
+    set rows {}
+    foreach entry $tap_results {
+        set fields {}
+        dict for {key value} $entry {
+            lappend fields $key [expr {[string is double -strict $value] ? $value : [json::write string $value]}]
+        }
+        lappend rows [json::write object {*}$fields]
+    }
+    set channel [open $file w]
+    puts $channel [json::write object \
+        design [json::write string $design] \
+        database [json::write string $database] \
+        database_time [file mtime $database] \
+        parasitics [json::write string [expr {$basis eq "SPEF" ? $spef : "estimate_parasitics -placement"}]] \
+        basis [json::write string $basis] \
+        corner [json::write string $corner] \
+        mode [json::write string $mode] \
+        plan [json::write string $plan_file] \
+        tolerance $tap_tolerance \
+        limit_scale $scale \
+        verdict [json::write string $verdict] \
+        misses [json::write array {*}[lmap message $misses {json::write string $message}]] \
+        taps [json::write array {*}$rows]]
     close $channel
     puts "CLOCK wrote $file"
 }

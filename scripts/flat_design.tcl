@@ -1,5 +1,17 @@
 # Flat design of mvr_top with its partitions at gate level
 
+source scripts/parasitics.tcl
+
+# Fail unless the wrapper script has set every variable that the session reads
+proc require_env {prefix script names} {
+    foreach name $names {
+        if {![info exists ::env($name)]} {
+            puts "$prefix FAIL: $name is not set; run $script"
+            exit 1
+        }
+    }
+}
+
 proc fail {message} {
     puts "$::tag FAIL: $message"
     exit 1
@@ -100,32 +112,24 @@ proc read_parasitics {copies top_spef link_spef} {
     }
 }
 
-# Annotate the top's parasitics and each copy's own, and fail on a loaded driver left out
-proc annotate_flat {copies top_spef link_spef} {
+# Annotate the top's parasitics and each copy's own, and fail on a loaded driver left out.
+# An estimate goes on past such drivers, whose wires then count as no load and no delay.
+proc annotate_flat {copies top_spef link_spef {estimate 0}} {
     require_file $top_spef
     require_file $link_spef
     read_parasitics $copies $top_spef $link_spef
-    sta::redirect_string_begin
-    report_parasitic_annotation -report_unannotated
-    set annotation [split [sta::redirect_string_end] "\n"]
-    if {![regexp {^Found (\d+) unannotated drivers\.$} [lindex $annotation 0] -> missing]
-        || ![regexp {^Found (\d+) partially unannotated drivers\.$} [lindex $annotation [expr {$missing + 1}]] -> partial]} {
-        fail "unparsed parasitic annotation report: [lrange $annotation 0 2]"
+    if {[catch unannotated_drivers loaded]} {
+        fail $loaded
     }
-
-    # A driver whose net has no load needs no parasitics (unused SRAM outputs)
-    set loaded 0
-    foreach line [lrange $annotation 1 $missing] {
-        set net [get_nets -of_objects [get_pins [string trim $line]]]
-        if {[llength [get_pins -of_objects $net -filter direction==input]]} {
-            incr loaded
-            if {$loaded <= 5} {
-                puts "$::tag: no parasitics for [string trim $line]"
-            }
-        }
+    foreach driver [lrange $loaded 0 4] {
+        puts "$::tag: no or partial parasitics for $driver"
     }
-    if {$loaded || $partial} {
-        fail "$loaded loaded drivers have no parasitics and $partial have some"
+    if {[llength $loaded] && !$estimate} {
+        fail "[llength $loaded] loaded drivers have no or partial parasitics"
+    }
+    if {[llength $loaded]} {
+        puts "$::tag: [llength $loaded] loaded drivers have no or partial parasitics, so every figure is an estimate"
+        return
     }
     puts "$::tag: every loaded driver is annotated from $top_spef and $link_spef"
 }

@@ -4,9 +4,9 @@
 FLAT_TOP_NETLIST ?= build/mvr_top/final.v
 FLAT_LINK_NETLIST ?= build/mvr_link/final.v
 FLAT_JOBS ?= 3
-# The flow's extraction is nominal, and it stands in for each corner's here
-FLAT_TOP_SPEF ?= build/mvr_top/final.spef
-FLAT_LINK_SPEF ?= build/mvr_link/final.spef
+# Each session reads its corner's own extraction; CORNER stands for the corner
+FLAT_TOP_SPEF ?= build/mvr_top/final_CORNER.spef
+FLAT_LINK_SPEF ?= build/mvr_link/final_CORNER.spef
 
 .PHONY: flat-timing flat-timing-selftest
 

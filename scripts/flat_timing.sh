@@ -6,7 +6,7 @@ top_netlist=build/mvr_top/final.v
 link_netlist=build/mvr_link/final.v
 top_spef=build/mvr_top/final_CORNER.spef
 link_spef=build/mvr_link/final_CORNER.spef
-out=build/h_flat/timing
+out=build/flat_timing
 jobs=3
 estimate=0
 spef_given=0
@@ -14,6 +14,8 @@ selftest=0
 modes="func shift"
 corners="slow fast"
 STA=${STA:-sta}
+flat_tag=FLAT
+flat_options="--top-netlist --link-netlist --top-spef --link-spef --modes --corners --out --jobs"
 
 usage() {
     echo "usage: $0 [--top-netlist V] [--link-netlist V] [--top-spef SPEF] [--link-spef SPEF]"
@@ -21,32 +23,9 @@ usage() {
     echo "CORNER in a SPEF name stands for the session's corner."
 }
 
-while [ $# -gt 0 ]; do
-    case "$1" in
-        --top-netlist) top_netlist=$2; shift 2 ;;
-        --link-netlist) link_netlist=$2; shift 2 ;;
-        --top-spef) top_spef=$2; spef_given=1; shift 2 ;;
-        --link-spef) link_spef=$2; spef_given=1; shift 2 ;;
-        --modes) modes=$2; shift 2 ;;
-        --corners) corners=$2; shift 2 ;;
-        --out) out=$2; shift 2 ;;
-        --jobs) jobs=$2; shift 2 ;;
-        --estimate) estimate=1; shift ;;
-        --selftest) selftest=1; shift ;;
-        *) usage; echo "FLAT FAIL: unknown option $1"; exit 1 ;;
-    esac
-done
-
-if ! command -v "$STA" > /dev/null; then
-    echo "FLAT FAIL: no $STA on PATH"
-    exit 1
-fi
-for name in FLOW_HOME PDK_ROOT; do
-    if [ -z "${!name}" ]; then
-        echo "FLAT FAIL: $name is not set"
-        exit 1
-    fi
-done
+source "$(dirname "$0")/flat_options.sh"
+parse_flat_options "$@"
+require_flat_tools "$STA"
 mkdir -p "$out" || exit 1
 
 # Run one session, and fail it unless its last line gives its verdict

@@ -1,17 +1,13 @@
 # Flat timing across the levels
 
-foreach name {FLAT_MODE FLAT_CORNER FLAT_ESTIMATE FLAT_TOP_NETLIST FLAT_LINK_NETLIST FLAT_TOP_SPEF FLAT_LINK_SPEF FLAT_REPORT} {
-    if {![info exists ::env($name)]} {
-        puts "FLAT FAIL: $name is not set; run scripts/flat_timing.sh"
-        exit 1
-    }
-}
+source scripts/flat_design.tcl
+require_env FLAT scripts/flat_timing.sh {FLAT_MODE FLAT_CORNER FLAT_ESTIMATE FLAT_TOP_NETLIST FLAT_LINK_NETLIST
+    FLAT_TOP_SPEF FLAT_LINK_SPEF FLAT_REPORT}
 set mode $::env(FLAT_MODE)
 set corner $::env(FLAT_CORNER)
 set estimate $::env(FLAT_ESTIMATE)
 set tag "FLAT $mode $corner"
 set note [expr {$estimate ? " (estimate)" : ""}]
-source scripts/flat_design.tcl
 
 proc flat_main {} {
     global mode corner estimate tag note
@@ -21,7 +17,7 @@ proc flat_main {} {
     set copies [load_flat $corner $::env(FLAT_TOP_NETLIST) $::env(FLAT_LINK_NETLIST)]
     set parasitics [expr {!$estimate || $top_spef ne ""}]
     if {$parasitics} {
-        annotate_flat $copies $top_spef $link_spef
+        annotate_flat $copies $top_spef $link_spef $estimate
     }
 
     # The SDC's port budgets count from the built tree's mean arrival

@@ -7,36 +7,29 @@ link_netlist=build/mvr_link/final.v
 corner=slow
 top_spef=build/mvr_top/final_CORNER.spef
 link_spef=build/mvr_link/final_CORNER.spef
-out=build/h_flat/power
+plan=flow/mvr_top/clock_plan.tcl
+out=build/idle_power
+run=
 jobs=3
 estimate=0
+spef_given=0
 selftest=0
 limit_pct=18
 STA=${STA:-sta}
 YOSYS=${YOSYS:-yosys}
 VERILATOR=${VERILATOR:-verilator}
 PYTHON=${PYTHON_EXE:-python3}
+flat_tag=POWER
+flat_options="--top-netlist --link-netlist --top-spef --link-spef --corner --plan --out --run --jobs"
 
 usage() {
     echo "usage: $0 [--top-netlist V] [--link-netlist V] [--top-spef SPEF] [--link-spef SPEF] [--corner slow]"
-    echo "       [--out DIR] [--jobs N] [--estimate] [--selftest]"
+    echo "       [--plan TCL] [--out DIR] [--run NAME] [--jobs N] [--estimate] [--selftest]"
     echo "CORNER in a SPEF name stands for the corner."
 }
 
-while [ $# -gt 0 ]; do
-    case "$1" in
-        --top-netlist) top_netlist=$2; shift 2 ;;
-        --link-netlist) link_netlist=$2; shift 2 ;;
-        --top-spef) top_spef=$2; shift 2 ;;
-        --link-spef) link_spef=$2; shift 2 ;;
-        --corner) corner=$2; shift 2 ;;
-        --out) out=$2; shift 2 ;;
-        --jobs) jobs=$2; shift 2 ;;
-        --estimate) estimate=1; shift ;;
-        --selftest) selftest=1; shift ;;
-        *) usage; echo "POWER FAIL: unknown option $1"; exit 1 ;;
-    esac
-done
+source "$(dirname "$0")/flat_options.sh"
+parse_flat_options "$@"
 top_spef=${top_spef//CORNER/$corner}
 link_spef=${link_spef//CORNER/$corner}
 note=
@@ -50,18 +43,13 @@ fail() {
 }
 
 # Check tools and inputs
-for tool in "$STA" "$YOSYS" "$VERILATOR" "$PYTHON"; do
-    command -v "$tool" > /dev/null || fail "no $tool on PATH"
-done
-for name in FLOW_HOME PDK_ROOT; do
-    [ -n "${!name}" ] || fail "$name is not set"
-done
+require_flat_tools "$STA" "$YOSYS" "$VERILATOR" "$PYTHON"
 sram_models=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 cell_lib=$FLOW_HOME/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 bench=tb/top/mvr_top_tb.sv
 models=("$sram_models/RM_IHPSG13_1P_2048x64_c2_bm_bist.v" "$sram_models/RM_IHPSG13_1P_core_behavioral_bm_bist.v"
     "$sram_models/RM_IHPSG13_2P_256x32_c2_bm_bist.v" "$sram_models/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v")
-for file in "$top_netlist" "$link_netlist" "$top_spef" "$link_spef" "$cell_lib" "$bench" design.json "${models[@]}"; do
+for file in "$top_netlist" "$link_netlist" "$top_spef" "$link_spef" "$plan" "$cell_lib" "$bench" design.json "${models[@]}"; do
     [ -f "$file" ] || fail "no file $file"
 done
 period=$("$PYTHON" -c "import json; print(json.load(open('design.json'))['clocks'][0]['period_ns'])") \
@@ -224,13 +212,14 @@ dump_window() {
     echo "POWER dumped the $window window, $from to $to ns, into $saif in $(( $(date +%s) - start )) s"
 }
 
-# Run one power session and print its standard-cell power
+# Run one power session, which writes the window's groups, and print its standard-cell power
 power_session() {
     local window=$1 saif=$2 netlist=$3
     local log=$out/power_$window.log
+    rm -f "$out/groups_$window.txt"
     POWER_WINDOW=$window POWER_CORNER=$corner POWER_ESTIMATE=$estimate POWER_SAIF=$saif \
         POWER_SCOPE=power_dump/bench/dut POWER_TOP_NETLIST=$top_netlist POWER_LINK_NETLIST=$netlist \
-        POWER_TOP_SPEF=$top_spef POWER_LINK_SPEF=$link_spef \
+        POWER_TOP_SPEF=$top_spef POWER_LINK_SPEF=$link_spef POWER_PLAN=$plan POWER_GROUPS=$out/groups_$window.txt \
         "$STA" -no_init -no_splash -threads 1 -exit scripts/idle_power.tcl > "$log" 2>&1
     local status=$?
     grep -E "^POWER " "$log"
@@ -240,22 +229,35 @@ power_session() {
     fi
 }
 
-# Compare the two windows against the limit
+# Run two steps side by side, each into its own output, then show both and fail if either failed.
+# Each step is a command and its arguments, and the two are given as: OUT1 STEP1... -- OUT2 STEP2...
+side_by_side() {
+    local first=() second=() first_out second_out first_status second_status
+    first_out=$1
+    shift
+    while [ $# -gt 0 ] && [ "$1" != -- ]; do
+        first+=("$1")
+        shift
+    done
+    shift
+    second_out=$1
+    shift
+    second=("$@")
+    "${first[@]}" > "$first_out" &
+    local first_pid=$!
+    "${second[@]}" > "$second_out"
+    second_status=$?
+    wait $first_pid
+    first_status=$?
+    cat "$first_out" "$second_out"
+    [ $first_status -eq 0 ] && [ $second_status -eq 0 ]
+}
+
+# Compare the two windows against the limit, and write the table of both
 verdict() {
-    local idle_log=$1 full_log=$2
-    local idle full
-    idle=$(sed -n 's/^POWER [a-z_]* standard_cell_mw \([0-9.]*\)$/\1/p' "$idle_log")
-    full=$(sed -n 's/^POWER [a-z_]* standard_cell_mw \([0-9.]*\)$/\1/p' "$full_log")
-    [ -n "$idle" ] && [ -n "$full" ] || fail "no standard-cell power in $idle_log or $full_log"
-    awk -v idle="$idle" -v full="$full" -v limit="$limit_pct" -v note="$note" 'BEGIN {
-        ratio = 100.0 * idle / full
-        printf "POWER idle %.4f mW over full load %.4f mW = %.2f%% (limit %g%%)%s\n", idle, full, ratio, limit, note
-        if (ratio > limit) {
-            printf "POWER FAIL: the idle ratio %.2f%% is over %g%%%s\n", ratio, limit, note
-            exit 1
-        }
-        printf "POWER PASS: the idle ratio %.2f%% is within %g%%%s\n", ratio, limit, note
-    }'
+    "$PYTHON" scripts/power_table.py --idle "$1" --full "$2" --limit "$limit_pct" --estimate "$estimate" \
+        --top-netlist "$top_netlist" --link-netlist "$link_netlist" --top-spef "$top_spef" --link-spef "$link_spef" \
+        --corner "$corner" --run "$run" --table "$3"
 }
 
 start=$(date +%s)
@@ -268,14 +270,22 @@ if [ $selftest -eq 1 ]; then
     mkdir -p "$out/selftest"
     missed=0
     echo "POWER selftest: the full load's activity in both windows"
-    ( power_session same_idle "$out/full_load.saif" "$link_netlist" > "$out/selftest/same_idle.out" ) &
-    power_session same_full "$out/full_load.saif" "$link_netlist" > "$out/selftest/same_full.out"
-    wait
-    if verdict "$out/power_same_idle.log" "$out/power_same_full.log" > "$out/selftest/same.out"; then
+    side_by_side "$out/selftest/same_idle.out" power_session same_idle "$out/full_load.saif" "$link_netlist" \
+        -- "$out/selftest/same_full.out" power_session same_full "$out/full_load.saif" "$link_netlist" > /dev/null
+    if verdict "$out/groups_same_idle.txt" "$out/groups_same_full.txt" "$out/selftest/same.rst" > "$out/selftest/same.out"; then
         echo "POWER selftest: the check passed an idle window as busy as the full load"
+        missed=1
+    elif ! grep -qE "^POWER FAIL: the idle ratio 100\.00% is over" "$out/selftest/same.out"; then
+        echo "POWER selftest: the check failed, but not on a ratio of 100%"
         missed=1
     fi
     grep -E "^POWER (idle|FAIL|PASS)" "$out/selftest/same.out"
+    echo "POWER selftest: a window without its groups"
+    if verdict "$out/groups_same_idle.txt" "$out/selftest/no_such_groups.txt" "$out/selftest/none.rst" > "$out/selftest/none.out"; then
+        echo "POWER selftest: the check passed without the full load's groups"
+        missed=1
+    fi
+    grep -E "^POWER FAIL" "$out/selftest/none.out"
     echo "POWER selftest: a missing partition netlist"
     if power_session missing "$out/full_load.saif" "$out/selftest/no_such_netlist.v" > "$out/selftest/missing.out"; then
         echo "POWER selftest: the check ran without the partition netlist"
@@ -283,29 +293,16 @@ if [ $selftest -eq 1 ]; then
     fi
     grep -E "FAIL" "$out/selftest/missing.out"
     [ $missed -eq 0 ] || fail "the selftest missed a bad input"
-    echo "POWER PASS: the selftest fails equal activity in both windows and a missing netlist$note"
+    echo "POWER PASS: the selftest fails equal activity in both windows, a missing window and a missing netlist$note"
     exit 0
 fi
 
-# Dump both windows side by side
-dump_window idle "$idle_start_ns" "$idle_end_ns" > "$out/dump_idle.out" &
-idle_pid=$!
-dump_window full_load "$full_load_start_ns" "$full_load_end_ns" > "$out/dump_full_load.out"
-full_status=$?
-wait $idle_pid
-idle_status=$?
-cat "$out/dump_idle.out" "$out/dump_full_load.out"
-[ $idle_status -eq 0 ] && [ $full_status -eq 0 ] || fail "a window's activity is missing"
-
-# Work out both windows' power side by side
-power_session idle "$out/idle.saif" "$link_netlist" > "$out/power_idle.out" &
-idle_pid=$!
-power_session full_load "$out/full_load.saif" "$link_netlist" > "$out/power_full_load.out"
-full_status=$?
-wait $idle_pid
-idle_status=$?
-cat "$out/power_idle.out" "$out/power_full_load.out"
-[ $idle_status -eq 0 ] && [ $full_status -eq 0 ] || fail "a power session failed"
-
+# Dump both windows, then work out their power, side by side
+side_by_side "$out/dump_idle.out" dump_window idle "$idle_start_ns" "$idle_end_ns" \
+    -- "$out/dump_full_load.out" dump_window full_load "$full_load_start_ns" "$full_load_end_ns" \
+    || fail "a window's activity is missing"
+side_by_side "$out/power_idle.out" power_session idle "$out/idle.saif" "$link_netlist" \
+    -- "$out/power_full_load.out" power_session full_load "$out/full_load.saif" "$link_netlist" \
+    || fail "a power session failed"
 echo "POWER ran in $(( $(date +%s) - start )) s"
-verdict "$out/power_idle.log" "$out/power_full_load.log"
+verdict "$out/groups_idle.txt" "$out/groups_full_load.txt" "$out/idle_power.rst"

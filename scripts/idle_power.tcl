@@ -1,22 +1,55 @@
 # Standard-cell power of one workload window
 
-foreach name {POWER_WINDOW POWER_CORNER POWER_ESTIMATE POWER_SAIF POWER_SCOPE POWER_TOP_NETLIST POWER_LINK_NETLIST POWER_TOP_SPEF POWER_LINK_SPEF} {
-    if {![info exists ::env($name)]} {
-        puts "POWER FAIL: $name is not set; run scripts/idle_power.sh"
-        exit 1
-    }
-}
+source scripts/flat_design.tcl
+require_env POWER scripts/idle_power.sh {POWER_WINDOW POWER_CORNER POWER_ESTIMATE POWER_SAIF POWER_SCOPE POWER_TOP_NETLIST
+    POWER_LINK_NETLIST POWER_TOP_SPEF POWER_LINK_SPEF POWER_PLAN POWER_GROUPS}
 set window $::env(POWER_WINDOW)
 set estimate $::env(POWER_ESTIMATE)
 set tag "POWER $window"
 set note [expr {$estimate ? " (estimate)" : ""}]
-source scripts/flat_design.tcl
+
+# Collect the instances that a clock pin reaches through the clock network, down to the clock pins of registers
+proc clock_fanout {start} {
+    set found [dict create]
+    set seen [dict create]
+    set queue [list $start]
+    for {set index 0} {$index < [llength $queue]} {incr index} {
+        set pin [lindex $queue $index]
+        set name [get_full_name $pin]
+        if {[dict exists $seen $name]} {
+            continue
+        }
+        dict set seen $name 1
+        set instance [$pin instance]
+        if {$instance ne "NULL"} {
+            dict set found [get_full_name $instance] 1
+        }
+        foreach vertex [$pin vertices] {
+            set edges [$vertex out_edge_iterator]
+            while {[$edges has_next]} {
+                set edge [$edges next]
+                set role [$edge role]
+                if {$role eq "wire" || ($role eq "combinational" && ![$edge is_disabled_constant] && [sta::is_clock [$edge to_pin]])} {
+                    lappend queue [$edge to_pin]
+                }
+            }
+            $edges finish
+        }
+    }
+    return $found
+}
+
+# Name the clocks of a set of pins: one clock, several, or none
+proc clock_name {clocks} {
+    set names [lsort -unique [lmap clock $clocks {get_name $clock}]]
+    return [expr {[llength $names] == 1 ? [lindex $names 0] : ([llength $names] ? "several" : "none")}]
+}
 
 proc power_main {} {
     global window estimate tag note
 
     set copies [load_flat $::env(POWER_CORNER) $::env(POWER_TOP_NETLIST) $::env(POWER_LINK_NETLIST)]
-    annotate_flat $copies $::env(POWER_TOP_SPEF) $::env(POWER_LINK_SPEF)
+    annotate_flat $copies $::env(POWER_TOP_SPEF) $::env(POWER_LINK_SPEF) $estimate
 
     # Take clocks and loads from the functional constraints
     if {!$estimate} {
@@ -91,6 +124,83 @@ proc power_main {} {
     if {$total <= 0.0} {
         fail "no standard-cell power"
     }
+
+    # Find the regions below the regional gates that the trunk plan names
+    set plan [interp create -safe]
+    if {[catch {$plan eval [read_text $::env(POWER_PLAN)]} message]} {
+        fail "reading the trunk plan $::env(POWER_PLAN): $message"
+    }
+    set regional [dict create]
+    dict for {tap entry} [$plan eval {set core_taps}] {
+        set gate [dict get $entry gate]
+        if {$gate eq "none"} {
+            continue
+        }
+        set output [get_pins -quiet [list $gate/GCLK]]
+        if {![llength $output]} {
+            fail "the trunk plan's gate $gate of tap $tap has no GCLK pin in the flat design"
+        }
+        set regional [dict merge $regional [clock_fanout $output]]
+    }
+    interp delete $plan
+    puts "$tag: [dict size $regional] instances lie below the regional gates, the gates included"
+
+    # Sort every other cell by kind (clock tree, register, logic), clock domain and region, as the groups above do
+    set registers [dict create]
+    foreach cell [all_registers -cells] {
+        dict set registers [get_full_name $cell] 1
+    }
+    set parts [dict create]
+    foreach cell [get_cells -hierarchical * -filter is_hierarchical==0] {
+        if {[get_property $cell ref_name] in $::macros} {
+            continue
+        }
+        set name [get_full_name $cell]
+        set outputs [get_pins -quiet -of_objects $cell -filter "direction == output"]
+        set clock_outputs [lsearch -all -inline -not [lmap pin $outputs {expr {[sta::is_clock $pin] ? $pin : ""}}] {}]
+        if {[llength $clock_outputs]} {
+            set kind clock_tree
+            set domain [clock_name [concat {*}[lmap pin $clock_outputs {get_property $pin clocks}]]]
+        } elseif {[dict exists $registers $name]} {
+            set kind register
+            set domain [clock_name [concat {*}[lmap pin [get_pins -of_objects $cell -filter "direction == input"] {get_property $pin clocks}]]]
+        } else {
+            set kind logic
+            set domain [clock_name [concat {*}[lmap pin $outputs {get_property $pin clock_domains}]]]
+        }
+        set region [expr {$kind ne "logic" && [dict exists $regional $name] ? "regional" : "other"}]
+        set key [list $kind $domain $region]
+        set figures [sta::instance_power $cell $scene]
+        if {![dict exists $parts $key]} {
+            dict set parts $key {0.0 0.0 0.0 0.0 0}
+        }
+        dict set parts $key [lmap sum [dict get $parts $key] part [concat $figures 1] {expr {$sum + $part}}]
+    }
+
+    # Hold the sorted cells to the design's groups, so that no cell is counted twice or lost
+    foreach {kind first} {register 4 logic 8 clock_tree 12} {
+        set sum 0.0
+        dict for {key figures} $parts {
+            if {[lindex $key 0] eq $kind} {
+                set sum [expr {$sum + [lindex $figures 3]}]
+            }
+        }
+        set group [lindex $groups [expr {$first + 3}]]
+        puts [format "%s: %s cells %.4f mW, group %.4f mW" $tag $kind [expr {$sum * 1e3}] [expr {$group * 1e3}]]
+        if {abs($sum - $group) > 1e-3 * $total + 1e-12} {
+            fail "the $kind cells add up to [format %.4f [expr {$sum * 1e3}]] mW, not to the group's [format %.4f [expr {$group * 1e3}]] mW"
+        }
+    }
+
+    # Write the window's figures in W for the table
+    set stream [open $::env(POWER_GROUPS) w]
+    puts $stream [format "total %.9e %.9e %.9e %.9e" $internal $switching $leakage $total]
+    puts $stream [format "srams %d %.9e" $sram_count $srams]
+    dict for {key figures} $parts {
+        puts $stream [format "part %s %s %s %.9e %.9e %.9e %.9e %d" {*}$key {*}$figures]
+    }
+    close $stream
+    puts "$tag: wrote the groups of the window to $::env(POWER_GROUPS)"
     puts [format "%s standard_cell_mw %.6f" $tag [expr {$total * 1e3}]]
 }
 

@@ -7,7 +7,8 @@ SCAN_SIM_ENV = SCAN_BUILD=$(SCAN_BUILD) LINK_BUILD=$(LINK_BUILD) TOP_BUILD=$(TOP
 
 .PHONY: scan-sim
 
-# Flush every chain of the partition and of the flat top, then prove that faults are caught
+# Flush every chain of the partition and of the flat top, at zero delay and with the routed layouts' delays
+# at the fast and the slow corner (final_fast.spef, final_slow.spef), then prove that faults are caught
 scan-sim:
 	$(SCAN_SIM_ENV) scripts/scan_sim.sh link
 	$(SCAN_SIM_ENV) scripts/scan_sim.sh top

@@ -145,6 +145,116 @@ simulate() {
     [ "$(grep -E '^SHIFT (PASS|FAIL)' "$folder/sim.log")" = "SHIFT PASS" ]
 }
 
+# Write one level's netlist, with its instances renamed for Icarus, and its shift-path delays at a corner
+# from the layout's own extraction of that corner
+write_delays() {
+    local design=$1 database=$2 corner=$3 folder=$4 macros=$5 blocks=${6:-} block_build=${7:-}
+    local spef
+    spef=$(dirname "$database")/final_$corner.spef
+    mkdir -p "$folder"
+    DESIGN=$design BUILD=$(dirname "$database") THREADS=1 CORNERS=$corner MACROS=$macros BLOCKS=$blocks \
+        BLOCK_BUILD_mvr_link=$block_build SCAN_CORNER=$corner SCAN_DB=$database SCAN_SPEF=$spef \
+        SCAN_MAP=$folder/$design.map SCAN_KEEP=$folder/$design.keep SCAN_NETLIST=$folder/$design.v \
+        SCAN_SDF=$folder/${design}_full.sdf \
+        openroad -no_init -no_splash -threads 1 -exit scripts/scan_sdf.tcl > "$folder/$design.sdf.log" 2>&1
+    grep -E "^SCAN" "$folder/$design.sdf.log"
+    if [ "$(tail -1 "$folder/$design.sdf.log")" != "SDF PASS" ]; then
+        echo "SCAN FAIL: no $corner delays for $design (see $folder/$design.sdf.log)"
+        return 1
+    fi
+    python3 scripts/scan_sdf.py --sdf "$folder/${design}_full.sdf" --keep "$folder/$design.keep" \
+        --out "$folder/$design.sdf" | tee "$folder/$design.sdf.counts"
+}
+
+# Run a delay simulation at the fast and at the slow corner side by side, each a function given its corner
+both_corners() {
+    local step=$1 where=$2 design=$3 corner status=0
+    for corner in fast slow; do
+        mkdir -p "$where/$corner"
+        ("$step" "$corner" > "$where/$corner/run.out" 2>&1; echo $? > "$where/$corner/status") &
+    done
+    wait
+    for corner in fast slow; do
+        echo "SCAN with $corner delays:"
+        cat "$where/$corner/run.out"
+        [ "$(cat "$where/$corner/status")" = 0 ] || status=1
+    done
+    unseen "$where/slow/$design.sdf.counts" "${4:-}"
+    return $status
+}
+
+# Shift every chain in Icarus with the delays annotated, each SDF given as SCOPE=FILE after the netlists
+delay_sim() {
+    local bench=$1 folder=$2 lengths=$3 corner=$4
+    shift 4
+    local netlists=() annotations=() item
+    for item in "$@"; do
+        case "$item" in
+            *=*) annotations+=("$item") ;;
+            *) netlists+=("$item") ;;
+        esac
+    done
+    {
+        echo '`timescale 1ns/1ps'
+        echo "module scan_delay;"
+        echo "    $bench bench ();"
+        echo "    initial begin"
+        for item in "${annotations[@]}"; do
+            echo "        \$sdf_annotate(\"${item#*=}\", ${item%%=*});"
+        done
+        echo "    end"
+        echo "endmodule"
+    } > "$folder/scan_delay.v"
+    [ -s "$lengths" ] || { echo "SCAN FAIL: no chain lengths $lengths"; return 1; }
+    local cells=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
+    echo "SCAN building $bench with $corner delays in Icarus"
+    if ! iverilog -g2012 -gspecify -ginterconnect -T max -s scan_delay -o "$folder/shift.vvp" \
+        "$cells/sg13g2_udp.v" "$cells/sg13g2_stdcell.v" "$work/models/srams.v" "${netlists[@]}" \
+        "$root/tb/scan/scan_shift_check.sv" "$root/tb/scan/$bench.sv" "$folder/scan_delay.v" > "$folder/build.log" 2>&1; then
+        grep -iE "error" "$folder/build.log" | head -5
+        echo "SCAN FAIL: $bench does not build in Icarus (see $folder/build.log)"
+        return 1
+    fi
+    local start
+    start=$(date +%s)
+    timeout 3600 vvp -n "$folder/shift.vvp" +lengths="$lengths" > "$folder/sim.log" 2>&1
+    echo "SCAN $corner delay simulation ran in $(($(date +%s) - start)) s"
+    grep -E "^(SCAN|SHIFT)" "$folder/sim.log" | grep -v ": bit "
+    if grep -qE "SDF ERROR|SDF WARNING|VPI error|^Error" "$folder/sim.log"; then
+        grep -E "SDF ERROR|SDF WARNING|VPI error|^Error" "$folder/sim.log" | head -5
+        echo "SCAN FAIL: Icarus did not annotate every delay (see $folder/sim.log)"
+        return 1
+    fi
+    if ! grep -qE "^SHIFT (PASS|FAIL)" "$folder/sim.log"; then
+        tail -3 "$folder/sim.log"
+        echo "SCAN FAIL: $bench gave no verdict with $corner delays (see $folder/sim.log)"
+        return 1
+    fi
+    [ "$(grep -E '^SHIFT (PASS|FAIL)' "$folder/sim.log")" = "SHIFT PASS" ]
+}
+
+# Say what the delay simulations leave unseen, with the counts of the last SDF
+unseen() {
+    local counts=$1
+    if [ ! -s "$counts" ]; then
+        echo "SCAN no delays were written, so no delay simulation ran"
+        return
+    fi
+    echo "SCAN the delay simulations do not see:"
+    echo "SCAN   setup, hold and width checks, which Icarus ignores ($(sed -n 's/.*, timing checks \([0-9]*\).*/\1/p' "$counts") in the last SDF);"
+    echo "SCAN     a violation shows only where the annotated delays let the wrong bit through"
+    echo "SCAN   on-chip variation: each arc has one delay of its corner, without the SDC's early and late derates"
+    echo "SCAN   state-dependent delays: $(sed -n 's/.*, conditional arcs \([0-9]*\).*/\1/p' "$counts") conditional arcs give way to each cell's unconditional arc"
+    echo "SCAN   $(sed -n 's/.*cells left out \([0-9]*\), wires \([0-9]*\), wires left out \([0-9]*\).*/\1 cells and \3 wires/p' "$counts") off the shift path, which keep no delay:"
+    echo "SCAN     functional logic, which drives only data pins that scan enable deselects and gate enables that it overrides"
+    echo "SCAN   scan enable, scan mode and the resets, which are held from time zero, so their own timing is not simulated"
+    echo "SCAN   the SRAMs, which are empty shells, and the capture cycle, since scan enable never falls"
+    echo "SCAN   slews: each delay is that of the timing run, and pulses shorter than a cell's delay are filtered"
+    if [ -n "${2:-}" ]; then
+        echo "SCAN   $2"
+    fi
+}
+
 # Check one partition netlist or database
 check_link() {
     local database=$1 folder=$2 stitch_log=$3 result=0
@@ -156,7 +266,7 @@ check_link() {
     return $result
 }
 
-for tool in openroad yosys verilator; do
+for tool in openroad yosys verilator iverilog vvp python3; do
     command -v $tool > /dev/null || stop "$tool is not on PATH"
 done
 [ -n "${FLOW_HOME:-}" ] && [ -n "${PDK_ROOT:-}" ] || stop "FLOW_HOME and PDK_ROOT must be set"
@@ -172,9 +282,17 @@ case "$mode" in
         mkdir -p "$folder/sim"
         take_stitch_log "$database" "$folder/stitch.log"
         make_models
-        if check_link "$database" "$folder" "$folder/stitch.log"; then
-            finish pass
-        fi
+        result=0
+        check_link "$database" "$folder" "$folder/stitch.log" || result=1
+
+        # Shift again with the routed layout's delays at the fast and the slow corner
+        link_corner() {
+            write_delays mvr_link "$database" "$1" "$folder/delay/$1" "$link_macros" \
+                && delay_sim mvr_link_scan_tb "$folder/delay/$1" "$folder/mvr_link.lengths" "$1" \
+                    "$folder/delay/$1/mvr_link.v" "bench.dut=$folder/delay/$1/mvr_link.sdf"
+        }
+        both_corners link_corner "$folder/delay" mvr_link || result=1
+        [ $result -eq 0 ] && finish pass
         finish fail
         ;;
     top)
@@ -201,6 +319,19 @@ case "$mode" in
         [ -s "$folder/mvr_top.v" ] && [ -s "$folder/link/mvr_link.v" ] || stop "the netlists were not written"
         simulate mvr_top_scan_tb "$folder/sim" "$folder/mvr_top.lengths" \
             "$folder/link/mvr_link.v" "$folder/mvr_top.v" || result=1
+
+        # Shift again with the routed layouts' delays, each partition copy with the partition's own
+        top_corner() {
+            local delays=$folder/delay/$1
+            write_delays mvr_link "$link_database" "$1" "$delays/link" "$link_macros" \
+                && write_delays mvr_top "$database" "$1" "$delays" "$top_macros" mvr_link "$(dirname "$link_database")" \
+                && delay_sim mvr_top_scan_tb "$delays" "$folder/mvr_top.lengths" "$1" "$delays/link/mvr_link.v" \
+                    "$delays/mvr_top.v" "bench.dut=$delays/mvr_top.sdf" "bench.dut.u_link0=$delays/link/mvr_link.sdf" \
+                    "bench.dut.u_link1=$delays/link/mvr_link.sdf" "bench.dut.u_link2=$delays/link/mvr_link.sdf" \
+                    "bench.dut.u_link3=$delays/link/mvr_link.sdf"
+        }
+        both_corners top_corner "$folder/delay" mvr_top \
+            "inside each partition copy, the delays of the partition's own timing run, with input slews from its SDC" || result=1
         [ $result -eq 0 ] && finish pass
         finish fail
         ;;
@@ -220,6 +351,46 @@ case "$mode" in
         take "$database" "$folder/clean" mvr_link
         trace mvr_link "$taken" "$folder/clean" "$folder/stitch.log" "$link_macros" > /dev/null \
             || stop "the clean partition does not pass its trace (see $folder/clean/mvr_link.trace.log)"
+        caught=0
+        count=0
+
+        # Delay one flop's clock by 5 ns, which lets the bit before it through in the same edge, so that
+        # its chain must come out one flop short; the delays must also be refused without their SPEF
+        echo "SCAN fault delay"
+        count=$((count + 1))
+        delays=$folder/delay
+        chain_flop=$(awk '$1 == 0 && $2 == "flop" { if (++n == 10) { gsub(/^\{|\}$/, "", $3); print $3; exit } }' \
+            "$folder/clean/mvr_link.members")
+        chain_length=$((16#$(head -n 1 "$folder/clean/mvr_link.lengths")))
+        shift_result="not run"
+        if write_delays mvr_link "$database" slow "$delays" "$link_macros" > "$delays.out" 2>&1; then
+            spoiled=$(awk -v name="${chain_flop//\\/\\\\}" '$2 == name { print $1 }' "$delays/mvr_link.map")
+            [ -n "$spoiled" ] || spoiled=$chain_flop
+            python3 scripts/scan_sdf.py --sdf "$delays/mvr_link_full.sdf" --keep "$delays/mvr_link.keep" \
+                --out "$delays/spoiled.sdf" --spoil "$spoiled/CLK" 5.0 \
+                && delay_sim mvr_link_scan_tb "$delays" "$folder/clean/mvr_link.lengths" slow "$delays/mvr_link.v" \
+                    "bench.dut=$delays/spoiled.sdf" | grep -E "FAIL|chain 0:"
+            shift_result=$(verdict "$delays/sim.log" SHIFT)
+            grep -qE "^SCAN chain 0: expected $chain_length, head after $((chain_length - 1)) cycles" "$delays/sim.log" \
+                || shift_result="$shift_result without chain 0 one flop short"
+        fi
+        if [ "$shift_result" = FAIL ]; then
+            echo "SCAN fault delay caught: shift $shift_result"
+            caught=$((caught + 1))
+        else
+            echo "SCAN FAIL: fault delay missed: shift $shift_result"
+        fi
+        echo "SCAN fault no_spef"
+        count=$((count + 1))
+        if write_delays mvr_link "$folder/clean/mvr_link.odb" slow "$folder/no_spef" "$link_macros" > "$folder/no_spef.out" 2>&1; then
+            echo "SCAN FAIL: fault no_spef missed: delays were written without the corner's SPEF"
+        else
+            grep -E "^SCAN FAIL: no file" "$folder/no_spef/mvr_link.sdf.log"
+            echo "SCAN fault no_spef caught"
+            caught=$((caught + 1))
+        fi
+
+        # Trace the clean top for its chain members
         take "$top_database" "$folder/clean/top" mvr_top
         trace mvr_top "$taken" "$folder/clean/top" "$folder/top_stitch.log" "$top_macros" \
             "$folder/mvr_link.lef" "$folder/clean/mvr_link.chains" > /dev/null \
@@ -227,8 +398,6 @@ case "$mode" in
         echo "SCAN the clean netlists pass their traces"
 
         # Every fault must fail the trace with its own finding, and the first three the simulation too
-        caught=0
-        count=0
         while IFS=: read -r fault design finding simulated <&3; do
             echo "SCAN fault $fault"
             count=$((count + 1))

@@ -16,10 +16,14 @@ proc driven_net {inst} {
     return NULL
 }
 
+proc is_diode {iterm} {
+    return [string match sg13g2_antenna* [[[$iterm getInst] getMaster] getName]]
+}
+
 proc sinks_below {net} {
     set sinks {}
     foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal] || ![$iterm isInputSignal]} {
+        if {[$iterm isOutputSignal] || ![$iterm isInputSignal] || [is_diode $iterm]} {
             continue
         }
         if {[passes_clock $iterm]} {
@@ -34,6 +38,20 @@ proc sinks_below {net} {
     return $sinks
 }
 
+# List a clock net and every clock net below it
+proc clock_nets_below {net} {
+    set nets [list $net]
+    foreach iterm [$net getITerms] {
+        if {![$iterm isOutputSignal] && [$iterm isInputSignal] && [passes_clock $iterm]} {
+            set output [driven_net [$iterm getInst]]
+            if {$output ne "NULL"} {
+                lappend nets {*}[clock_nets_below $output]
+            }
+        }
+    }
+    return $nets
+}
+
 # Group the sinks below a clock net by the cell that drives them
 proc leaf_groups {net} {
     set groups [dict create]
@@ -44,7 +62,7 @@ proc leaf_groups {net} {
         }
     }
     foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal] || ![$iterm isInputSignal]} {
+        if {[$iterm isOutputSignal] || ![$iterm isInputSignal] || [is_diode $iterm]} {
             continue
         }
         if {[passes_clock $iterm]} {
@@ -99,14 +117,17 @@ proc insert_clock_cell {name master_name net loads dy} {
 
 # Balance the trees below each root. The tree builder times each gated net on its own, so sinks ahead
 # of a clock gate arrive up to 1 ns before those behind it. Each leaf driver whose latest sink is more
-# than the window before its tree's 95th percentile gets a delay cell, and the rounds repeat until every
-# driver is inside the window. A driver that feeds only its sinks is delayed at its input; one that also
-# feeds the rest of the tree gives its sinks a delay cell and a buffer of their own, which keeps their slew.
-proc balance_trees {roots clock window prefix} {
+# than the window before its tree's reference gets a delay cell, and the rounds repeat until every
+# driver is inside the window. The reference is the tree's 95th percentile (p95) or its latest sink
+# (max); only the latter bounds the whole tree's span, since no sink is ever made earlier. The estimator
+# is the command that gives the nets their parasitics each round. A driver that
+# feeds only its sinks is delayed at its input; one that also feeds the rest of the tree gives its sinks
+# a delay cell and a buffer of their own, which keeps their slew.
+proc balance_trees {roots clock window prefix {reference p95} {estimator {estimate_parasitics -placement}}} {
     set cells {sg13g2_dlygate4sd3_1 0.66 sg13g2_dlygate4sd2_1 0.36 sg13g2_dlygate4sd1_1 0.28 sg13g2_buf_4 0.15}
     set count 0
     for {set round 1} {$round <= 8} {incr round} {
-        estimate_parasitics -placement
+        {*}$estimator
         sta::worst_slack_cmd max
         set added 0
         foreach {name root} $roots {
@@ -126,7 +147,11 @@ proc balance_trees {roots clock window prefix} {
                 continue
             }
             set arrivals [lsort -real $arrivals]
-            set target [lindex $arrivals [expr {int(0.95 * ([llength $arrivals] - 1))}]]
+            if {$reference eq "max"} {
+                set target [lindex $arrivals end]
+            } else {
+                set target [lindex $arrivals [expr {int(0.95 * ([llength $arrivals] - 1))}]]
+            }
             set root_driver ""
             foreach iterm [$root getITerms] {
                 if {[$iterm isOutputSignal]} {
@@ -171,6 +196,7 @@ proc balance_trees {roots clock window prefix} {
         detailed_placement
     }
     puts "FLOW balancing added $count delay cells in all"
+    return $count
 }
 
 # Move the root buffer of each gated tree beside its clock gate. The tree builder places it at the centre

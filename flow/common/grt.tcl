@@ -83,14 +83,16 @@ puts "FLOW global routing left [congested_gcells $build/8_grt_congestion.rpt] co
 estimate_parasitics -global_routing
 report_clock_slack
 
-# Repair what the routed wires show, then route the changed and moved nets again
+# Repair what the routed wires show, then route the changed and moved nets again. The incremental route
+# starts after the repairs: inside them it stops on the top's first-route congestion (GRT-0232), which
+# the end of the incremental route is allowed to leave.
 set start [clock seconds]
-global_route -start_incremental
-# Margins: slew and capacitance 20%, since sign-off extracts about 11% above these estimates at the slow
-# corner; setup 0.1 ns and hold 0.05 ns.
+# Margins: slew and capacitance 20%, since sign-off's slow corner has 12% more wire capacitance than these
+# estimates; setup 0.1 ns and hold 0.05 ns.
 repair_design -slew_margin 20 -cap_margin 20
 repair_timing -setup -setup_margin 0.1
 repair_timing -hold -hold_margin 0.05
+global_route -start_incremental
 detailed_placement
 global_route -end_incremental -allow_congestion -congestion_report_file $build/8_grt_congestion_repair.rpt
 puts "FLOW repair at global route took [expr {[clock seconds] - $start}] s"

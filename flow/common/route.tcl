@@ -21,8 +21,8 @@ report_clock_slack
 set start [clock seconds]
 note_design
 file delete -force $build/9_route_congestion.rpt
-global_route -start_incremental
 repair_timing -hold -hold_margin 0.1
+global_route -start_incremental
 place_changed
 check_supplies
 global_route -end_incremental -allow_congestion -congestion_report_file $build/9_route_congestion.rpt
