@@ -46,3 +46,8 @@ top-1,"route of 299bfd5, ECO of f3db275; partition views of route-5 to global ro
 signoff-top-2,"layout of top-1 (f3db275 ECO), partition files of route-11 (a83ff27)",mvr_top,whole sign-off with --record,-0.586 (func slow),-,-0.101 func fast / -0.257 shift slow,-,"23 open clock trunk nets; 2 TopMetal1 shorts; 77 antenna nets","SIGNOFF FAIL; 20 checks pass (equiv rtl structure placement grid crossings corners power ir gatesim mutants among them); failed macros antenna lvs parasitics; open routing drc (32 M5.d) slack clocks electrical levels",top-1.rst
 checks-2,"018eebc (final files of route-11 and top-1)",both,project scripts on the final layouts,-,-,-,-,-,"reset-sim PASS; tm2-spacing PASS (both GDS); link-clock-check PASS (rx_clk skew 0.46 ns); top-clock-check FAIL (block skew 1.25 ns, 7 taps, 19 trunk nets without parasitics); scan-sim FAIL at the top's chain trace (one lockup latch), shift simulations pass; flat-timing FAIL (23 partly annotated trunk nets); idle-power FAIL (same 23 trunk nets; the workload on the final netlists passes)",top-1.rst
 ci-5,018eebc,both,CI from a clean clone,-,-,-,-,-,every target passes; about 20 min,
+route-13,4381f57 (grt stage before its edge diodes),mvr_link,detailed route and ECO,core_clk +2.266 / rx_clk +6.346 (flow),0,+0.024 (flow),0 after repair,0 router violations after the route and the ECO,19183 cells,link-route-13.rst
+signoff-link-4,layout of route-13,mvr_link,whole sign-off,+2.227 (func slow),-,met,-,"routing, DRC and LVS pass","SIGNOFF FAIL on stale pending rows; one SRAM output pin at 69.13 fF against 64 fF",link-route-13.rst
+route-14,"4381f57, with the ECO's SRAM output buffering of adca5b5",mvr_link,detailed route and ECO,core_clk +2.500 / rx_clk +6.411 (flow),0,+0.030 (flow),0 after repair,0 router violations after the route and the ECO,19243 cells,link-route-13.rst
+signoff-link-5,layout of route-14,mvr_link,whole sign-off,+2.446 (func slow),-,met,-,"routing, DRC and LVS pass",SIGNOFF FAIL on stale pending rows only,link-route-13.rst
+signoff-link-6,layout of route-14 (77c5e19 pending),mvr_link,whole sign-off with --record,+2.446 (func slow),-,+0.035 func fast / +0.044 shift fast,-,"routing, DRC and LVS pass",SIGNOFF PASS (29 checks),link-route-13.rst
