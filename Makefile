@@ -12,6 +12,7 @@ help:
 	@echo "make model      the Murphi model of the buffer handshake (needs rumur)"
 	@echo "make cases      regenerate the bench inputs in tests/cases from the model"
 	@echo "make signoff    rebuild every level and run the whole sign-off"
+	@echo "make reset-sweep  reset sweep of the top (RESET_SWEEP=long for every trial)"
 	@echo "make trunk-table TRUNK_RUN=NAME  write doc/trunk_taps.rst from the top's last clock check"
 
 -include flow/flow.mk
@@ -36,6 +37,7 @@ check-cases: cases
 cases:
 	$(PYTHON) model/gen_link_cases.py
 	$(PYTHON) model/gen_top_cases.py
+	$(PYTHON) tb/link/gen_partial_rows.py
 
 model:
 	model/murphi/run_model.sh
@@ -52,7 +54,7 @@ ci-early: link-gpl top-synth
 # Hold the placed partition to the floorplan and scan targets
 ci-floorplan: link-check
 
-ci: check-cases ci-link ci-top ci-xbar ci-flow ci-early ci-floorplan
+ci: check-cases ci-link ci-top ci-xbar ci-flow ci-early ci-floorplan reset-sweep
 
 # Rebuild both levels to GDS, run the whole sign-off on each, then the project's own checks.
 # The partition is signed off first, because the top reads its layout, views and verdict.
@@ -65,8 +67,8 @@ signoff:
 	$(SIGNOFF) run signoff/mvr_link.toml -j 4 --out $(SIGNOFF_OUT)/mvr_link || echo "signoff mvr_link" >> $(CHECKS_LOG)/failed
 	$(MAKE) -f flow/flow.mk top-final
 	$(SIGNOFF) run signoff/mvr_top.toml -j 4 --out $(SIGNOFF_OUT)/mvr_top || echo "signoff mvr_top" >> $(CHECKS_LOG)/failed
-	for check in reset-sim scan-sim link-clock-check top-clock-check gate-enable-timing flat-timing idle-power tm2-spacing tm2-spacing-selftest; do \
+	for check in reset-sim reset-sweep scan-sim link-clock-check top-clock-check gate-enable-timing flat-timing idle-power tm2-spacing tm2-spacing-selftest; do \
 	    echo "checks: $$check"; \
-	    $(MAKE) --no-print-directory $$check > $(CHECKS_LOG)/$$check.log 2>&1 && echo "checks: $$check PASS" || { echo "checks: $$check FAIL"; echo "$$check" >> $(CHECKS_LOG)/failed; }; \
+	    $(MAKE) --no-print-directory $$check RESET_SWEEP=long > $(CHECKS_LOG)/$$check.log 2>&1 && echo "checks: $$check PASS" || { echo "checks: $$check FAIL"; echo "$$check" >> $(CHECKS_LOG)/failed; }; \
 	done
 	@if [ -s $(CHECKS_LOG)/failed ]; then echo "failed:"; cat $(CHECKS_LOG)/failed; exit 1; fi

@@ -7,10 +7,17 @@ and reported only faults that it could show. A second review did the same
 for the plan as fixed. The table keeps every fault with its failing case, its
 severity, the fix or the reason for none, and the test or run that covers it.
 Rows R1 to R10 come from the first review and S1 to S6 from the second, and
-rows P1 to P6 are faults found while the specification was written.
+rows P1 to P6 are faults found while the specification was written. Rows C1
+to C9 come from a review of the constraints, clock scripts and closure stages
+of the first full pass to GDS (runs signoff-link-3 and signoff-top-2), read
+against the requirements and the run records.
 
 Partition bench runs are named by their plusargs (``test=NAME``) in the
-partition's design file, and top bench runs likewise in the top's.
+partition's design file, and top bench runs likewise in the top's. The
+partition run ``test=partial_rows`` and the runs of the top's directed bench
+are extra benches of the two sign-off configurations. The reset sweep of the
+top is ``make reset-sweep``, and ``RESET_SWEEP=long`` runs all of its trials.
+Runs named without ``test=`` are layout runs, recorded in ``runs/``.
 
 .. list-table::
    :header-rows: 1
@@ -59,7 +66,9 @@ partition's design file, and top bench runs likewise in the top's.
      - The flush handshake of the Crossings section of the interface, with
        the far side's reset in the gate's wake term.
      - ``test=reset_rx``, ``test=sweep_rx`` (partition),
-       ``test=link_reset`` (top, link 2 idle with its gate closed)
+       ``test=link_reset`` (top, link 2 idle with its gate closed), and
+       ``make reset-sweep``, which resets each side in each cycle of every
+       pointer transfer and checks each pointer that the core side takes
    * - R5
      - With no window enabled the reader's gate is closed, so enabling a
        window takes effect at a frame start on which the reader has no
@@ -185,10 +194,14 @@ partition's design file, and top bench runs likewise in the top's.
        (top) reset a writing side in mid-traffic and pass. They also pass
        on the RTL before the fix, because their checks accept any outcome
        for a window or output frame that a reset cuts, and an RTL
-       synchroniser passes every bit of a link pointer in the same cycle. A
-       check that each pointer seen by a running reading side only steps
-       forward, and for the link crossings a synchroniser model that takes
-       a change one cycle late at random, are not yet in the benches.
+       synchroniser passes every bit of a link pointer in the same cycle.
+       ``make reset-sweep`` covers the fault itself. Its monitors check
+       that each pointer and toggle that a running reading side takes was
+       held by the writing side in the last three reading edges, and that
+       each pointer steps forward, with the RTL's synchroniser and with a
+       model that takes a bit changing within 1 ns of an edge one edge
+       late at random. The sweep passes on the RTL, and its self-test
+       fails on a copy whose link pointers the link reset clears again.
    * - P2
      - If a regional gate's enable reset to closed, a partition's core side
        would get no clock after a core reset. Its reset would never release,
@@ -205,7 +218,10 @@ partition's design file, and top bench runs likewise in the top's.
      - moderate
      - The top raises ``crop_req`` with its held settings after every core
        reset, as after every link reset.
-     - not yet covered
+     - ``test=crop_core_reset`` (top directed bench): links 1 and 2 take a
+       crop at x0 = 64 and at span 8, a core reset follows, and their next
+       containers must be shown uncropped. The run fails on a copy of the
+       RTL whose crop channel sends nothing after a core reset.
    * - P4
      - Output frame start reaches the core side as a toggle, and a reset of
        either side can move the toggle. Taken as a frame start in mid-frame,
@@ -218,9 +234,12 @@ partition's design file, and top bench runs likewise in the top's.
        is idle, which covers a flip at the edge where a pixel reset asserts
        and the one change that the core-side synchroniser can show after a
        core reset.
-     - partly, by ``test=pix_reset`` and ``test=resets_together`` (top),
-       which do not choose the toggle's value; the four-state reset
-       simulation (``make reset-sim``) shows the toggle known after reset
+     - ``test=pix_reset`` and ``test=resets_together`` (top), which do
+       not choose the toggle's value, and ``make reset-sweep``, which
+       resets each side in each cycle of the toggle's crossing, flip by
+       flip, and fails if the core side takes an output frame start that
+       the raster did not give. The four-state reset simulation (``make
+       reset-sim``) shows the toggle known after reset.
    * - P5
      - A window at line 0 is barred from output frame start, 45 lines
        before it is shown. With the 60 Hz source of the worked example its
@@ -228,12 +247,128 @@ partition's design file, and top bench runs likewise in the top's.
      - moderate
      - None. A third copy would need 960 more rows in every bank, and the
        banks have 128 spare. The loss is stated in the specification.
-     - not yet covered
+     - ``test=frame_start_bar`` (top directed bench): a frame that
+       completes in the blanking after output frame start is shown one
+       output frame later in windows at line 0 (1x and 2x) and at once in
+       a window at line 300, and a frame that completes at line 440 is
+       taken at once in all three.
    * - P6
-     - The core side sees output frame start a few core cycles late through
-       its synchroniser, so a packet that commits in that interval applies
-       one output frame later than a literal reading of the interface says.
+     - The core side copies the active set a few core cycles after the
+       raster's output frame start, through its synchroniser. A packet
+       that commits between the two is in that copy, so it takes effect
+       one output frame earlier than a literal reading of output frame
+       start at the pixel port gives, and one that commits at the copy's
+       edge goes into the next copy.
      - minor
      - None in the design. The interface gives that interval as the
        tolerance of the active-set copy.
-     - not yet covered
+     - the commit trials of ``make reset-sweep``, which time packets to
+       commit within a few core cycles of the output frame start that
+       ends a pixel flush. In the long sweep (six start states, 96 commit
+       trials, 4,272 copies) the copy came at most four core cycles after
+       the raster's output frame start, with the RTL's synchroniser and
+       with the late-capture model, 23 packets committed between the two
+       and were in the copy, and 10 committed at the copy's edge and went
+       into the next one.
+   * - C1
+     - The partition takes no repair after global routing. Every
+       incremental global route near the lower FIFO SRAM (a shift hold
+       stage, ECO rounds, repair margins) left the detailed router with 175
+       to 610 violations, so the final files come straight from the routed
+       database, and a setup path of -3.93 ns runs through a net taken
+       round the SRAM at 8.8 ns slew. The SRAMs stand on the west core
+       edge, so the channel between them opens to the east only.
+     - serious
+     - Fixed in commit 4381f57 (run record link-route-stuck). The markers
+       of a stuck ECO lay over the lower SRAM, on nets to the upper SRAM
+       that each incremental route took across it. Both SRAM pin edges now
+       face one band of logic, each SRAM carries a Metal2 to Metal4 routing
+       obstruction stored in the database, and repair is back at global
+       route, before detailed routing (shift hold) and in a scripted ECO.
+     - route-13, each of whose detailed routes ended at 0 violations
+       (commit 4381f57); route-13 and its sign-off run signoff-link-4 are
+       named in commits 4381f57 and adca5b5 but not yet in the run table
+   * - C2
+     - The top's global-route stage clears every do-not-touch flag, so the
+       ECO reroutes the core_clk trunk nets and leaves 23 of them open.
+       Routing, LVS, parasitics, the clock check, flat timing and idle
+       power then fail or stop on those nets.
+     - serious
+     - Partly fixed in commit 4381f57: global routing no longer clears the
+       do-not-touch flags, and the incremental repairs leave the trunk nets
+       out.
+     - none yet; the top has not been routed again since top-1, whose
+       sign-off run signoff-top-2 shows the fault
+   * - C3
+     - Tap padding times the trunks at the kit's clock wire resistance,
+       while they are routed double-width on Metal5 and TopMetal1. Far taps
+       come out about 0.1 ns early per segment, and taps P0 and P3, on
+       nets that are not open, 0.23 ns early.
+     - moderate
+     - None yet. The padding is to be sized on the trunks as routed, and
+       again on extracted wires.
+     - none yet; the top clock check of checks-2 shows the fault
+   * - C4
+     - Taps are planned from each region's mean, and balancing only delays
+       early leaves. The sinks outside the partitions spanned 0.73 ns with
+       every tap within 0.09 ns of its plan, so a tap 0.08 ns late breaks
+       the 0.8 ns block skew limit.
+     - serious
+     - None yet. Taps are to be planned from each region's span, and the
+       trees balanced into a window that leaves room for the tap
+       tolerance.
+     - none yet; the top clock check of checks-2 (block skew 1.25 ns)
+       shows the fault
+   * - C5
+     - The partition's abstract carries no antenna data and no diode
+       stands at the partition edge, so the top's antenna check sees no
+       gate on the 28 core-side inputs of each partition, some of them
+       driven 690 um across bank row A.
+     - serious
+     - Partly fixed in commit 4381f57: global routing places a diode
+       beside each partition input pin and, at the top, beside each gate
+       that a partition output drives. The top's GDS is not yet checked
+       with the stricter antenna deck.
+     - route-13 for the partition's diodes; none yet at the top
+   * - C6
+     - No stage aims at the 150 ps clock-pin slew limit, which applies at
+       the typical corner. The flow loads the slow and fast libraries only
+       and sets no clock-path transition, and on the final layouts 27
+       clock pins are over the limit, at up to 251 ps in the partition and
+       337 ps at the top.
+     - moderate
+     - None yet. Tree building and repair are to take a clock-path
+       transition target at the slow corner, and the project's clock check
+       is to read the typical corner.
+     - none yet; the clocks checks of signoff-link-3 and signoff-top-2
+       show the fault
+   * - C7
+     - Setup is last repaired at global route, and the flow extracts
+       nominal RC, about 11% below sign-off's slow corner, so top-1 reads
+       +0.236 ns in the flow and -0.586 ns at sign-off.
+     - serious
+     - Partly fixed in commit 4381f57: the ECO and the views read
+       parasitics per corner (the nominal extraction scaled by 1.11 and
+       0.89), and setup is repaired at global route with a 0.1 ns margin.
+     - route-13 for the partition, with no figures in the run table yet;
+       none yet at the top
+   * - C8
+     - The top's floorplan read a partition LEF older than the final one,
+       so sign-off's macros check fails and two TopMetal1 routes short the
+       partitions' straps.
+     - serious
+     - Partly fixed in commit 4381f57: the top's floorplan depends on a
+       digest of the partition's LEF and timing views, so a change of
+       their content builds the top again. The abstract does not yet show
+       the straps.
+     - none yet; signoff-top-2 shows the fault
+   * - C9
+     - Clock balancing inserts delay cells after scan stitching. This left
+       lockup latch scan_lockup_40_3 no longer opened by the low phase of
+       the clock of the flop before it, which the shift simulation, having
+       no delays, cannot show.
+     - serious
+     - None yet. The lockups are to be checked against the built tree, and
+       the chains simulated in shift with routed delays at both corners.
+     - the chain trace of ``make scan-sim`` finds the fault (checks-2);
+       no shift simulation with routed delays exists yet

@@ -414,7 +414,9 @@ BACK and every WIN n are copied into one active set at each output frame
 start. Manager, reader and raster use only the active set for the whole
 output frame, so a packet that commits in mid-frame takes effect at the next
 output frame start. The core side sees output frame start up to four core
-cycles late, so a packet that commits in those cycles takes effect one
+cycles late and copies the active set then, so a packet that commits in
+those cycles still takes effect in the output frame that has just started.
+Only a packet that commits in the cycle of the copy itself takes effect one
 output frame later.
 
 Display

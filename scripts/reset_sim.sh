@@ -1,5 +1,5 @@
 #!/usr/bin/env bash
-# Four-state reset simulation
+# Reset simulations
 
 set -u -o pipefail
 
@@ -26,6 +26,14 @@ top_data="pix_data wr_data wr_index cfg_data"
 selftest_cases="link:link_no_reset.patch:wr_valid
 top:top_no_reset.patch:crop_req[3:0]
 top:top_toggle_no_clear.patch:settings_toggle"
+
+# Reset sweep: each variant builds the top with the RTL's synchroniser or with
+# the late-capture model, and runs from one random start state per seed.
+sweep_short="rtl:1 late:2"
+sweep_long="rtl:1 rtl:2 rtl:3 late:4 late:5 late:6"
+
+# Sweep self-test cases: patch in tests/cases/reset, monitor that must fault
+sweep_selftest_cases="sweep_pointer_reset.patch:write_pointer"
 
 fail() {
     echo "reset_sim: $*"
@@ -216,6 +224,150 @@ selftest() {
     return $failed
 }
 
+# find Verilator and the kit's SRAM models for the sweep
+prepare_sweep() {
+    command -v verilator > /dev/null || fail "verilator not found"
+    [ -n "${PDK_ROOT:-}" ] || fail "PDK_ROOT is not set"
+    srams=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
+    sweep_models="$srams/RM_IHPSG13_1P_2048x64_c2_bm_bist.v $srams/RM_IHPSG13_1P_core_behavioral_bm_bist.v
+        $srams/RM_IHPSG13_2P_256x32_c2_bm_bist.v $srams/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v"
+    for file in $sweep_models; do
+        [ -f "$file" ] || fail "missing kit model $file"
+    done
+    jobs=${JOBS:-3}
+    mkdir -p "$out" || fail "cannot create $out"
+    echo "reset_sweep: $(verilator --version), kit models from $PDK_ROOT, $jobs jobs, work in $out"
+}
+
+# Build the sweep bench on one RTL tree. The late variant replaces the RTL's
+# synchroniser with the late-capture model.
+build_sweep() {
+    local rtl=$1 variant=$2 work=$3 sync
+    sync=$rtl/common/mvr_sync2.v
+    [ "$variant" = late ] && sync=$root/tb/reset/mvr_sync2_late.v
+    mkdir -p "$work"
+    echo "reset_sweep $variant: building on $rtl"
+    # shellcheck disable=SC2046,SC2086
+    if ! verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT \
+        -Wno-MODDUP -Wno-TIMESCALEMOD -Wno-ZERODLY -DFUNCTIONAL --x-initial unique --x-assign unique \
+        --output-groups "$jobs" --output-split-cfuncs 1000 -j "$jobs" -MAKEFLAGS "OPT_FAST=-O1 OPT_GLOBAL=-O1" \
+        --Mdir "$work/obj" --top-module mvr_reset_sweep_tb -o bench -I"$root/tb/top" \
+        $sweep_models "$root/tb/scan/sg13g2_slgcp_1.v" "$root/tb/reset/sg13g2_mux2_2.v" \
+        $(ls "$rtl"/common/*.v | grep -v '/mvr_sync2\.v$') "$sync" "$rtl"/link/*.v "$rtl"/top/*.v \
+        "$root/tb/top/mvr_link_source.sv" "$root/tb/top/mvr_display_check.sv" \
+        "$root/tb/reset/mvr_crossing_monitor.sv" "$root/tb/reset/mvr_reset_sweep_tb.sv" > "$work/build.log" 2>&1; then
+        grep -m 5 "%Error" "$work/build.log"
+        echo "reset_sweep $variant: build failed (see $work/build.log)"
+        return 2
+    fi
+    echo "reset_sweep $variant: built"
+}
+
+# Run one seed. Returns 0 on SWEEP PASS, 1 on SWEEP FAIL, 2 with no verdict.
+run_sweep() {
+    local work=$1 variant=$2 seed=$3 length=$4 log extra=""
+    log=$work/${length}_seed_$seed.log
+    [ "$variant" = late ] && extra=+late_capture
+    # shellcheck disable=SC2086
+    "$work/obj/bench" +verilator+rand+reset+2 +verilator+seed+"$seed" +sweep="$length" $extra > "$log" 2>&1
+    if ! grep -qE "^SWEEP (PASS|FAIL)" "$log"; then
+        tail -5 "$log"
+        echo "reset_sweep $variant seed $seed: no verdict (see $log)"
+        return 2
+    fi
+    grep -E "^(reset sweep|output frame start|display|link FIFO)" "$log" | sed "s/^/reset_sweep $variant seed $seed: /"
+    grep -E "^ERROR|^monitor .* [1-9][0-9]* faults" "$log" | head -10 | sed "s/^/reset_sweep $variant seed $seed: /"
+    grep -E "^SWEEP (PASS|FAIL)" "$log" | sed "s/^/reset_sweep $variant seed $seed: /"
+    grep -q "^SWEEP PASS" "$log"
+}
+
+# Build each variant once, then run its seeds, JOBS at a time
+sweep() {
+    local length=$1 plan entry variant seed failed=0 started pids="" result
+    case $length in
+        short) plan=$sweep_short ;;
+        long) plan=$sweep_long ;;
+        *) fail "unknown sweep length $length (short or long)" ;;
+    esac
+    started=$(date +%s)
+    for variant in rtl late; do
+        build_sweep "$root/rtl" "$variant" "$out/$variant" || return 2
+    done
+    for entry in $plan; do
+        IFS=: read -r variant seed <<< "$entry"
+        echo "reset_sweep $variant seed $seed: running the $length sweep"
+        run_sweep "$out/$variant" "$variant" "$seed" "$length" > "$out/$variant/${length}_seed_$seed.summary" 2>&1 &
+        pids="$pids $!:$variant:$seed"
+        while [ "$(jobs -rp | wc -l)" -ge "$jobs" ]; do
+            sleep 2
+        done
+    done
+    for entry in $pids; do
+        IFS=: read -r pid variant seed <<< "$entry"
+        wait "$pid"
+        result=$?
+        cat "$out/$variant/${length}_seed_$seed.summary"
+        [ "$result" -eq 0 ] || failed=1
+    done
+    echo "reset_sweep: $length sweep took $(( $(date +%s) - started )) s"
+    return $failed
+}
+
+# Apply each patch to a copy of the RTL. The short sweep on the late variant
+# must fail on the copy, with a fault from the named monitor.
+sweep_selftest() {
+    local entry patch expect copy failed=0 result
+    for entry in $sweep_selftest_cases; do
+        IFS=: read -r patch expect <<< "$entry"
+        copy=$out/selftest/${patch%.patch}
+        echo "reset_sweep selftest: $patch, expecting a ${expect//_/ } fault"
+        rm -rf "$copy"
+        mkdir -p "$copy"
+        cp -r rtl "$copy/rtl" || fail "cannot copy the RTL"
+        if ! patch -s -p1 -d "$copy" < "tests/cases/reset/$patch"; then
+            echo "reset_sweep selftest: $patch does not apply"
+            failed=1
+            continue
+        fi
+        if ! build_sweep "$copy/rtl" late "$copy/late"; then
+            failed=1
+            continue
+        fi
+        run_sweep "$copy/late" late 1 short | tee "$copy/run.log"
+        result=${PIPESTATUS[0]}
+        if [ "$result" -eq 1 ] && grep -q "^ERROR .*${expect//_/ }" "$copy/late/short_seed_1.log"; then
+            echo "reset_sweep selftest: $patch caught by the ${expect//_/ } monitor"
+        else
+            echo "reset_sweep selftest: $patch NOT caught as expected"
+            failed=1
+        fi
+    done
+    return $failed
+}
+
+case ${1:-} in
+    --sweep)
+        out=${BUILD:-build}/reset_sweep
+        prepare_sweep
+        if sweep "${2:-short}"; then
+            echo "RESET SWEEP PASS"
+            exit 0
+        fi
+        echo "RESET SWEEP FAIL"
+        exit 1
+        ;;
+    --sweep-selftest)
+        out=${BUILD:-build}/reset_sweep
+        prepare_sweep
+        if sweep_selftest; then
+            echo "RESET SWEEP PASS"
+            exit 0
+        fi
+        echo "RESET SWEEP FAIL"
+        exit 1
+        ;;
+esac
+
 prepare
 case ${1:-} in
     "")
@@ -232,7 +384,7 @@ case ${1:-} in
         fail "self-test failed"
         ;;
     *)
-        echo "usage: scripts/reset_sim.sh [link | top | --selftest]"
+        echo "usage: scripts/reset_sim.sh [link | top | --selftest | --sweep [short | long] | --sweep-selftest]"
         fail "unknown argument $1"
         ;;
 esac

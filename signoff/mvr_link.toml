@@ -111,3 +111,10 @@ reason = "scan_mode is static and low in functional mode, the only mode that the
 module = "mvr_link_core_read"
 text = ["if (read_pointer == head_start) begin"]
 reason = "the link side writes the FIFO only inside an open window frame, so each frame starts at the position where the one before it ended, or at 0 after a flush clears both pointers; the reader never has words to skip before a frame start"
+
+# Rows that end inside a word, at every position and at spans 1 and 2
+[[extra_bench]]
+top = "mvr_link_tb"
+files = ["tb/link/mvr_link_tb.sv"]
+timescale = "1ns/1ps"
+plusargs = ["+test=partial_rows"]

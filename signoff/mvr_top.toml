@@ -134,3 +134,11 @@ reason = "the state register holds one of its three codes, so the fourth code th
 module = "mvr_pixel_fifo"
 text = ["default: read_state <= REQUEST;"]
 reason = "the read state register holds one of its three codes, so the fourth code that this default serves never occurs"
+
+# Directed runs: crop after a core reset, containers cut in mid-window, frame start bar
+[[extra_bench]]
+top = "mvr_top_directed_tb"
+files = ["tb/top/mvr_link_source.sv", "tb/top/mvr_display_check.sv", "tb/top/mvr_top_directed_tb.sv"]
+inc = ["tb/top"]
+timescale = "1ns/1ps"
+plusargs = ["+test=crop_core_reset", "+test=truncate_in_window", "+test=frame_start_bar"]

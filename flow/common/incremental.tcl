@@ -111,6 +111,44 @@ proc buffer_macro_outputs {buffer} {
     puts "FLOW buffered $added macro outputs over their capacitance limit"
 }
 
+# Give each hold endpoint that repair_timing leaves under the margin a delay cell on its data pin, one a
+# round. In shift mode the top's pixel FIFO pointer synchronisers and raster registers need more than
+# 1 ns, and repair_timing stopped at -0.28 ns there (RSZ-0064, run top-2).
+proc pad_hold_endpoints {margin cell rounds} {
+    set block [ord::get_db_block]
+    set added 0
+    for {set round 1} {$round <= $rounds} {incr round} {
+        estimate_parasitics -placement
+        set pins {}
+        foreach path [find_timing_paths -path_delay min -group_path_count 100000 -endpoint_path_count 1 -slack_max $margin] {
+            set pin [get_property $path endpoint]
+            set name [get_full_name $pin]
+            if {[string first / $name] < 0 || $name in $pins} {
+                continue
+            }
+            lappend pins $name
+        }
+        if {[llength $pins] == 0} {
+            break
+        }
+        foreach name $pins {
+            set inst [$block findInst [string map {[ \\[ ] \\]} [get_full_name [get_cells -of_objects [get_pins $name]]]]]
+            if {$inst eq "NULL"} {
+                fail "no instance for hold endpoint $name"
+            }
+            lassign [[$inst findITerm [get_property [get_pins $name] lib_pin_name]] getAvgXY] found x y
+            if {!$found} {
+                lassign [$inst getLocation] x y
+            }
+            insert_buffer -buffer_cell $cell -load_pins [get_pins $name] -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]] \
+                -buffer_name hold_pad_${round}_$added -net_name hold_pad_${round}_${added}_net
+            incr added
+        }
+        puts "FLOW hold padding round $round: [llength $pins] endpoints under [format %.3f $margin] ns"
+    }
+    puts "FLOW hold padding added $added delay cells"
+}
+
 # Count the markers in a router report; a missing report counts as none only when the router wrote none
 proc router_markers {report_file} {
     if {![file exists $report_file]} {

@@ -22,6 +22,7 @@ set start [clock seconds]
 note_design
 file delete -force $build/9_route_congestion.rpt
 repair_timing -hold -hold_margin 0.1
+pad_hold_endpoints 0.05 sg13g2_dlygate4sd3_1 6
 global_route -start_incremental
 place_changed
 check_supplies
