@@ -20,7 +20,10 @@ global_route -start_incremental
 repair_design -slew_margin 10 -cap_margin 10
 buffer_macro_outputs sg13g2_buf_4
 repair_timing -setup -setup_margin 0.03
-repair_timing -hold -hold_margin 0.03
+# The top's antenna rounds reroute many nets after this repair and cost it up to 0.08 ns of hold (run
+# top-2), so its margin is larger
+set hold_margin [expr {[info exists ::env(ECO_HOLD_MARGIN)] ? $::env(ECO_HOLD_MARGIN) : 0.03}]
+repair_timing -hold -hold_margin $hold_margin
 place_changed
 check_supplies
 set touched [unroute_touched]
@@ -37,6 +40,23 @@ for {set round 1} {$round <= 3} {incr round} {
         break
     }
     check_supplies
+    detailed_route -output_drc $build/10_eco_drc.rpt -or_seed 7 -droute_end_iter $::env(DRT_ITERATIONS) -verbose 1
+}
+
+# Route again from scratch the nets that the router left markers on, with their guides kept
+for {set round 1} {$round <= 2 && [router_markers $build/10_eco_drc.rpt] > 0} {incr round} {
+    set report [open $build/10_eco_drc.rpt]
+    set names [lsort -unique [regexp -all -inline {net:\S+} [read $report]]]
+    close $report
+    set count 0
+    foreach name $names {
+        set net [[ord::get_db_block] findNet [string range $name 4 end]]
+        if {$net ne "NULL" && ![$net isSpecial] && ![$net isDoNotTouch] && [$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+            incr count
+        }
+    }
+    puts "FLOW clean-up round $round: rerouting $count nets with markers"
     detailed_route -output_drc $build/10_eco_drc.rpt -or_seed 7 -droute_end_iter $::env(DRT_ITERATIONS) -verbose 1
 }
 
