@@ -32,11 +32,12 @@ global_route -end_incremental -allow_congestion
 detailed_route -output_drc $build/10_eco_drc.rpt -or_seed 7 -droute_end_iter $::env(DRT_ITERATIONS) -verbose 1
 puts "FLOW the ECO's repair and route took [expr {[clock seconds] - $start}] s"
 
-# Rerouted nets can break the antenna rule again: give them diodes and route again, up to three rounds
+# Rerouted nets can break the antenna rule again: give them diodes and route again, up to three rounds.
+# Each round repairs nets within 20% of the limit, since sign-off read one net at a ratio of 209 that
+# the flow's check passed (release-1 partition).
 for {set round 1} {$round <= 3} {incr round} {
-    set antenna_nets [check_antennas]
-    puts "FLOW antenna round $round: $antenna_nets nets over the ratio"
-    if {$antenna_nets == 0 || ![repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin 10]} {
+    puts "FLOW antenna round $round: [check_antennas] nets over the ratio"
+    if {![repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin 20]} {
         break
     }
     check_supplies
