@@ -12,8 +12,9 @@ if {![grt::have_routes]} {
 # scan_clk, and leaves scan_en free so that the capture pulse is timed too, so the paths into each
 # synchroniser's first stage are real there. This is the session's only SDC: reading a second one after
 # the netlist had changed crashed the timer (ORD-2018, run route-7), and the functional repairs were
-# made at global route. The margin covers the difference between these estimates and sign-off's
-# extraction.
+# made at global route. The incremental route starts ahead of the repairs here: legalising the delay
+# cells with it started after them crashed the global router (run top-3). The margin covers the
+# difference between these estimates and sign-off's extraction.
 source flow/common/adjust.tcl
 read_built_constraints shift
 estimate_parasitics -global_routing
@@ -21,9 +22,9 @@ report_clock_slack
 set start [clock seconds]
 note_design
 file delete -force $build/9_route_congestion.rpt
+global_route -start_incremental
 repair_timing -hold -hold_margin 0.1
 pad_hold_endpoints 0.05 sg13g2_dlygate4sd3_1 6
-global_route -start_incremental
 place_changed
 check_supplies
 global_route -end_incremental -allow_congestion -congestion_report_file $build/9_route_congestion.rpt
