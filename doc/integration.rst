@@ -699,10 +699,9 @@ chip.
 Open items
 ----------
 
-The list below stands as of sign-off runs signoff-link-3 (partition, on the
-layout of route-11) and signoff-top-2 (top, on the layout of top-1) and the
-project's checks of run checks-2. Figures are those of the named runs, and
-figures from the flow's extraction are estimates.
+The list below stands as of sign-off runs signoff-link-6 and signoff-link-8
+(partition, on the layouts of route-14 and route-14b) and signoff-top-3
+(top, on the layout of top-3b), and the project's checks of run checks-3.
 
 .. list-table::
    :header-rows: 1
@@ -712,70 +711,35 @@ figures from the flow's extraction are estimates.
      - State
      - What it means for you
    * - Sign-off verdicts
-     - The partition's whole run says OPEN (25 checks pass) and the top's
-       says FAIL (20 checks pass).
-     - Neither level is signed off.
-   * - Partition timing
-     - Setup -3.926 ns at func slow, through one net of 8.8 ns slew into a
-       clock gate enable. Hold -0.032 ns at func fast and -0.125 ns in shift
-       at fast, 78 pins over the slew limit and 21 over the capacitance
-       limit, on nets that the router took round the lower FIFO SRAM.
-     - The partition's Liberty arcs are those of this layout. Its
-       core-side timing is not met.
-   * - Partition antennas and clock slew
-     - 7 nets over the antenna ratio (worst 528 against 200), and one clock
-       pin at 251 ps against 150 ps at typical.
-     - The partition's GDS is not clean for the antenna rule.
-   * - Top routing and LVS
-     - 23 clock trunk nets near the root are open after the ECO, 2 TopMetal1
-       shorts to ``VSS`` at partitions 0 and 3, and 32 Metal5 minimum-area
-       faults on the trunk wiring. LVS shows the opens and one short of
-       ``VSS`` with two link reset nets.
-     - The top's GDS, netlist and SPEF are not a working layout.
-   * - Top timing and clocks
-     - Setup -0.586 ns at func slow (writer queue 3 to bank data), hold
-       -0.101 ns at func fast and -0.257 ns in shift at slow, clock-pin slew
-       337 ps on 26 pins, port-register skew 0.845 ns against 0.5 ns, 86 slew
-       and 33 capacitance pins over. The block skew of ``core_clk`` is
-       1.25 ns against 0.8 ns, and 7 of 16 trunk taps miss their plan by
-       more than 0.3 ns (estimate). The open trunk nets leave 23 nets
-       without full parasitics, so clock arrivals there are not reliable.
-     - The top's Liberty arcs and port budgets rest on clock arrivals that
-       are not final.
-   * - Top antennas and abstract
-     - 77 nets over the antenna ratio (worst 580 against 200). The top was
-       laid out with a partition LEF of an earlier run, whose obstructions
-       differ from the final one.
+     - The partition said SIGNOFF PASS on route-14 (signoff-link-6). Its
+       current files (route-14b) and a rebuild from a clean checkout each
+       leave one antenna net at a ratio of 209.47 against 200. The top says
+       FAIL (signoff-top-3).
+     - Neither level is signed off in the files you receive.
+   * - Top clock trunk
+     - 35 trunk nets are open at their pins, because the global router
+       dropped their double-width rule (GRT-0273) and the detailed router
+       kept it. LVS and the parasitics show the same nets.
+     - The top's GDS, netlist and SPEF are not a working layout, and the
+       clock arrivals on the trunk are estimates.
+   * - Top routing at ``u_link1``
+     - ``cfg_data[40]`` runs into the obstruction of ``u_link1`` at its
+       north-edge pin, with 11 shorts to the obstruction and one to VSS.
+     - The pin's access from the top must be cleared in the next run.
+   * - Top timing
+     - Setup meets in both modes at every corner. Hold misses by 0.047 ns
+       at func fast and by 0.050 ns in shift at fast (pixel FIFO pointer
+       synchronisers). One antenna net and ten electrical pins are over.
+     - Port budgets hold as budgeted; hold inside the top is not closed.
+   * - Top clock skew and idle power
+     - Read with the partly annotated trunk, every tap is within 0.3 ns of
+       its plan, and the block skew is 1.03 ns against 0.8 ns (spine column
+       S3). The idle ratio has no figure on a final netlist (20.03% on an
+       earlier layout with estimated clocks, against 18%).
+     - Estimates until the trunk routes whole.
+   * - Partition abstract
      - The partition's abstract carries no antenna values, so nets into the
-       partitions are not held to the antenna rule at the top.
-   * - Scan
-     - One lockup latch of chain 40 is not opened by the low phase of the
-       clock before it, because delay cells went into the clock branches
-       after stitching. The shift simulation of the same netlist passes,
-       but it has no delays, so it does not show hold races in shift.
-     - Chain 40 is not shown to shift with the delays of the clock tree.
-   * - Flat timing and idle power
-     - Timing flat across both levels and the idle power ratio on the final
-       netlists both stop on the 23 partly annotated trunk nets, before any
-       figure. The idle ratio on the placed netlists is 8.49% against 18%
-       (estimate).
-     - No figure across the partition boundary is signed off.
-   * - Verification
-     - The rows of the Design review page marked not yet covered, the top's
-       reset sweep (link resets only, one clock phase), and one coverage
-       exclusion that rests on reading the RTL.
+       partitions are not held to the antenna rule at the top. A diode
+       beside each partition input inside the partition and beside each gate
+       that a partition output drives at the top stand in.
      - None of these changes a port or a budget.
-   * - Hand-off parasitics
-     - ``make handoff`` on the databases of signoff-link-3 and
-       signoff-top-2 reads back every view, and its worst
-       slack equals sign-off's at the typical corner (within 5 ps), but not
-       at slow and fast: the partition's setup is -3.839 ns against
-       -3.926 ns at func slow and the top's -0.517 ns against -0.586 ns.
-       The flow's slow and fast SPEF files scale resistance and capacitance
-       by 1.11 and 0.89 (and the fast capacitance comes out at 0.80 of
-       nominal), while sign-off's scale only capacitance, by 1.12 and 0.88.
-       With sign-off's parasitics in their place every slack is within
-       7 ps.
-     - Until the flow's corner extraction agrees with sign-off's, the slow
-       and fast SPEF, and the Liberty views made from them, carry other
-       parasitics than sign-off's, and ``make handoff`` fails.

@@ -51,3 +51,11 @@ signoff-link-4,layout of route-13,mvr_link,whole sign-off,+2.227 (func slow),-,m
 route-14,"4381f57, with the ECO's SRAM output buffering of adca5b5",mvr_link,detailed route and ECO,core_clk +2.500 / rx_clk +6.411 (flow),0,+0.030 (flow),0 after repair,0 router violations after the route and the ECO,19243 cells,link-route-13.rst
 signoff-link-5,layout of route-14,mvr_link,whole sign-off,+2.446 (func slow),-,met,-,"routing, DRC and LVS pass",SIGNOFF FAIL on stale pending rows only,link-route-13.rst
 signoff-link-6,layout of route-14 (77c5e19 pending),mvr_link,whole sign-off with --record,+2.446 (func slow),-,+0.035 func fast / +0.044 shift fast,-,"routing, DRC and LVS pass",SIGNOFF PASS (29 checks),link-route-13.rst
+top-2,77c5e19 on the views of route-14,mvr_top,detailed route and ECO,core_clk +0.094 (flow),0,-0.048 (flow),"164, then 0 after repair",2 router violations after the ECO,-,top-2.rst
+top-3,317ff9d to 73cc7b8 from synthesis,mvr_top,crashed in the route stage (GRT addDirtyNet),-,-,-,-,-,-,top-3.rst
+release-1,135f9ed from a clean clone (make signoff),both,partition signed off; top crashed in its route stage,partition +2.2 (func slow),-,met,-,-,"partition SIGNOFF FAIL on one antenna net (ratio 209.47)",top-3.rst
+top-3b,73cc7b8 from the route stage of top-3,mvr_top,detailed route and ECO,core_clk +0.158 (flow),0,-0.047 (flow),0 after repair,40 router violations after the ECO,-,top-3.rst
+signoff-link-7,"73cc7b8, release-1's partition with its route and ECO redone",mvr_link,whole sign-off,met,-,met,-,"routing, DRC and LVS pass",SIGNOFF FAIL on the same antenna net (ratio 209.47),top-3.rst
+signoff-top-3,layout of top-3b,mvr_top,whole sign-off with --record,met in every mode and corner,-,-0.047 func fast / -0.050 shift fast,-,"35 open clock trunk nets; 1 short of VSS with cfg_data[40]","SIGNOFF FAIL; clocks, macros, crossings, corners, power, equivalence pass; open routing, parasitics, LVS, antenna (1 net), slack (hold), electrical",top-3.rst
+checks-3,"route-14 and top-3b, scripts of 73cc7b8",both,project scripts on the final layouts,-,-,-,-,-,"partition: clock check, gate-enable timing, scan trace and shift simulations with routed delays pass; top: every script stops on the 35 partly annotated trunk nets; trunk taps 16 of 16 within 0.3 ns (estimate)",top-3.rst
+ci-6,60faacf,both,CI from a clean clone,-,-,-,-,-,every target passes; 19 min 48 s,
