@@ -59,3 +59,4 @@ signoff-link-7,"73cc7b8, release-1's partition with its route and ECO redone",mv
 signoff-top-3,layout of top-3b,mvr_top,whole sign-off with --record,met in every mode and corner,-,-0.047 func fast / -0.050 shift fast,-,"35 open clock trunk nets; 1 short of VSS with cfg_data[40]","SIGNOFF FAIL; clocks, macros, crossings, corners, power, equivalence pass; open routing, parasitics, LVS, antenna (1 net), slack (hold), electrical",top-3.rst
 checks-3,"route-14 and top-3b, scripts of 73cc7b8",both,project scripts on the final layouts,-,-,-,-,-,"partition: clock check, gate-enable timing, scan trace and shift simulations with routed delays pass; top: every script stops on the 35 partly annotated trunk nets; trunk taps 16 of 16 within 0.3 ns (estimate)",top-3.rst
 ci-6,60faacf,both,CI from a clean clone,-,-,-,-,-,every target passes; 19 min 48 s,
+signoff-link-8,layout of route-14b (route and ECO of route-14 redone at 13:03 with adca5b5's ECO; views of route-14),mvr_link,whole sign-off,met,-,met,-,"routing, DRC and LVS pass","SIGNOFF OPEN; 29 checks pass, antenna open (net2816, ratio 209.47)",top-3.rst

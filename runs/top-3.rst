@@ -89,3 +89,16 @@ the run ended there. The partition was then rebuilt from its route stage with
 the scripts of 73cc7b8 in the same clone (signoff-link-7): the ECO's antenna
 repair within 20% of the limit did not change that net, which the flow's own
 check now flags too, and the run again fails on it alone.
+
+Route-14b
+---------
+
+``make link-route-image`` at 13:03 found the partition's route stage older
+than its scripts and rebuilt route and ECO from route-14's global route
+(route-14b) before it drew the picture, with the ECO of adca5b5 and the
+capacitance-only corner files. The views were not rebuilt, so they stayed
+those of route-14, which the top runs read, while the final database, GDS,
+netlist and SPEF became route-14b's. Sign-off on route-14b (signoff-link-8)
+says OPEN: 29 checks pass and the same antenna net as release-1 is open
+(``net2816``, ratio 209.47). Route-14's own final files, which signoff-link-6
+passed, are gone; its views remain.

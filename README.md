@@ -26,8 +26,8 @@ routing, DRC, LVS, antenna, timing in both modes at every corner, clocks,
 electrical, power, IR drop, gate-level simulation and mutants. Its final
 files were then overwritten by a rebuild of its route and ECO (route-14b),
 which keeps route-14's views but leaves one antenna net at a ratio of 209.47
-against 200 (signoff-link-8), as the committed scripts do from a clean
-checkout (signoff-link-7). The top's whole run on the top-3b layout (signoff-top-3) says FAIL. Setup
+against 200 (signoff-link-8 says OPEN, with 29 checks passing), as the
+committed scripts do from a clean checkout (signoff-link-7). The top's whole run on the top-3b layout (signoff-top-3) says FAIL. Setup
 now meets in both modes at every corner, and clocks, macros, crossings,
 corners, power, IR drop, equivalence, rtl and gate-level simulation pass.
 It fails on 35 clock trunk nets that the router left open at their pins
@@ -123,8 +123,8 @@ Open (each in `signoff/pending`):
   that hour (route-14b: the ECO of adca5b5 with the capacitance-only corner
   files); its LEF and Liberty views stayed those of route-14. The top-3b
   layout was built on route-14's views, and its GDS and sign-off read
-  route-14b's GDS and netlist. Sign-off on route-14b (signoff-link-8) fails
-  on one antenna net only (`runs/top-3.rst`).
+  route-14b's GDS and netlist. Sign-off on route-14b (signoff-link-8) says
+  OPEN: 29 checks pass, and the one antenna net is open (`runs/top-3.rst`).
 - The committed scripts, rebuilt from a clean checkout (release-1 and
   signoff-link-7), leave the partition one antenna net at a ratio of 209.47
   against 200 (`net2816`), which the ECO's antenna rounds flag and do not
