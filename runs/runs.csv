@@ -56,7 +56,7 @@ top-3,317ff9d to 73cc7b8 from synthesis,mvr_top,crashed in the route stage (GRT 
 release-1,135f9ed from a clean clone (make signoff),both,partition signed off; top crashed in its route stage,partition +2.2 (func slow),-,met,-,-,"partition SIGNOFF FAIL on one antenna net (ratio 209.47)",top-3.rst
 top-3b,73cc7b8 from the route stage of top-3,mvr_top,detailed route and ECO,core_clk +0.158 (flow),0,-0.047 (flow),0 after repair,40 router violations after the ECO,-,top-3.rst
 signoff-link-7,"73cc7b8, release-1's partition with its route and ECO redone",mvr_link,whole sign-off,met,-,met,-,"routing, DRC and LVS pass",SIGNOFF FAIL on the same antenna net (ratio 209.47),top-3.rst
-signoff-top-3,layout of top-3b,mvr_top,whole sign-off with --record,met in every mode and corner,-,-0.047 func fast / -0.050 shift fast,-,"35 open clock trunk nets; 1 short of VSS with cfg_data[40]","SIGNOFF FAIL; clocks, macros, crossings, corners, power, equivalence pass; open routing, parasitics, LVS, antenna (1 net), slack (hold), electrical",top-3.rst
+signoff-top-3,layout of top-3b,mvr_top,whole sign-off with --record,met in every mode and corner,-,-0.047 func fast / -0.050 shift fast,-,"35 open clock trunk nets; 1 short of VSS with cfg_data[40]","no verdict: its DRC had not finished at landing; clocks, macros, crossings, corners, power, equivalence, rtl, gatesim and mutants pass; open routing, parasitics, LVS, antenna (1 net), slack (hold), electrical",top-3.rst
 checks-3,"route-14 and top-3b, scripts of 73cc7b8",both,project scripts on the final layouts,-,-,-,-,-,"partition: clock check, gate-enable timing, scan trace and shift simulations with routed delays pass; top: every script stops on the 35 partly annotated trunk nets; trunk taps 16 of 16 within 0.3 ns (estimate)",top-3.rst
 ci-6,60faacf,both,CI from a clean clone,-,-,-,-,-,every target passes; 19 min 48 s,
 signoff-link-8,layout of route-14b (route and ECO of route-14 redone at 13:03 with adca5b5's ECO; views of route-14),mvr_link,whole sign-off,met,-,met,-,"routing, DRC and LVS pass","SIGNOFF OPEN; 29 checks pass, antenna open (net2816, ratio 209.47)",top-3.rst

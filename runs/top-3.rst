@@ -38,8 +38,11 @@ The clean-up reroute made the markers worse: the net it took up,
 ``cfg_data[40]``, runs into the obstruction of ``u_link1`` at its north-edge
 pin, and every reroute found the same way in.
 
-Sign-off on top-3b (signoff-top-3, recorded)
---------------------------------------------
+Sign-off on top-3b (signoff-top-3)
+----------------------------------
+
+Its DRC decks were still running when this record was written, so the run
+has no verdict line yet and recorded no figures; the checks below had ended.
 
 ================ ============================== ==================================
 Check            signoff-top-2 (top-1)           signoff-top-3 (top-3b)

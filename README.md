@@ -35,7 +35,10 @@ It fails on 35 clock trunk nets that the router left open at their pins
 double-width rule (GRT-0273) and the detailed router kept it, on one net of
 ``cfg_data[40]`` that runs into the obstruction of ``u_link1`` and shorts
 VSS there, on hold by 0.05 ns in each mode, on one antenna net and on ten
-electrical pins.
+electrical pins. Its DRC decks had not finished when this
+README was written, so the run has no verdict line, and no top figures were
+recorded from it in `runs/signoff.csv`; the rtl, gate-level simulation and
+mutant checks passed.
 Every open item stands in `signoff/pending` with its figure.
 
 ## Targets
