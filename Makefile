@@ -58,15 +58,17 @@ ci: check-cases ci-link ci-top ci-xbar ci-flow ci-early ci-floorplan reset-sweep
 
 # Rebuild both levels to GDS, run the whole sign-off on each, then the project's own checks.
 # The partition is signed off first, because the top reads its layout, views and verdict.
+# SIGNOFF_FLAGS passes options to both runs, such as --release --record for a release.
 SIGNOFF_OUT := $(BUILD)/signoff
 CHECKS_LOG := $(BUILD)/checks
+SIGNOFF_FLAGS ?=
 signoff:
 	mkdir -p $(CHECKS_LOG)
 	rm -f $(CHECKS_LOG)/failed
 	$(MAKE) -f flow/flow.mk link-final
-	$(SIGNOFF) run signoff/mvr_link.toml -j 4 --out $(SIGNOFF_OUT)/mvr_link || echo "signoff mvr_link" >> $(CHECKS_LOG)/failed
+	$(SIGNOFF) run signoff/mvr_link.toml -j 4 $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/mvr_link || echo "signoff mvr_link" >> $(CHECKS_LOG)/failed
 	$(MAKE) -f flow/flow.mk top-final
-	$(SIGNOFF) run signoff/mvr_top.toml -j 4 --out $(SIGNOFF_OUT)/mvr_top || echo "signoff mvr_top" >> $(CHECKS_LOG)/failed
+	$(SIGNOFF) run signoff/mvr_top.toml -j 4 $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/mvr_top || echo "signoff mvr_top" >> $(CHECKS_LOG)/failed
 	for check in reset-sim reset-sweep scan-sim link-clock-check top-clock-check gate-enable-timing flat-timing idle-power tm2-spacing tm2-spacing-selftest; do \
 	    echo "checks: $$check"; \
 	    $(MAKE) --no-print-directory $$check RESET_SWEEP=long > $(CHECKS_LOG)/$$check.log 2>&1 && echo "checks: $$check PASS" || { echo "checks: $$check FAIL"; echo "$$check" >> $(CHECKS_LOG)/failed; }; \

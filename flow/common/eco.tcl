@@ -32,50 +32,10 @@ route_globally -end_incremental -allow_congestion
 route_eco $build/10_eco_drc.rpt
 puts "FLOW the ECO's repair and route took [expr {[clock seconds] - $start}] s"
 
-# Rerouted nets can break the antenna rule again: give them diodes and route again, up to four rounds.
-# Each round repairs nets within 20% of the limit, since sign-off read one net at a ratio of 209 that
-# the flow's check passed (release-1 partition). A round in which repair_antennas adds no diode, and
-# every round from the third, gives each pin still over the ratio a diode of its own as well, and routes
-# those nets again.
-for {set round 1} {$round <= 4} {incr round} {
-    set over [check_antennas -report_file $build/10_eco_antennas_$round.rpt]
-    puts "FLOW antenna round $round: $over nets over the ratio"
-    if {$over == 0} {
-        break
-    }
-    set diodes [diode_count]
-    repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin 20
-    if {[diode_count] == $diodes || $round >= 3} {
-        global_route -start_incremental
-        set nets [diode_violating_pins $build/10_eco_antennas_$round.rpt]
-        place_changed
-        foreach net $nets {
-            if {[$net getWire] ne "NULL"} {
-                odb::dbWire_destroy [$net getWire]
-            }
-        }
-        route_globally -end_incremental -allow_congestion
-    }
-    puts "FLOW antenna round $round added [expr {[diode_count] - $diodes}] diodes"
-    check_supplies
-    route_eco $build/10_eco_drc.rpt
-}
+# Rerouted nets can break the antenna rule again: give them diodes and route again, then route again
+# from scratch the nets that the router left markers on
+antenna_rounds 10_eco
+marker_rounds 10_eco
 
-# Route again from scratch the nets that the router left markers on, with their guides kept
-for {set round 1} {$round <= 2 && [router_markers $build/10_eco_drc.rpt] > 0} {incr round} {
-    set report [open $build/10_eco_drc.rpt]
-    set names [lsort -unique [regexp -all -inline {net:\S+} [read $report]]]
-    close $report
-    set count 0
-    foreach name $names {
-        set net [[ord::get_db_block] findNet [string range $name 4 end]]
-        if {$net ne "NULL" && ![$net isSpecial] && ![$net isDoNotTouch] && [$net getWire] ne "NULL"} {
-            odb::dbWire_destroy [$net getWire]
-            incr count
-        }
-    }
-    puts "FLOW clean-up round $round: rerouting $count nets with markers"
-    route_eco $build/10_eco_drc.rpt
-}
-
+set stage 10_eco
 source flow/common/final.tcl

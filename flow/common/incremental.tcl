@@ -113,12 +113,16 @@ proc buffer_macro_outputs {buffer} {
 
 # Give each hold endpoint that repair_timing leaves under the margin a delay cell on its data pin, one a
 # round. In shift mode the top's pixel FIFO pointer synchronisers and raster registers need more than
-# 1 ns, and repair_timing stopped at -0.28 ns there (RSZ-0064, run top-2).
-proc pad_hold_endpoints {margin cell rounds} {
+# 1 ns, and repair_timing stopped at -0.28 ns there (RSZ-0064, run top-2). ESTIMATE names the parasitics
+# that each round estimates (placement), or none where extracted parasitics are read; PREFIX begins
+# the names of the new cells and nets.
+proc pad_hold_endpoints {margin cell rounds {estimate placement} {prefix hold_pad}} {
     set block [ord::get_db_block]
     set added 0
     for {set round 1} {$round <= $rounds} {incr round} {
-        estimate_parasitics -placement
+        if {$estimate ne "none"} {
+            estimate_parasitics -$estimate
+        }
         set pins {}
         foreach path [find_timing_paths -path_delay min -group_path_count 100000 -endpoint_path_count 1 -slack_max $margin] {
             set pin [get_property $path endpoint]
@@ -141,7 +145,7 @@ proc pad_hold_endpoints {margin cell rounds} {
                 lassign [$inst getLocation] x y
             }
             insert_buffer -buffer_cell $cell -load_pins [get_pins $name] -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]] \
-                -buffer_name hold_pad_${round}_$added -net_name hold_pad_${round}_${added}_net
+                -buffer_name ${prefix}_${round}_$added -net_name ${prefix}_${round}_${added}_net
             incr added
         }
         puts "FLOW hold padding round $round: [llength $pins] endpoints under [format %.3f $margin] ns"
@@ -235,7 +239,12 @@ proc diode_violating_pins {report_file} {
             fail "no connected pin $inst_name/$pin_name for an antenna violation"
         }
         set net [$iterm getNet]
-        set diode [odb::dbInst_create $block $master antenna_pin_[incr ::pin_diodes]]
+        # A later stage finds the names that an earlier one gave
+        while {[$block findInst antenna_pin_[incr ::pin_diodes]] ne "NULL"} {}
+        set diode [odb::dbInst_create $block $master antenna_pin_$::pin_diodes]
+        if {$diode eq "NULL"} {
+            fail "could not create diode antenna_pin_$::pin_diodes"
+        }
         [$diode findITerm A] connect $net
         lassign [$inst getLocation] x y
         $diode setLocation [expr {$x + [[$inst getMaster] getWidth]}] $y
@@ -277,4 +286,140 @@ proc route_eco {report} {
     }
     puts "FLOW routing again, with the wires of $count do-not-touch nets under a non-default rule taken off"
     detailed_route -output_drc $report -or_seed 7 -droute_end_iter $::env(DRT_ITERATIONS) -verbose 1
+}
+
+# Rerouted nets can break the antenna rule again: give them diodes and route again, up to four rounds,
+# writing STAGE_antennas_ROUND.rpt and STAGE_drc.rpt. Each round repairs nets within 20% of the limit,
+# since sign-off read one net at a ratio of 209 that the flow's check passed (release-1 partition). A
+# round in which repair_antennas adds no diode, and every round from the third, gives each pin still
+# over the ratio a diode of its own as well, and routes those nets again.
+proc antenna_rounds {stage} {
+    global build
+    for {set round 1} {$round <= 4} {incr round} {
+        set over [check_antennas -report_file $build/${stage}_antennas_$round.rpt]
+        puts "FLOW antenna round $round: $over nets over the ratio"
+        if {$over == 0} {
+            break
+        }
+        set diodes [diode_count]
+        repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin 20
+        if {[diode_count] == $diodes || $round >= 3} {
+            global_route -start_incremental
+            set nets [diode_violating_pins $build/${stage}_antennas_$round.rpt]
+            place_changed
+            foreach net $nets {
+                if {[$net getWire] ne "NULL"} {
+                    odb::dbWire_destroy [$net getWire]
+                }
+            }
+            route_globally -end_incremental -allow_congestion
+        }
+        puts "FLOW antenna round $round added [expr {[diode_count] - $diodes}] diodes"
+        check_supplies
+        route_eco $build/${stage}_drc.rpt
+    }
+}
+
+# Route again from scratch the nets that the router left markers on in STAGE_drc.rpt, with their guides
+# kept, up to two rounds
+proc marker_rounds {stage} {
+    global build
+    for {set round 1} {$round <= 2 && [router_markers $build/${stage}_drc.rpt] > 0} {incr round} {
+        set report [open $build/${stage}_drc.rpt]
+        set names [lsort -unique [regexp -all -inline {net:\S+} [read $report]]]
+        close $report
+        set count 0
+        foreach name $names {
+            set net [[ord::get_db_block] findNet [string range $name 4 end]]
+            if {$net ne "NULL" && ![$net isSpecial] && ![$net isDoNotTouch] && [$net getWire] ne "NULL"} {
+                odb::dbWire_destroy [$net getWire]
+                incr count
+            }
+        }
+        puts "FLOW clean-up round $round: rerouting $count nets with markers"
+        route_eco $build/${stage}_drc.rpt
+    }
+}
+
+# The largest max_capacitance of each cell's pins in a Liberty file, in pF, as a dict by cell name
+proc liberty_capacitance_limits {file} {
+    if {![file readable $file]} {
+        fail "no Liberty file $file"
+    }
+    set input [open $file]
+    set limits [dict create]
+    set cell ""
+    foreach line [split [read $input] "\n"] {
+        if {[regexp {^\s*cell\s*\(\s*"?([^")\s]+)"?\s*\)} $line -> name]} {
+            set cell $name
+        } elseif {$cell ne "" && [regexp {^\s*max_capacitance\s*:\s*([0-9.eE+-]+)\s*;} $line -> value]} {
+            if {![dict exists $limits $cell] || $value > [dict get $limits $cell]} {
+                dict set limits $cell $value
+            }
+        }
+    }
+    close $input
+    if {[dict size $limits] == 0} {
+        fail "no max_capacitance read from $file"
+    }
+    return $limits
+}
+
+# Give each standard cell whose net loads it beyond FRACTION of its capacitance limit at the slow corner,
+# with the wires as extracted, the next drive strength of the same cell that carries the load within
+# that fraction. Sign-off read 22 drivers over 300 fF on the top's nets across the rowless strips around
+# bank row A, where repair_design can place no buffer (signoff-top-5); a larger driver of the same
+# footprint family meets the limit without a cell in the strip. Clock nets and do-not-touch nets are left
+# out. Returns the number of cells resized.
+proc upsize_loaded_drivers {fraction} {
+    set limits [liberty_capacitance_limits $::platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib]
+    set scene [sta::find_scene slow]
+    set block [ord::get_db_block]
+    set resized 0
+    set unmet 0
+    foreach net [get_nets *] {
+        set cap [expr {[$net capacitance $scene max] * 1e12}]
+        if {$cap < 0.1} {
+            continue
+        }
+        # The database escapes the brackets of a name inside the hierarchy, and not those of a port's
+        set db_net [$block findNet [get_full_name $net]]
+        if {$db_net eq "NULL"} {
+            set db_net [$block findNet [string map {[ \\[ ] \\]} [get_full_name $net]]]
+        }
+        if {$db_net eq "NULL"} {
+            fail "no database net for [get_full_name $net]"
+        }
+        if {[$db_net getSigType] eq "CLOCK" || [$db_net isDoNotTouch] || [$db_net isSpecial]} {
+            continue
+        }
+        foreach pin [get_pins -quiet -of_objects $net -filter "direction == output"] {
+            set cell [get_cells -of_objects $pin]
+            set master [get_property $cell ref_name]
+            if {![dict exists $limits $master] || $cap <= $fraction * [dict get $limits $master]} {
+                continue
+            }
+            set choice ""
+            if {[regexp {^(.*)_(\d+)$} $master -> base drive]} {
+                foreach larger {2 4 8 16} {
+                    set candidate ${base}_$larger
+                    if {$larger > $drive && [dict exists $limits $candidate] && [sta::find_liberty_cell $candidate] ne ""
+                        && $cap <= $fraction * [dict get $limits $candidate]} {
+                        set choice $candidate
+                        break
+                    }
+                }
+            }
+            if {$choice eq ""} {
+                puts [format "FLOW no larger cell for %s (%s) at %.1f fF" [get_full_name $pin] $master [expr {$cap * 1000}]]
+                incr unmet
+                continue
+            }
+            replace_cell $cell $choice
+            puts [format "FLOW resized %s from %s to %s for %.1f fF" [get_full_name $cell] $master $choice [expr {$cap * 1000}]]
+            incr resized
+        }
+    }
+    puts "FLOW resized $resized drivers over [expr {round($fraction * 100)}]% of their capacitance limit; $unmet have no larger cell"
+    return $resized
 }
