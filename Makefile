@@ -58,7 +58,8 @@ ci: check-cases ci-link ci-top ci-xbar ci-flow ci-early ci-floorplan reset-sweep
 
 # Rebuild both levels to GDS, run the whole sign-off on each, then the project's own checks.
 # The partition is signed off first, because the top reads its layout, views and verdict.
-# SIGNOFF_FLAGS passes options to both runs, such as --release --record for a release.
+# SIGNOFF_FLAGS passes options to both runs, such as --release, which compares the figures with those
+# that an earlier run wrote with --record (the two options do not go together).
 SIGNOFF_OUT := $(BUILD)/signoff
 CHECKS_LOG := $(BUILD)/checks
 SIGNOFF_FLAGS ?=

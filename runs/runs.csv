@@ -82,3 +82,6 @@ ci-8,ffd3440,both,CI from a clean clone,-,-,-,-,-,every target passes; 20 min 9 
 strict-antenna-5,"top-5 final GDS, the kit antenna deck with diodes not counted (copy made at run time, not committed)",mvr_top,stricter antenna deck,-,-,-,-,"10 gates marked; 2 over 220: u_link2 cfg_take input buffer 904.9 on Metal4, bank 0 SRAM input 239.5 on Metal2",13 min,top-4.rst
 top-eco-probe-4,"top-4 ECO replayed in scratch, its database written after each step and extracted in sessions of its own",mvr_top,ECO (probe),-,-,-,-,"0 nets in pieces before the first ECO route, 22 after it; an extraction inside the session broke the next route (DRT-1010)",found the cause of the trunk opens,top-4.rst
 ci-9,5486630,both,CI from a clean clone with an empty HOME,-,-,-,-,-,every target passes; 17 min 11 s,
+top-finish-1,"8307fa2, the finishing ECO on top-5's ECO database (8 threads)",mvr_top,GDS,- (shift mode only in the session),0,"+0.073 shift fast (flow; was -0.015)",-,"0 router violations, 0 antenna nets; 102 drivers resized, 5 hold buffers, 26 diodes",-,top-5.rst
+signoff-top-6,"layout of top-finish-1, 8307fa2, with --record",mvr_top,whole sign-off,+0.300,-,+0.060 func fast; +0.073 shift fast,-,"routing, DRC, LVS and antenna pass; worst capacitance 292.8 fF against 300",SIGNOFF PASS (30 checks),top-5.rst
+ci-10,8307fa2,both,CI from a clean clone with an empty HOME,-,-,-,-,-,every target passes; 18 min 40 s,
