@@ -358,8 +358,8 @@ Runs named without ``test=`` are layout runs, recorded in ``runs/``.
        nominal extraction with its capacitance scaled by 1.12 and 0.88, as
        sign-off's corner files are), and setup is repaired at global route
        with a 0.1 ns margin and again in the ECO.
-     - signoff-link-11 and signoff-top-5: setup met in both modes at every
-       corner
+     - release-3 (sign-off of both levels with the release bars): setup
+       met in both modes at every corner
    * - C8
      - The top's floorplan read a partition LEF older than the final one,
        so sign-off's macros check fails and two TopMetal1 routes short the
@@ -368,8 +368,8 @@ Runs named without ``test=`` are layout runs, recorded in ``runs/``.
      - Fixed: the top's floorplan depends on a digest of the partition's
        LEF and timing views, so a change of their content builds the top
        again.
-     - signoff-top-5: the macros check passes, and routing and LVS find no
-       short at the partitions
+     - signoff-top-5 and release-3: the macros check passes, and routing and
+       LVS find no short at the partitions
    * - C9
      - Clock balancing inserts delay cells after scan stitching. This left
        lockup latch scan_lockup_40_3 no longer opened by the low phase of

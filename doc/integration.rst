@@ -141,10 +141,10 @@ Interfaces of ``mvr_top`` from the west, with the x of the first and last pin ce
 ===== ========= ====================================================================================== ===== ============ =========== ============== ===========
 Edge  Interface Pins                                                                                   Count First x (um) Last x (um) Layers         Size (um)
 ===== ========= ====================================================================================== ===== ============ =========== ============== ===========
-south link 2    ``rx_clk_2``, ``rx_ctrl_2[5:0]``, ``rx_data_2[31:0]``, ``rx_rst_n_2``                  40    511.68       817.92      Metal2         0.20 x 0.72
-south link 0    ``rx_clk_0``, ``rx_ctrl_0[5:0]``, ``rx_data_0[31:0]``, ``rx_rst_n_0``                  40    1512.00      1817.28     Metal2         0.20 x 0.72
-south link 3    ``rx_clk_3``, ``rx_ctrl_3[5:0]``, ``rx_data_3[31:0]``, ``rx_rst_n_3``                  40    2242.56      2547.84     Metal2         0.20 x 0.72
-south link 1    ``rx_clk_1``, ``rx_ctrl_1[5:0]``, ``rx_data_1[31:0]``, ``rx_rst_n_1``                  40    3241.92      3548.16     Metal2         0.20 x 0.72
+south link 2    ``rx_clk_2``, ``rx_ctrl_2[5:0]``, ``rx_data_2[31:0]``, ``rx_rst_n_2``                  40    784.32       820.80      Metal2, Metal4 0.20 x 0.72
+south link 0    ``rx_clk_0``, ``rx_ctrl_0[5:0]``, ``rx_data_0[31:0]``, ``rx_rst_n_0``                  40    1783.68      1821.12     Metal2         0.20 x 0.72
+south link 3    ``rx_clk_3``, ``rx_ctrl_3[5:0]``, ``rx_data_3[31:0]``, ``rx_rst_n_3``                  40    2784.00      2820.48     Metal2, Metal4 0.20 x 0.72
+south link 1    ``rx_clk_1``, ``rx_ctrl_1[5:0]``, ``rx_data_1[31:0]``, ``rx_rst_n_1``                  40    3783.36      3820.80     Metal2         0.20 x 0.72
 south pixel     ``pix_clk``, ``pix_data[7:0]``, ``pix_frame_valid``, ``pix_line_valid``, ``pix_rst_n`` 12    4030.08      4040.64     Metal2         0.20 x 0.72
 north core      ``core_clk``, ``core_rst_n``                                                           2     2119.68      2139.84     Metal2         0.20 x 0.72
 north test      ``scan_clk``, ``scan_en``, ``scan_in[43:0]``, ``scan_mode``, ``scan_out[43:0]``        91    2160.96      2359.68     Metal2, Metal4 0.20 x 0.72
@@ -155,7 +155,7 @@ Interfaces of ``mvr_link``, as its abstract places them:
 ===== ============= ========================================================================================================== ===== ============ =========== ============== ===========
 Edge  Interface     Pins                                                                                                       Count First x (um) Last x (um) Layers         Size (um)
 ===== ============= ========================================================================================================== ===== ============ =========== ============== ===========
-south link          ``rx_clk``, ``rx_ctrl[5:0]``, ``rx_data[31:0]``, ``rx_rst_n``                                              40    384.00       498.24      Metal2         0.20 x 0.72
+south link          ``rx_clk``, ``rx_ctrl[5:0]``, ``rx_data[31:0]``, ``rx_rst_n``                                              40    733.44       770.88      Metal2         0.20 x 0.72
 north configuration ``cfg_data[31:0]``, ``cfg_good``, ``cfg_last``, ``cfg_pending``, ``cfg_take``, ``cfg_valid``               37    733.44       757.44      Metal2, Metal4 0.20 x 0.72
 north crop          ``crop_ack``, ``crop_req``, ``crop_span[1:0]``, ``crop_x0[10:0]``, ``crop_y0[10:0]``                       26    733.44       857.28      Metal2, Metal4 0.20 x 0.72
 north core          ``core_clk``, ``core_rst_n``                                                                               2     744.96       757.44      Metal4         0.20 x 0.72
@@ -169,166 +169,166 @@ Pins of the south edge of ``mvr_top``, from the west:
 ===== =================== ========= ======= ======
 Order Pin                 Direction x (um)  Layer
 ===== =================== ========= ======= ======
-1     ``rx_ctrl_2[0]``    input     511.68  Metal2
-2     ``rx_data_2[30]``   input     512.64  Metal2
-3     ``rx_data_2[28]``   input     513.60  Metal2
-4     ``rx_data_2[31]``   input     515.52  Metal2
-5     ``rx_data_2[21]``   input     516.48  Metal2
-6     ``rx_data_2[3]``    input     517.44  Metal2
-7     ``rx_data_2[1]``    input     518.40  Metal2
-8     ``rx_data_2[18]``   input     519.36  Metal2
-9     ``rx_data_2[17]``   input     520.32  Metal2
-10    ``rx_data_2[16]``   input     521.28  Metal2
-11    ``rx_data_2[20]``   input     522.24  Metal2
-12    ``rx_data_2[5]``    input     523.20  Metal2
-13    ``rx_data_2[12]``   input     524.16  Metal2
-14    ``rx_data_2[24]``   input     525.12  Metal2
-15    ``rx_data_2[27]``   input     526.08  Metal2
-16    ``rx_data_2[7]``    input     527.04  Metal2
-17    ``rx_ctrl_2[3]``    input     528.00  Metal2
-18    ``rx_ctrl_2[2]``    input     528.96  Metal2
-19    ``rx_data_2[13]``   input     529.92  Metal2
-20    ``rx_data_2[25]``   input     530.88  Metal2
-21    ``rx_data_2[11]``   input     531.84  Metal2
-22    ``rx_data_2[15]``   input     532.80  Metal2
-23    ``rx_ctrl_2[5]``    input     533.76  Metal2
-24    ``rx_data_2[22]``   input     534.72  Metal2
-25    ``rx_data_2[26]``   input     535.68  Metal2
-26    ``rx_data_2[2]``    input     536.64  Metal2
-27    ``rx_data_2[4]``    input     537.60  Metal2
-28    ``rx_data_2[8]``    input     538.56  Metal2
-29    ``rx_data_2[10]``   input     539.52  Metal2
-30    ``rx_data_2[6]``    input     540.48  Metal2
-31    ``rx_data_2[14]``   input     541.44  Metal2
-32    ``rx_data_2[19]``   input     542.40  Metal2
-33    ``rx_data_2[29]``   input     543.36  Metal2
-34    ``rx_data_2[9]``    input     544.32  Metal2
-35    ``rx_ctrl_2[1]``    input     545.28  Metal2
-36    ``rx_data_2[23]``   input     546.24  Metal2
-37    ``rx_data_2[0]``    input     547.20  Metal2
-38    ``rx_ctrl_2[4]``    input     548.16  Metal2
-39    ``rx_rst_n_2``      input     549.12  Metal2
-40    ``rx_clk_2``        input     817.92  Metal2
-41    ``rx_ctrl_0[0]``    input     1512.00 Metal2
-42    ``rx_data_0[30]``   input     1512.96 Metal2
-43    ``rx_data_0[28]``   input     1513.92 Metal2
-44    ``rx_rst_n_0``      input     1514.88 Metal2
-45    ``rx_data_0[31]``   input     1515.84 Metal2
-46    ``rx_data_0[21]``   input     1516.80 Metal2
-47    ``rx_data_0[3]``    input     1517.76 Metal2
-48    ``rx_data_0[1]``    input     1518.72 Metal2
-49    ``rx_data_0[18]``   input     1519.68 Metal2
-50    ``rx_data_0[17]``   input     1520.64 Metal2
-51    ``rx_data_0[16]``   input     1521.60 Metal2
-52    ``rx_data_0[20]``   input     1522.56 Metal2
-53    ``rx_data_0[5]``    input     1523.52 Metal2
-54    ``rx_data_0[12]``   input     1524.48 Metal2
-55    ``rx_data_0[24]``   input     1525.44 Metal2
-56    ``rx_data_0[27]``   input     1526.40 Metal2
-57    ``rx_data_0[7]``    input     1527.36 Metal2
-58    ``rx_ctrl_0[3]``    input     1528.32 Metal2
-59    ``rx_ctrl_0[2]``    input     1529.28 Metal2
-60    ``rx_data_0[13]``   input     1530.24 Metal2
-61    ``rx_data_0[25]``   input     1531.20 Metal2
-62    ``rx_data_0[11]``   input     1532.16 Metal2
-63    ``rx_data_0[15]``   input     1533.12 Metal2
-64    ``rx_ctrl_0[5]``    input     1534.08 Metal2
-65    ``rx_data_0[22]``   input     1535.04 Metal2
-66    ``rx_data_0[26]``   input     1536.00 Metal2
-67    ``rx_data_0[2]``    input     1536.96 Metal2
-68    ``rx_data_0[4]``    input     1537.92 Metal2
-69    ``rx_data_0[8]``    input     1538.88 Metal2
-70    ``rx_data_0[10]``   input     1539.84 Metal2
-71    ``rx_data_0[6]``    input     1540.80 Metal2
-72    ``rx_data_0[14]``   input     1541.76 Metal2
-73    ``rx_data_0[19]``   input     1542.72 Metal2
-74    ``rx_data_0[29]``   input     1543.68 Metal2
-75    ``rx_data_0[9]``    input     1544.64 Metal2
-76    ``rx_ctrl_0[1]``    input     1545.60 Metal2
-77    ``rx_data_0[23]``   input     1546.56 Metal2
-78    ``rx_data_0[0]``    input     1547.52 Metal2
-79    ``rx_ctrl_0[4]``    input     1548.48 Metal2
-80    ``rx_clk_0``        input     1817.28 Metal2
-81    ``rx_clk_3``        input     2242.56 Metal2
-82    ``rx_rst_n_3``      input     2243.52 Metal2
-83    ``rx_ctrl_3[0]``    input     2511.36 Metal2
-84    ``rx_data_3[30]``   input     2512.32 Metal2
-85    ``rx_data_3[28]``   input     2513.28 Metal2
-86    ``rx_data_3[31]``   input     2515.20 Metal2
-87    ``rx_data_3[21]``   input     2516.16 Metal2
-88    ``rx_data_3[3]``    input     2517.12 Metal2
-89    ``rx_data_3[1]``    input     2518.08 Metal2
-90    ``rx_data_3[18]``   input     2519.04 Metal2
-91    ``rx_data_3[17]``   input     2520.00 Metal2
-92    ``rx_data_3[16]``   input     2520.96 Metal2
-93    ``rx_data_3[20]``   input     2521.92 Metal2
-94    ``rx_data_3[5]``    input     2522.88 Metal2
-95    ``rx_data_3[12]``   input     2523.84 Metal2
-96    ``rx_data_3[24]``   input     2524.80 Metal2
-97    ``rx_data_3[27]``   input     2525.76 Metal2
-98    ``rx_data_3[7]``    input     2526.72 Metal2
-99    ``rx_ctrl_3[3]``    input     2527.68 Metal2
-100   ``rx_ctrl_3[2]``    input     2528.64 Metal2
-101   ``rx_data_3[13]``   input     2529.60 Metal2
-102   ``rx_data_3[25]``   input     2530.56 Metal2
-103   ``rx_data_3[11]``   input     2531.52 Metal2
-104   ``rx_data_3[15]``   input     2532.48 Metal2
-105   ``rx_ctrl_3[5]``    input     2533.44 Metal2
-106   ``rx_data_3[22]``   input     2534.40 Metal2
-107   ``rx_data_3[26]``   input     2535.36 Metal2
-108   ``rx_data_3[2]``    input     2536.32 Metal2
-109   ``rx_data_3[4]``    input     2537.28 Metal2
-110   ``rx_data_3[8]``    input     2538.24 Metal2
-111   ``rx_data_3[10]``   input     2539.20 Metal2
-112   ``rx_data_3[6]``    input     2540.16 Metal2
-113   ``rx_data_3[14]``   input     2541.12 Metal2
-114   ``rx_data_3[19]``   input     2542.08 Metal2
-115   ``rx_data_3[29]``   input     2543.04 Metal2
-116   ``rx_data_3[9]``    input     2544.00 Metal2
-117   ``rx_ctrl_3[1]``    input     2544.96 Metal2
-118   ``rx_data_3[23]``   input     2545.92 Metal2
-119   ``rx_data_3[0]``    input     2546.88 Metal2
-120   ``rx_ctrl_3[4]``    input     2547.84 Metal2
-121   ``rx_clk_1``        input     3241.92 Metal2
-122   ``rx_rst_n_1``      input     3242.88 Metal2
-123   ``rx_ctrl_1[0]``    input     3511.68 Metal2
-124   ``rx_data_1[30]``   input     3512.64 Metal2
-125   ``rx_data_1[28]``   input     3513.60 Metal2
-126   ``rx_data_1[31]``   input     3515.52 Metal2
-127   ``rx_data_1[21]``   input     3516.48 Metal2
-128   ``rx_data_1[3]``    input     3517.44 Metal2
-129   ``rx_data_1[1]``    input     3518.40 Metal2
-130   ``rx_data_1[18]``   input     3519.36 Metal2
-131   ``rx_data_1[17]``   input     3520.32 Metal2
-132   ``rx_data_1[16]``   input     3521.28 Metal2
-133   ``rx_data_1[20]``   input     3522.24 Metal2
-134   ``rx_data_1[5]``    input     3523.20 Metal2
-135   ``rx_data_1[12]``   input     3524.16 Metal2
-136   ``rx_data_1[24]``   input     3525.12 Metal2
-137   ``rx_data_1[27]``   input     3526.08 Metal2
-138   ``rx_data_1[7]``    input     3527.04 Metal2
-139   ``rx_ctrl_1[3]``    input     3528.00 Metal2
-140   ``rx_ctrl_1[2]``    input     3528.96 Metal2
-141   ``rx_data_1[13]``   input     3529.92 Metal2
-142   ``rx_data_1[25]``   input     3530.88 Metal2
-143   ``rx_data_1[11]``   input     3531.84 Metal2
-144   ``rx_data_1[15]``   input     3532.80 Metal2
-145   ``rx_ctrl_1[5]``    input     3533.76 Metal2
-146   ``rx_data_1[22]``   input     3534.72 Metal2
-147   ``rx_data_1[26]``   input     3535.68 Metal2
-148   ``rx_data_1[2]``    input     3536.64 Metal2
-149   ``rx_data_1[4]``    input     3537.60 Metal2
-150   ``rx_data_1[8]``    input     3538.56 Metal2
-151   ``rx_data_1[10]``   input     3539.52 Metal2
-152   ``rx_data_1[6]``    input     3540.48 Metal2
-153   ``rx_data_1[14]``   input     3541.44 Metal2
-154   ``rx_data_1[19]``   input     3542.40 Metal2
-155   ``rx_data_1[29]``   input     3543.36 Metal2
-156   ``rx_data_1[9]``    input     3544.32 Metal2
-157   ``rx_ctrl_1[1]``    input     3545.28 Metal2
-158   ``rx_data_1[23]``   input     3546.24 Metal2
-159   ``rx_data_1[0]``    input     3547.20 Metal2
-160   ``rx_ctrl_1[4]``    input     3548.16 Metal2
+1     ``rx_data_2[7]``    input     784.32  Metal2
+2     ``rx_data_2[23]``   input     785.28  Metal2
+3     ``rx_data_2[12]``   input     786.24  Metal2
+4     ``rx_ctrl_2[3]``    input     787.20  Metal2
+5     ``rx_data_2[11]``   input     788.16  Metal2
+6     ``rx_data_2[30]``   input     789.12  Metal2
+7     ``rx_data_2[3]``    input     790.08  Metal2
+8     ``rx_data_2[17]``   input     791.04  Metal2
+9     ``rx_data_2[29]``   input     792.00  Metal2
+10    ``rx_data_2[5]``    input     792.96  Metal2
+11    ``rx_data_2[18]``   input     793.92  Metal2
+12    ``rx_data_2[9]``    input     794.88  Metal2
+13    ``rx_data_2[25]``   input     795.84  Metal2
+14    ``rx_data_2[28]``   input     796.80  Metal2
+15    ``rx_data_2[22]``   input     797.76  Metal2
+16    ``rx_data_2[31]``   input     798.72  Metal2
+17    ``rx_data_2[15]``   input     799.68  Metal2
+18    ``rx_data_2[6]``    input     800.64  Metal2
+19    ``rx_ctrl_2[0]``    input     801.60  Metal2
+20    ``rx_ctrl_2[1]``    input     802.56  Metal2
+21    ``rx_rst_n_2``      input     802.56  Metal4
+22    ``rx_ctrl_2[5]``    input     803.52  Metal2
+23    ``rx_data_2[10]``   input     804.48  Metal2
+24    ``rx_data_2[13]``   input     805.44  Metal2
+25    ``rx_data_2[16]``   input     806.40  Metal2
+26    ``rx_data_2[19]``   input     807.36  Metal2
+27    ``rx_data_2[21]``   input     808.32  Metal2
+28    ``rx_data_2[24]``   input     809.28  Metal2
+29    ``rx_data_2[20]``   input     810.24  Metal2
+30    ``rx_data_2[2]``    input     811.20  Metal2
+31    ``rx_data_2[4]``    input     812.16  Metal2
+32    ``rx_data_2[8]``    input     813.12  Metal2
+33    ``rx_ctrl_2[2]``    input     814.08  Metal2
+34    ``rx_data_2[0]``    input     815.04  Metal2
+35    ``rx_data_2[14]``   input     816.00  Metal2
+36    ``rx_data_2[27]``   input     816.96  Metal2
+37    ``rx_ctrl_2[4]``    input     817.92  Metal2
+38    ``rx_data_2[26]``   input     818.88  Metal2
+39    ``rx_data_2[1]``    input     819.84  Metal2
+40    ``rx_clk_2``        input     820.80  Metal2
+41    ``rx_data_0[7]``    input     1783.68 Metal2
+42    ``rx_data_0[23]``   input     1784.64 Metal2
+43    ``rx_data_0[12]``   input     1785.60 Metal2
+44    ``rx_ctrl_0[3]``    input     1786.56 Metal2
+45    ``rx_data_0[11]``   input     1787.52 Metal2
+46    ``rx_data_0[30]``   input     1788.48 Metal2
+47    ``rx_data_0[3]``    input     1789.44 Metal2
+48    ``rx_data_0[17]``   input     1790.40 Metal2
+49    ``rx_data_0[29]``   input     1791.36 Metal2
+50    ``rx_data_0[5]``    input     1792.32 Metal2
+51    ``rx_data_0[18]``   input     1793.28 Metal2
+52    ``rx_data_0[9]``    input     1794.24 Metal2
+53    ``rx_data_0[25]``   input     1795.20 Metal2
+54    ``rx_data_0[28]``   input     1796.16 Metal2
+55    ``rx_data_0[22]``   input     1797.12 Metal2
+56    ``rx_data_0[31]``   input     1798.08 Metal2
+57    ``rx_data_0[15]``   input     1799.04 Metal2
+58    ``rx_data_0[6]``    input     1800.00 Metal2
+59    ``rx_ctrl_0[0]``    input     1800.96 Metal2
+60    ``rx_rst_n_0``      input     1801.92 Metal2
+61    ``rx_ctrl_0[1]``    input     1802.88 Metal2
+62    ``rx_ctrl_0[5]``    input     1803.84 Metal2
+63    ``rx_data_0[10]``   input     1804.80 Metal2
+64    ``rx_data_0[13]``   input     1805.76 Metal2
+65    ``rx_data_0[16]``   input     1806.72 Metal2
+66    ``rx_data_0[19]``   input     1807.68 Metal2
+67    ``rx_data_0[21]``   input     1808.64 Metal2
+68    ``rx_data_0[24]``   input     1809.60 Metal2
+69    ``rx_data_0[20]``   input     1810.56 Metal2
+70    ``rx_data_0[2]``    input     1811.52 Metal2
+71    ``rx_data_0[4]``    input     1812.48 Metal2
+72    ``rx_data_0[8]``    input     1813.44 Metal2
+73    ``rx_ctrl_0[2]``    input     1814.40 Metal2
+74    ``rx_data_0[0]``    input     1815.36 Metal2
+75    ``rx_data_0[14]``   input     1816.32 Metal2
+76    ``rx_data_0[27]``   input     1817.28 Metal2
+77    ``rx_ctrl_0[4]``    input     1818.24 Metal2
+78    ``rx_data_0[26]``   input     1819.20 Metal2
+79    ``rx_data_0[1]``    input     1820.16 Metal2
+80    ``rx_clk_0``        input     1821.12 Metal2
+81    ``rx_data_3[7]``    input     2784.00 Metal2
+82    ``rx_rst_n_3``      input     2784.00 Metal4
+83    ``rx_data_3[23]``   input     2784.96 Metal2
+84    ``rx_data_3[12]``   input     2785.92 Metal2
+85    ``rx_ctrl_3[3]``    input     2786.88 Metal2
+86    ``rx_data_3[11]``   input     2787.84 Metal2
+87    ``rx_data_3[30]``   input     2788.80 Metal2
+88    ``rx_data_3[3]``    input     2789.76 Metal2
+89    ``rx_data_3[17]``   input     2790.72 Metal2
+90    ``rx_data_3[29]``   input     2791.68 Metal2
+91    ``rx_data_3[5]``    input     2792.64 Metal2
+92    ``rx_data_3[18]``   input     2793.60 Metal2
+93    ``rx_data_3[9]``    input     2794.56 Metal2
+94    ``rx_data_3[25]``   input     2795.52 Metal2
+95    ``rx_data_3[28]``   input     2796.48 Metal2
+96    ``rx_data_3[22]``   input     2797.44 Metal2
+97    ``rx_data_3[31]``   input     2798.40 Metal2
+98    ``rx_data_3[15]``   input     2799.36 Metal2
+99    ``rx_data_3[6]``    input     2800.32 Metal2
+100   ``rx_ctrl_3[0]``    input     2801.28 Metal2
+101   ``rx_clk_3``        input     2802.24 Metal2
+102   ``rx_ctrl_3[1]``    input     2803.20 Metal2
+103   ``rx_ctrl_3[5]``    input     2804.16 Metal2
+104   ``rx_data_3[10]``   input     2805.12 Metal2
+105   ``rx_data_3[13]``   input     2806.08 Metal2
+106   ``rx_data_3[16]``   input     2807.04 Metal2
+107   ``rx_data_3[19]``   input     2808.00 Metal2
+108   ``rx_data_3[21]``   input     2808.96 Metal2
+109   ``rx_data_3[24]``   input     2809.92 Metal2
+110   ``rx_data_3[20]``   input     2810.88 Metal2
+111   ``rx_data_3[2]``    input     2811.84 Metal2
+112   ``rx_data_3[4]``    input     2812.80 Metal2
+113   ``rx_data_3[8]``    input     2813.76 Metal2
+114   ``rx_ctrl_3[2]``    input     2814.72 Metal2
+115   ``rx_data_3[0]``    input     2815.68 Metal2
+116   ``rx_data_3[14]``   input     2816.64 Metal2
+117   ``rx_data_3[27]``   input     2817.60 Metal2
+118   ``rx_ctrl_3[4]``    input     2818.56 Metal2
+119   ``rx_data_3[26]``   input     2819.52 Metal2
+120   ``rx_data_3[1]``    input     2820.48 Metal2
+121   ``rx_data_1[7]``    input     3783.36 Metal2
+122   ``rx_data_1[23]``   input     3784.32 Metal2
+123   ``rx_data_1[12]``   input     3785.28 Metal2
+124   ``rx_ctrl_1[3]``    input     3786.24 Metal2
+125   ``rx_data_1[11]``   input     3787.20 Metal2
+126   ``rx_data_1[30]``   input     3788.16 Metal2
+127   ``rx_data_1[3]``    input     3789.12 Metal2
+128   ``rx_data_1[17]``   input     3790.08 Metal2
+129   ``rx_data_1[29]``   input     3791.04 Metal2
+130   ``rx_data_1[5]``    input     3792.00 Metal2
+131   ``rx_data_1[18]``   input     3792.96 Metal2
+132   ``rx_data_1[9]``    input     3793.92 Metal2
+133   ``rx_data_1[25]``   input     3794.88 Metal2
+134   ``rx_data_1[28]``   input     3795.84 Metal2
+135   ``rx_data_1[22]``   input     3796.80 Metal2
+136   ``rx_data_1[31]``   input     3797.76 Metal2
+137   ``rx_data_1[15]``   input     3798.72 Metal2
+138   ``rx_data_1[6]``    input     3799.68 Metal2
+139   ``rx_clk_1``        input     3800.64 Metal2
+140   ``rx_rst_n_1``      input     3801.60 Metal2
+141   ``rx_ctrl_1[1]``    input     3802.56 Metal2
+142   ``rx_ctrl_1[5]``    input     3803.52 Metal2
+143   ``rx_data_1[10]``   input     3804.48 Metal2
+144   ``rx_data_1[13]``   input     3805.44 Metal2
+145   ``rx_data_1[16]``   input     3806.40 Metal2
+146   ``rx_data_1[19]``   input     3807.36 Metal2
+147   ``rx_data_1[21]``   input     3808.32 Metal2
+148   ``rx_data_1[24]``   input     3809.28 Metal2
+149   ``rx_data_1[20]``   input     3810.24 Metal2
+150   ``rx_data_1[2]``    input     3811.20 Metal2
+151   ``rx_data_1[4]``    input     3812.16 Metal2
+152   ``rx_data_1[8]``    input     3813.12 Metal2
+153   ``rx_ctrl_1[2]``    input     3814.08 Metal2
+154   ``rx_data_1[0]``    input     3815.04 Metal2
+155   ``rx_data_1[14]``   input     3816.00 Metal2
+156   ``rx_data_1[27]``   input     3816.96 Metal2
+157   ``rx_ctrl_1[4]``    input     3817.92 Metal2
+158   ``rx_data_1[26]``   input     3818.88 Metal2
+159   ``rx_data_1[1]``    input     3819.84 Metal2
+160   ``rx_ctrl_1[0]``    input     3820.80 Metal2
 161   ``pix_data[0]``     output    4030.08 Metal2
 162   ``pix_data[2]``     output    4031.04 Metal2
 163   ``pix_line_valid``  output    4032.00 Metal2
@@ -699,10 +699,9 @@ chip.
 Open items
 ----------
 
-The list below stands as of sign-off runs signoff-link-11 (partition, on
-the layout of link-route-16) and signoff-top-5 (top, on the layout of
-top-5), and the project's checks of run checks-5, all on the scripts of
-commit 680be2a.
+The list below stands as of run release-3: ``make signoff`` from a clean
+clone of commit 8307fa2, with ``signoff run --release`` on the files that it
+built and the project's checks of the same run.
 
 .. list-table::
    :header-rows: 1
@@ -712,12 +711,9 @@ commit 680be2a.
      - State
      - What it means for you
    * - Sign-off verdicts
-     - The partition says SIGNOFF PASS (signoff-link-11), and a clean clone
-       rebuilt the same route and signed it off (release-2). The top is not
-       signed off: DRC, routing, LVS and antenna pass, and capacitance on 22
-       driver pins and shift-mode hold on three endpoints are open
-       (signoff-top-5).
-     - The partition's files are signed off; the top's are not.
+     - Both levels say SIGNOFF PASS with the release bars (partition 30
+       checks, top 31 checks), on the layouts of release 1.0.
+     - The delivered files of both levels are signed off.
    * - Partition outputs
      - The core-side outputs leave through ``sg13g2_buf_8``. At the top they
        cross bank row A, about 700 um with no rows, to the spine.
@@ -726,26 +722,27 @@ commit 680be2a.
      - Every trunk net routes whole. The trunk keeps its double-width,
        double-space rule on Metal5; on TopMetal1 it uses the default
        1.64 um line. 15 of 16 taps come within 0.3 ns of plan; P1 is
-       +0.373 ns, because the global router put its leg to ``u_link1``
-       on Metal2 and Metal3. Region S3 spans 0.812 ns and the block
-       0.901 ns against 0.6 and 0.8 ns.
+       +0.360 ns, because the global router put its leg to ``u_link1``
+       on Metal2 and Metal3. Region S3 spans 0.822 ns and the block
+       0.913 ns against 0.6 and 0.8 ns.
      - Clock arrivals in the delivered SPEF are whole; the skew limits are
        not met.
    * - Top timing
-     - Setup meets in both modes at every corner and functional hold meets.
-       Shift-mode hold misses by 0.015 ns at fast on three pixel FIFO
-       synchroniser first stages. Across the levels (flat timing), shift-mode
-       hold misses by up to 0.303 ns inside the partitions at their
-       link-to-core synchronisers, since the top brings ``core_clk`` to each
-       partition about 1.6 ns after ``rx_clk`` in shift mode.
-     - Scan shift at speed is not yet safe at the fast corner; functional
-       timing holds.
+     - Setup meets in both modes at every corner (+0.285 ns at slow) and
+       hold in both modes (+0.074 ns at fast). Across the levels (flat
+       timing), shift-mode hold misses by up to 0.296 ns at fast inside the
+       partitions at their link-to-core synchronisers, since the top brings
+       ``core_clk`` to each partition about 1.6 ns after ``rx_clk`` in shift
+       mode; neither level's sign-off sees these paths.
+     - Scan capture at the fast corner is not yet safe at those
+       synchronisers; functional timing holds.
    * - Top electrical
-     - 22 drivers carry more than 300 fF at the slow corner (worst 348 fF);
-       their nets cross the rowless strips around bank row A.
-     - Slews meet; these drivers run over their capacitance limit.
+     - Slew, capacitance and fanout meet at every corner; the heaviest load
+       is 274 fF against 300 fF at the slow corner. Drivers of nets across
+       the rowless strips around bank row A are one drive strength up.
+     - None.
    * - Idle power
-     - 19.65% of full load on the final netlists at the slow corner, against
+     - 19.66% of full load on the final netlists at the slow corner, against
        18%; 7.22 of the 9.70 mW idle is clock tree.
      - The idle ratio misses its limit.
    * - Partition abstract

@@ -85,3 +85,7 @@ ci-9,5486630,both,CI from a clean clone with an empty HOME,-,-,-,-,-,every targe
 top-finish-1,"8307fa2, the finishing ECO on top-5's ECO database (8 threads)",mvr_top,GDS,- (shift mode only in the session),0,"+0.073 shift fast (flow; was -0.015)",-,"0 router violations, 0 antenna nets; 102 drivers resized, 5 hold buffers, 26 diodes",-,top-5.rst
 signoff-top-6,"layout of top-finish-1, 8307fa2, with --record",mvr_top,whole sign-off,+0.300,-,+0.060 func fast; +0.073 shift fast,-,"routing, DRC, LVS and antenna pass; worst capacitance 292.8 fF against 300",SIGNOFF PASS (30 checks),top-5.rst
 ci-10,8307fa2,both,CI from a clean clone with an empty HOME,-,-,-,-,-,every target passes; 18 min 40 s,
+release-3,8307fa2 from a clean clone (make signoff; 8 threads),both,both levels to GDS and the project's checks,partition +0.560 (sign-off); top +0.285 (sign-off),-,partition +0.031; top +0.074 (sign-off),"0 (top global route)","top route stage 3 markers (Metal4 shorts of scan_out[35]), 0 after the finishing ECO","partition 19,253 cells (views equal link-route-16's); top 26,814 cells",top-5.rst
+signoff-link-release-3,"release-3's partition files, signoff run --release (clone at 8307fa2)",mvr_link,release sign-off,+0.560,-,+0.031,-,"routing, DRC, LVS and antenna pass",SIGNOFF PASS (30 checks; record 16 of 16),top-5.rst
+signoff-top-release-3,"release-3's top files, signoff run --release (clone fast-forwarded to 7d64774, which adds only the record)",mvr_top,release sign-off,+0.285,-,+0.074 func and shift fast,-,"routing, DRC, LVS and antenna pass; worst load 274.2 fF against 300",SIGNOFF PASS (31 checks; record 20 of 20),top-5.rst
+strict-antenna-release-3,"release-3's top GDS, the kit antenna deck with diodes not counted (copy made at run time, not committed)",mvr_top,stricter antenna deck,-,-,-,-,"the same 106 marked shapes and ratios as strict-antenna-5; 2 gates over 220",11 min,top-5.rst

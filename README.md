@@ -12,66 +12,63 @@ the links' ancillary data.
 
 <img src="doc/images/mvr_top_routed.png" width="480" alt="mvr_top routed: ten banks in two rows, the spine between them, four partitions along the south edge">
 
-The routed top of run top-5 streamed with the routed partition of run
-link-route-16: bank row B at the top, the spine, bank row A, the strip of
-port buffers and the four partitions in link order 2, 0, 3, 1 along the
-south edge. The routed partition (`doc/images/mvr_link_routed.png`) has its
-two FIFO SRAMs at the two ends of its west side, their pin edges facing the
-logic between them.
+The routed top of run release-3 streamed with the routed partition of the
+same run: bank row B at the top, the spine, bank row A, the strip of port
+buffers and the four partitions in link order 2, 0, 3, 1 along the south
+edge. The routed partition (`doc/images/mvr_link_routed.png`, run
+link-route-16, whose layout release-3 rebuilt) has its two FIFO SRAMs at the
+two ends of its west side, their pin edges facing the logic between them.
 
-**The top is not signed off, and release 1.0 has not been made.** The
-partition says **SIGNOFF PASS** on the layout that the committed scripts
-build (link-route-16 at commit 680be2a, signoff-link-11, recorded in
-`runs/signoff.csv`; 29 checks), and a clean clone of an earlier commit
-(release-2, bf50e77, before the partition's output buffers changed) rebuilt
-its partition from synthesis to the same route as link-route-15 and signed
-it off. The
-top's whole run on the top-5 layout (signoff-top-5, same commit) has DRC,
-routing, LVS, antenna, parasitics, clocks, macros, crossings, corners, power,
-IR drop, equivalence, rtl, gate-level simulation, coverage and mutants
-passing, setup met in both modes at every corner (+0.161 ns) and functional
-hold met. Open are capacitance on 22 driver pins (worst 348 fF against 300 fF) and shift-mode hold by 0.015 ns
-on three pixel FIFO synchroniser first stages; the project's clock check,
-flat timing and idle ratio are open too. The run's pending list still named
-items that this run closes, so its verdict line reads FAIL on those rows
-(see `runs/top-4.rst`); with those rows taken off, the checks that had
-failed on them pass and the rest stay open (signoff-top-5-confirm). Every
-open item stands in `signoff/pending` with its figure.
+**Release 1.0: both levels say SIGNOFF PASS with the release bars.** Run
+release-3 rebuilt both levels from a clean clone of commit 8307fa2 with
+`make signoff`, and
+`signoff run --release` then said SIGNOFF PASS on the partition (30 checks)
+and on the top (31 checks) on the files that run built (`runs/top-5.rst`
+says how those two runs were made). Before it, signoff-top-6 said SIGNOFF
+PASS on the top's layout of the same scripts (top-finish-1). The top's last
+two items closed in this way: a finishing ECO on the routed top
+(`flow/common/finish.tcl`) gives each driver that its net loads past 85% of
+its capacitance limit the next drive strength of its cell, and repairs
+shift-mode hold on the extracted wires. The project's own checks still find
+misses, each in `signoff/pending` with its figure: the top's clock check
+(one trunk tap, region S3, block skew, clock-pin slews), flat timing in shift
+mode inside the partitions, the idle ratio, and two gates under the stricter
+antenna deck.
 
 ## Targets
 
-Figures name the run in `runs/` that made them. The partition's sign-off
-figures come from signoff-link-11 on the link-route-16 layout (commit
-680be2a), its clock figures from checks-5 on the same files. The top's come
-from signoff-top-5 and checks-5 on the top-5 layout (commit 680be2a). The
-project's clock check reads the flow's extraction, whose slow file equals
-sign-off's below its header (route-13).
+Figures name the run in `runs/` that made them. Unless a row says
+otherwise they come from release-3: `make signoff` from a clean clone of
+commit 8307fa2, its files read by `signoff run --release` at each level
+(release-3 sign-off) and by the project's checks in the same run
+(release-3 checks). The project's clock check reads the flow's extraction,
+whose slow file equals sign-off's below its header (route-13).
 
 | Target (specification) | Limit | Measured | Run |
 |---|---|---|---|
-| Link words taken | one per link cycle | 100% of link cycles | signoff-link-11 bench |
-| Crossbar | four writes and one read per core cycle | 5.000 accesses per cycle on five banks | `make ci-xbar`, ci-9 |
-| Pixel output | no underrun | 0 pixel underruns | top bench, ci-9 |
-| core_clk 87.5 MHz, setup at the slow corner | met | partition +0.560 ns; top met in both modes at every corner | signoff-link-11; signoff-top-5 |
-| rx_clk 53.125 MHz, pix_clk 25.175 MHz | met | partition rx_clk met; top rx_clk_N and pix_clk met in both modes at every corner | signoff-link-11; signoff-top-5 |
-| Hold at every corner, both modes | 0 ns, 50 ps uncertainty | partition met in both modes; top func met, shift -0.015 ns at fast (three pixel FIFO pointer synchroniser first stages): **missed** | signoff-link-11; signoff-top-5 |
-| Hold across the levels (flat) | 0 ns | func met at both corners; shift -0.303 ns at fast inside the partitions (link-to-core synchronisers, 118 endpoints): **missed** | checks-5 |
-| Setup uncertainty, hold uncertainty, 5% derates | 3% of each period, 50 ps | in every SDC; sign-off's sdc check passes at both levels | signoff-link-11; signoff-top-5 |
-| Link input delay | 8.5 ns from `rx_clk` pin | constrained against the pin | CI (`signoff --early`) |
-| Pixel output delay | 16 ns to `pix_clk` pin | constrained against the pin | CI (`signoff --early`) |
-| Clock-pin slew | 150 ps at typical | partition 68 ps; top: sign-off's clocks check passes, the project's check finds 7 pins over (partition `rx_clk` pins up to 237 ps, `u_link1/core_clk` 356 ps): **missed** | checks-5; signoff-top-5 |
-| core_clk insertion | 5.1 ns at every sink | partition 1.07 to 1.25 ns from its pin; top 3.86 to 4.76 ns | checks-5 |
-| core_clk skew | 0.6 ns in a partition or region, 0.8 ns across | partition 0.18 ns; top regions 0.14 to 0.42 ns but S3 0.81 ns, block 0.90 ns: **missed** | checks-5 |
-| rx_clk insertion and skew | 4.6 ns, 0.5 ns | partition 1.40 to 1.78 ns, skew 0.38 ns; top 1.72 to 2.11 ns, skew 0.38 ns | checks-5 |
-| pix_clk insertion and skew | 2.7 ns, 0.5 ns | 1.90 to 2.30 ns, skew 0.40 ns | checks-5 |
-| Trunk taps | within 0.3 ns of plan | 15 of 16 within 0.3 ns; P1 +0.373 ns: **missed** (`doc/trunk_taps.rst`) | checks-5 |
-| Idle power | 18% of full load at most | 19.65% (9.70 mW idle, 49.37 mW full load, slow corner, final netlists, SRAMs left out; by kind and domain in `doc/idle_power.rst`): **missed** | checks-5 |
+| Link words taken | one per link cycle | 100% of link cycles | release-3 sign-off (partition bench) |
+| Crossbar | four writes and one read per core cycle | 5.000 accesses per cycle on five banks | `make ci-xbar`, ci-10 |
+| Pixel output | no underrun | 0 pixel underruns | release-3 sign-off (top bench) |
+| core_clk 87.5 MHz, setup at the slow corner | met | partition +0.560 ns; top +0.285 ns, met in both modes at every corner | release-3 sign-off |
+| rx_clk 53.125 MHz, pix_clk 25.175 MHz | met | partition rx_clk met; top rx_clk_N and pix_clk met in both modes at every corner | release-3 sign-off |
+| Hold at every corner, both modes | 0 ns, 50 ps uncertainty | partition met in both modes (+0.031 ns at fast); top met in both modes (+0.074 ns at fast) | release-3 sign-off |
+| Hold across the levels (flat) | 0 ns | func met at both corners; shift -0.296 ns at fast inside the partitions (link-to-core synchronisers, 115 endpoints) and -0.030 ns at slow (4): **missed** | release-3 checks |
+| Setup uncertainty, hold uncertainty, 5% derates | 3% of each period, 50 ps | in every SDC; sign-off's sdc check passes at both levels | release-3 sign-off |
+| Link input delay | 8.5 ns from `rx_clk` pin | constrained against the pin | release-3 sign-off; CI (`signoff --early`) |
+| Pixel output delay | 16 ns to `pix_clk` pin | constrained against the pin | release-3 sign-off; CI (`signoff --early`) |
+| Clock-pin slew | 150 ps at typical | partition 65 ps; top: sign-off's clocks check passes (138 ps at registers), the project's check finds 7 pins over (partition `rx_clk` pins up to 237 ps, `u_link1/core_clk` 356 ps): **missed** | release-3 sign-off and checks |
+| core_clk insertion | 5.1 ns at every sink | partition 1.07 to 1.25 ns from its pin; top 3.85 to 4.76 ns | release-3 checks |
+| core_clk skew | 0.6 ns in a partition or region, 0.8 ns across | partition 0.18 ns; top regions 0.14 to 0.43 ns but S3 0.82 ns, block 0.91 ns: **missed** | release-3 checks |
+| rx_clk insertion and skew | 4.6 ns, 0.5 ns | partition 1.40 to 1.78 ns, skew 0.38 ns; top 1.72 to 2.11 ns, skew 0.38 ns | release-3 checks |
+| pix_clk insertion and skew | 2.7 ns, 0.5 ns | 1.87 to 2.27 ns, skew 0.40 ns | release-3 checks |
+| Trunk taps | within 0.3 ns of plan | 15 of 16 within 0.3 ns; P1 +0.360 ns: **missed** (`doc/trunk_taps.rst`) | release-3 checks |
+| Idle power | 18% of full load at most | 19.66% (9.70 mW idle, 49.36 mW full load, slow corner, final netlists, SRAMs left out; by kind and domain in `doc/idle_power.rst`): **missed** | release-3 checks |
 | Starting utilization in partitions | 52% | 51.5% (floorplan check) | route-13, CI |
-| Die area | partition 850,000 um², top 12,000,000 um² | 849,139 um²; 11,985,081 um² | signoff-link-11 goals; signoff-top-5 |
-| Channels between partitions | 40 um at most | 39.84 um | top floorplan check, top-5 |
-| Static IR drop | 1.0% partition, 2.0% top | both pass (static, ideal supplies at the grid pins) | signoff-link-11; signoff-top-5 |
-| TopMetal2 spacing of wide lines | 5 um | no TopMetal2 line over 5 um wide in either final GDS (`make tm2-spacing`) | checks-5 |
-| Cells | about 80,000 placed in all (estimate) | partition 19,253, top 26,754, 4 x 19,253 + 26,754 = 103,766 | link-route-16; top-5 |
+| Die area | partition 850,000 um², top 12,000,000 um² | 849,139 um²; 11,985,081 um² | release-3 sign-off goals |
+| Channels between partitions | 40 um at most | 39.84 um | top floorplan check (`make top-check`), top-5 |
+| Static IR drop | 1.0% partition, 2.0% top | 0.030% and 0.074% (static, ideal supplies at the grid pins) | release-3 sign-off |
+| TopMetal2 spacing of wide lines | 5 um | no TopMetal2 line over 5 um wide in either final GDS (`make tm2-spacing`) | release-3 checks |
+| Cells | about 80,000 placed in all (estimate) | partition 19,253, top 26,814, 4 x 19,253 + 26,814 = 103,826 | release-3 |
 
 ## What is closed and what is open
 
@@ -80,88 +77,85 @@ there an RTL change needs a reason from a report, a review or a failing
 test; none has been made since.
 
 Closed:
+- **Both levels are signed off, with the release bars.** Release-3 rebuilt
+  both levels from a clean clone of 8307fa2 with `make signoff`, and
+  `signoff run --release` said SIGNOFF PASS on the partition (30 checks)
+  and on the top (31 checks), each comparing its figures with
+  `runs/signoff.csv` (`runs/top-5.rst` says how the two runs were made).
+  The partition's rebuild gave the same views as link-route-16 (equal
+  checksums of the three Liberty files).
+- The top's capacitance and shift-mode hold: the finishing ECO
+  (`flow/common/finish.tcl`, stage `11_finish`) reads the shift-mode
+  constraints and the ECO stage's extraction, repairs hold with a 0.05 ns
+  margin, and gives each standard cell whose net loads it past 85% of its
+  capacitance limit the next drive strength of its cell. On release-3 it
+  resized 100 cells and added 5 hold buffers; sign-off then reads the
+  worst load at 274.2 fF against 300 fF (22 pins were over on top-5, worst
+  348 fF) and hold +0.074 ns at fast in both modes (shift was -0.015 ns),
+  and setup rose to +0.285 ns since the larger drivers are faster.
 - The interface specification, the specification with its floorplan
   derivation and trunk plan, the review table, the integration notes and
   the hand-off (`make handoff`, which writes and reads back every view of
-  both levels with a manifest), and the Murphi model of the buffer handshake
-  (`make model`), with seven seeded faults that must fail.
+  both levels with a manifest; on release-3 all 25 read-backs pass, once the
+  pin tables of the integration notes were written again from the DEF), and the Murphi model of the
+  buffer handshake (`make model`), with seven seeded faults that must fail.
 - Full RTL of both levels at `SPAN_MAX` = 8, self-checking benches of both
   levels, directed top runs and a partial-row partition run, the reset
   sweep of every reset at every crossing with its pointer monitors, mutant
   bars and coverage (partition 100% of lines and branches, top 99.8% and
   99.3%), all in CI (see Verification).
-- **The partition is signed off** on the layout of the committed scripts
-  (link-route-16, signoff-link-11, SIGNOFF PASS; before it link-route-15,
-  signoff-link-10), and a clean clone of bf50e77 gave link-route-15's route
-  and SIGNOFF PASS (release-2). The ECO's antenna rounds now give each gate pin still over
-  the ratio a diode of its own where `repair_antennas` adds none, which
-  closed the net (`net2816`) that had failed every clean rebuild. The
-  partition's core-side outputs leave through `sg13g2_buf_8`, since at the
-  top they cross about 700 um of bank row A with no rows to buffer them.
-- The partition's project checks (checks-5): clock check at every corner
-  and mode, every clock-gate enable met at both corners, scan trace and
-  shift simulation at zero delay and with routed delays.
-- Top routing (top-5): the global route ends with no overflow after 30
-  congestion iterations, with the trunk rule (double width and space) on
-  Metal5 only, since doubled on TopMetal1 a wire took more than one
-  global-routing cell; the flow takes the rule off any net that the global
-  router demotes, so that both routers agree; the detailed route ends with
-  0 violations in 6 minutes, and sign-off's routing and LVS checks pass.
-  `cfg_data[40]` no longer runs into `u_link1`.
-- The cause of the open trunk nets of top-3b and top-4: the detailed router,
-  routing an ECO on the routed database, rerouted parts of the trunk nets
-  and dropped segments at the ends of what it rerouted (22 nets on top-4).
-  The ECO now takes the trunk's wires off before each of its routes, so
-  that they are routed afresh; on top-5 every net is whole.
-- Top DRC, antenna, parasitics, clocks, macros, crossings, corners, power,
-  IR drop, equivalence, rtl, gate-level simulation, coverage and mutants
-  pass in signoff-top-5; the clock-gate enable check, the chain trace and the
-  zero-delay shift simulation pass on top-5 (checks-5).
+- The partition's antenna net that failed every clean rebuild (`net2816`):
+  the ECO's antenna rounds give each gate pin still over the ratio a diode
+  of its own where `repair_antennas` adds none. The partition's core-side
+  outputs leave through `sg13g2_buf_8`, since at the top they cross about
+  700 um of bank row A with no rows to buffer them.
+- Project checks that pass on release-3: the reset simulation, the long
+  reset sweep, the scan trace and shift simulations at zero delay and with
+  routed delays at both corners, the partition's clock check at every
+  corner and mode, every clock-gate enable met at both corners, and
+  TopMetal2 spacing.
+- Top routing: the global route ends with no overflow after 30 congestion
+  iterations, with the trunk rule (double width and space) on Metal5 only;
+  the flow takes the rule off any net that the global router demotes. The
+  ECO takes the trunk's wires off before each of its routes, since the
+  detailed router dropped segments of trunk nets that it rerouted in part
+  (22 open nets on top-4); every net is whole on release-3.
 
 Open (each in `signoff/pending`):
-- Top capacitance: 22 driver pins over 300 fF at the slow corner (worst
-  348 fF), each on a net that crosses a rowless strip (the 40 um channel
-  above the partitions or a channel between bank columns), where repair
-  cannot place a buffer. A larger drive at the driver, or rows in those
-  channels, is the next step; a second repair pass on the ECO's own
-  extraction (trial top-eco-trial-6) left 12 such pins and was not kept.
-- Top shift-mode hold: -0.015 ns at fast on three pixel FIFO pointer
-  synchroniser first stages, which lost 0.08 ns from the route stage's
-  global-route estimates to the routed wires. A larger margin on the
-  delay cells of the route stage (trial top-6, stopped) padded 2,286
-  endpoints, because the padding reads placement estimates, and was not
-  kept.
-- Flat timing in shift mode: inside the partitions, the link-to-core
-  synchronisers miss hold by up to 0.303 ns at fast (118 endpoints) and
-  0.043 ns at slow (5), because in shift mode the top delivers each
-  partition's `core_clk` about 1.6 ns after its `rx_clk`, and the
-  partition's own repair took both pins together. The partition's shift
-  constraints must carry that difference, or the top's shift-mode `rx_clk`
-  path a matching delay.
-- Top clock (checks-5, every net annotated): 15 of 16 taps within 0.3 ns,
-  P1 +0.373 ns, whose leg to `u_link1/core_clk` the global router put on
-  1.6 mm of Metal2 and Metal3 (a clock net with a sink is routed in the
-  signal layers); every tap 0.17 to 0.37 ns later than the estimate it was
-  padded to; region S3 0.812 ns (six registers behind one balancing delay
-  cell, 0.35 ns after the rest), block skew 0.901 ns against 0.8 ns; seven
-  clock pins over 150 ps at typical (the partitions' `rx_clk` pins and
-  `u_link1/core_clk`).
-- The idle ratio on the final netlists of top-5: 19.65% against 18%
-  (checks-5). Of the 9.70 mW idle, 7.22 mW is clock tree: 3.19 mW on
-  `core_clk` and 1.59 mW on each partition's `rx_clk`, which runs while its
-  link sends idles.
+- Flat timing in shift mode (release-3 checks): inside the partitions, the
+  link-to-core synchronisers miss hold by up to 0.296 ns at fast (115
+  endpoints) and 0.030 ns at slow (4), because in shift mode the top
+  delivers each partition's `core_clk` about 1.6 ns after its `rx_clk`, and
+  the partition's own repair took both pins together. Neither level's
+  sign-off sees these paths. The partition's shift constraints must carry
+  that difference, or the top's shift-mode `rx_clk` path a matching delay.
+- Top clock (release-3 checks, every net annotated): 15 of 16 taps within
+  0.3 ns, P1 +0.360 ns, whose leg to `u_link1/core_clk` the global router
+  put on 1.6 mm of Metal2 and Metal3 (a clock net with a sink is routed in
+  the signal layers); every tap 0.05 to 0.36 ns later than the estimate it
+  was padded to; region S3 0.822 ns, block skew 0.913 ns against 0.8 ns;
+  seven clock pins over 150 ps at typical (the partitions' `rx_clk` pins
+  and `u_link1/core_clk`).
+- The idle ratio on release-3's final netlists: 19.66% against 18%. Of the
+  9.70 mW idle, 7.22 mW is clock tree: 3.19 mW on `core_clk` and 1.59 mW
+  on each partition's `rx_clk`, which runs while its link sends idles; the
+  regional gates give 13.2% of the saving.
 - Weaknesses found and not yet closed: the partition's abstract, as
   OpenROAD writes it, has no antenna values, so the top's antenna check does
   not see the partition inputs (edge diodes stand in); the stricter copy of
-  the kit's antenna deck on top-5's GDS (`runs/top-4.rst`) finds the input
-  buffer of `u_link2`'s `cfg_take` pin at a Metal4 ratio of 904.9, beside
-  which the partition places a diode that the deck does not count, and one
-  SRAM input of bank 0 at a Metal2 ratio of 239.5 (220 may stand); one coverage
-  exclusion (read_pointer == head_start) rests on reading the RTL; the
-  short reset sweep in CI judges few whole output frames.
-- Release 1.0 has not been made: release-2 (clean clone of bf50e77, which
-  differs from e30e313 only in `signoff/pending`) signed off its partition
-  and built a top with the trunk opens of top-4; the top is not signed off.
+  the kit's antenna deck marks the same ten gates on release-3's GDS as on
+  top-5's (`runs/top-4.rst`, `runs/top-5.rst`), two of them over the 220
+  that may stand: the input buffer of `u_link2`'s `cfg_take` pin at a Metal4
+  ratio of 904.9, beside which the partition places a diode that the deck
+  does not count, and one SRAM input of bank 0 at a Metal2 ratio of 239.5;
+  one coverage exclusion (read_pointer == head_start) rests on reading the
+  RTL; the short reset sweep in CI judges few whole output frames; the top's
+  detailed route does not repeat run to run: release-3's route stage left 3
+  markers (Metal4 shorts of `scan_out[35]` to VSS) where top-5's left none,
+  with the stage's earlier FLOW lines equal in both runs; the ECO stage's
+  two clean-up rounds did not clear them, and the finishing ECO's routes
+  did.
+
 ## Verification
 
 Each level has a self-checking bench written from the interface
@@ -242,8 +236,8 @@ unable to change any output under legal inputs:
 ## Size
 
 Cells counted by `scripts/cell_growth.tcl` in each stage's database, fill
-cells left out. The partition's figures are those of run link-route-16, the
-top's those of run top-5.
+cells left out, in the databases of release-3 (the partition's equal those
+of link-route-16).
 
 | Stage | Partition | Top | What the stage adds |
 |---|---|---|---|
@@ -253,7 +247,8 @@ top's those of run top-5.
 | clock tree | 18,897 | 23,651 | clock buffers, dummy loads, balancing delay cells, the top's trunk and its diodes |
 | global route | 19,023 | 25,481 | edge diodes, repair, antenna diodes |
 | detailed route | 19,224 | 26,542 | shift-mode hold cells |
-| ECO | 19,253 | 26,754 | ECO repair and antenna diodes |
+| ECO | 19,253 | 26,764 | ECO repair and antenna diodes |
+| finishing ECO (top only) | | 26,814 | shift-mode hold buffers and antenna diodes; resized drivers count once |
 
 Scan itself adds no cells but takes area, since each scan flop is larger
 than its plain twin. The growth from synthesis to the final layout is 39%
@@ -261,19 +256,28 @@ in the partition, of which repair and fanout buffers are 20 points, the
 clock tree 9, ties 5, hold cells 4 and diodes 1. At the top it is 103%:
 repair and fanout buffers 33 points, hold cells 25 (most of them for shift
 mode, whose crossings between the former clock domains see the skew of
-separate trees), the trunk and trees 20, diodes 13 and ties 12. All five
-levels together place 4 x 19,253 + 26,754 = 103,766 cells against the
+separate trees), the trunk and trees 20, diodes 14 and ties 12. All five
+levels together place 4 x 19,253 + 26,814 = 103,826 cells against the
 estimate of about 80,000. The function is neither padded nor cut.
 
 ## Release
 
-Release 1.0 has not been made. It needs one `make signoff` run from a clean
-checkout whose figures all come from that run, and the top is not signed
-off. The last such run, release-2 (clean clone of bf50e77, 18:15 UTC),
-signed off its partition (the route of link-route-15) and built the top of
-that commit, which still had the trunk opens that top-4 shows; its top
-failed sign-off on those and on 23 Metal5 minimum-area faults on the same
-nets. The partition's signed-off layout is that of run link-route-16.
+**Release 1.0** is the commit whose message begins "Release 1.0". Its
+figures all come from run release-3: `make signoff` from a clean clone of
+8307fa2 (23:44 UTC on 2026-12-25), the flow and checks of that commit, and
+`signoff run --release` at each level on the files that run built, both
+SIGNOFF PASS. The commits after 8307fa2 up to the release change no flow,
+constraint, RTL or check: they add the records, the documents, the
+regenerated pin tables of the integration notes and the Makefile's comment
+on `SIGNOFF_FLAGS`. The released design builds from its commit with `make
+signoff`, and `make signoff SIGNOFF_FLAGS=--release` applies the release
+bars (sign-off refuses `--release` together with `--record`, which stopped
+both sign-off steps of release-3's own `make signoff`; `runs/top-5.rst`).
+
+The release is signed off at both levels. The project's own checks list
+the misses that it carries (flat timing in shift mode, the top's clock
+check, the idle ratio and the stricter antenna deck's two gates), each in
+`signoff/pending` with its figure and under "Open" above.
 
 ## Tools
 
