@@ -89,3 +89,6 @@ release-3,8307fa2 from a clean clone (make signoff; 8 threads),both,both levels 
 signoff-link-release-3,"release-3's partition files, signoff run --release (clone at 8307fa2)",mvr_link,release sign-off,+0.560,-,+0.031,-,"routing, DRC, LVS and antenna pass",SIGNOFF PASS (30 checks; record 16 of 16),top-5.rst
 signoff-top-release-3,"release-3's top files, signoff run --release (clone fast-forwarded to 7d64774, which adds only the record)",mvr_top,release sign-off,+0.285,-,+0.074 func and shift fast,-,"routing, DRC, LVS and antenna pass; worst load 274.2 fF against 300",SIGNOFF PASS (31 checks; record 20 of 20),top-5.rst
 strict-antenna-release-3,"release-3's top GDS, the kit antenna deck with diodes not counted (copy made at run time, not committed)",mvr_top,stricter antenna deck,-,-,-,-,"the same 106 marked shapes and ratios as strict-antenna-5; 2 gates over 220",11 min,top-5.rst
+handoff-release-3,"release-3's files, make handoff HANDOFF_RUN=release-3 at d0f3efb (clean tree)",both,hand-off views and manifest,"read back +0.2855 (sign-off +0.2855)",-,"read back +0.0737 top, +0.0314 partition (equal to sign-off)",-,-,"25 of 25 read-backs pass, every slack within 1.2 ps of sign-off; the first attempt at 7d64774 failed the pin read-back on the integration notes' stale tables",top-5.rst
+release-1.0,"the commit whose message begins 'Release 1.0' (flow, constraints, RTL and checks of 8307fa2)",both,release,partition +0.560; top +0.285,-,partition +0.031; top +0.074,-,"both levels SIGNOFF PASS with the release bars (release-3)","open in the project's checks: flat timing (shift), top clock check, idle ratio 19.66%, stricter antenna deck",top-5.rst
+ci-11,d0f3efb,both,CI from a clean clone with an empty HOME,-,-,-,-,-,every target passes; 17 min 35 s,

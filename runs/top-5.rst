@@ -142,3 +142,32 @@ Results:
   all inside the partitions at the link-to-core synchronisers).
 * The stricter antenna deck on release-3's top GDS (about 10 minutes) marks the
   same 106 shapes with the same ratios as on top-5's.
+
+Hand-off
+~~~~~~~~
+
+``make handoff HANDOFF_RUN=release-3`` in the same clone wrote every view of
+both levels from release-3's final databases with its manifest. The first
+attempt, at 7d64774, failed one read-back of 25: the pin tables of the
+integration notes no longer matched the DEF, since they had not been written
+again after an earlier floorplan change moved the pins. The tables were
+written again from release-3's DEF files (``make handoff-doc``) and
+committed (d0f3efb); at that commit, with a clean tree, all 25 read-backs
+pass, and the timing read back from the hand-off netlist, SPEF and SDC lies
+within 1.2 ps of sign-off's worst slack in every mode and corner at both
+levels (tolerance 20 ps).
+
+Release 1.0
+~~~~~~~~~~~
+
+Release 1.0 is the commit whose message begins "Release 1.0". Its flow,
+constraints, RTL and checks are those of 8307fa2, from which release-3
+built every file; the commits after 8307fa2 add records, documents, the
+regenerated pin tables and a comment in the Makefile.
+
+After the run, ``make link-check top-check`` (floorplan and scan checks on
+each level's placed database, with their self-tests) and ``make ci-xbar``
+ran in the same clone: both floorplan checks pass (partition starting
+utilization 51.5%; partitions at x = 50.40, 1,050.24, 2,050.08 and
+3,049.92 um; 5,235 scan registers on chains at the top) and the crossbar
+bench gives 5.000 accesses per cycle.

@@ -47,7 +47,7 @@ whose slow file equals sign-off's below its header (route-13).
 | Target (specification) | Limit | Measured | Run |
 |---|---|---|---|
 | Link words taken | one per link cycle | 100% of link cycles | release-3 sign-off (partition bench) |
-| Crossbar | four writes and one read per core cycle | 5.000 accesses per cycle on five banks | `make ci-xbar`, ci-10 |
+| Crossbar | four writes and one read per core cycle | 5.000 accesses per cycle on five banks | `make ci-xbar` in release-3's clone; ci-10 |
 | Pixel output | no underrun | 0 pixel underruns | release-3 sign-off (top bench) |
 | core_clk 87.5 MHz, setup at the slow corner | met | partition +0.560 ns; top +0.285 ns, met in both modes at every corner | release-3 sign-off |
 | rx_clk 53.125 MHz, pix_clk 25.175 MHz | met | partition rx_clk met; top rx_clk_N and pix_clk met in both modes at every corner | release-3 sign-off |
@@ -63,9 +63,9 @@ whose slow file equals sign-off's below its header (route-13).
 | pix_clk insertion and skew | 2.7 ns, 0.5 ns | 1.87 to 2.27 ns, skew 0.40 ns | release-3 checks |
 | Trunk taps | within 0.3 ns of plan | 15 of 16 within 0.3 ns; P1 +0.360 ns: **missed** (`doc/trunk_taps.rst`) | release-3 checks |
 | Idle power | 18% of full load at most | 19.66% (9.70 mW idle, 49.36 mW full load, slow corner, final netlists, SRAMs left out; by kind and domain in `doc/idle_power.rst`): **missed** | release-3 checks |
-| Starting utilization in partitions | 52% | 51.5% (floorplan check) | route-13, CI |
+| Starting utilization in partitions | 52% | 51.5% (floorplan check) | `make link-check` on release-3's placement; CI |
 | Die area | partition 850,000 um², top 12,000,000 um² | 849,139 um²; 11,985,081 um² | release-3 sign-off goals |
-| Channels between partitions | 40 um at most | 39.84 um | top floorplan check (`make top-check`), top-5 |
+| Channels between partitions | 40 um at most | 39.84 um (partitions of 960 um at x = 50.40, 1,050.24, 2,050.08 and 3,049.92 um) | `make top-check` on release-3's placement |
 | Static IR drop | 1.0% partition, 2.0% top | 0.030% and 0.074% (static, ideal supplies at the grid pins) | release-3 sign-off |
 | TopMetal2 spacing of wide lines | 5 um | no TopMetal2 line over 5 um wide in either final GDS (`make tm2-spacing`) | release-3 checks |
 | Cells | about 80,000 placed in all (estimate) | partition 19,253, top 26,814, 4 x 19,253 + 26,814 = 103,826 | release-3 |
@@ -274,6 +274,11 @@ signoff`, and `make signoff SIGNOFF_FLAGS=--release` applies the release
 bars (sign-off refuses `--release` together with `--record`, which stopped
 both sign-off steps of release-3's own `make signoff`; `runs/top-5.rst`).
 
+`make handoff HANDOFF_RUN=release-3` wrote and read back every view of
+both levels from release-3's databases (handoff-release-3: 25 of 25
+read-backs pass; timing read back from the hand-off netlist, SPEF and SDC
+within 1.2 ps of sign-off's). The views themselves are not committed.
+
 The release is signed off at both levels. The project's own checks list
 the misses that it carries (flat timing in shift mode, the top's clock
 check, the idle ratio and the stricter antenna deck's two gates), each in
@@ -299,6 +304,8 @@ model` also needs rumur (Debian package `rumur`).
     make -f flow/flow.mk top-final    top to GDS on the routed partition
     make signoff            both levels from a clean checkout to GDS, the whole
                             sign-off of each, then the project's own scripts
+    make signoff SIGNOFF_FLAGS=--release   the same with the release bars, which
+                            compare the figures with runs/signoff.csv
     make handoff            every view of both levels with its manifest, each read back
     make reset-sim reset-sweep scan-sim link-clock-check top-clock-check
     make gate-enable-timing flat-timing idle-power tm2-spacing
