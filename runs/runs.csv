@@ -92,3 +92,6 @@ strict-antenna-release-3,"release-3's top GDS, the kit antenna deck with diodes 
 handoff-release-3,"release-3's files, make handoff HANDOFF_RUN=release-3 at d0f3efb (clean tree)",both,hand-off views and manifest,"read back +0.2855 (sign-off +0.2855)",-,"read back +0.0737 top, +0.0314 partition (equal to sign-off)",-,-,"25 of 25 read-backs pass, every slack within 1.2 ps of sign-off; the first attempt at 7d64774 failed the pin read-back on the integration notes' stale tables",top-5.rst
 release-1.0,"the commit whose message begins 'Release 1.0' (flow, constraints, RTL and checks of 8307fa2)",both,release,partition +0.560; top +0.285,-,partition +0.031; top +0.074,-,"both levels SIGNOFF PASS with the release bars (release-3)","open in the project's checks: flat timing (shift), top clock check, idle ratio 19.66%, stricter antenna deck",top-5.rst
 ci-11,d0f3efb,both,CI from a clean clone with an empty HOME,-,-,-,-,-,every target passes; 17 min 35 s,
+link-route-redo,"8307fa2's scripts before commit, the partition's route stage alone on link-route-16's global route (8 threads)",mvr_link,detailed route,-,-,"+0.025 shift (flow)",-,0 router violations (638 s),"rerun after a make had deleted the stage's database; the partition's later stages kept link-route-16's files",top-5.rst
+checks-6,"top-finish-1's layout, scan-sim, link-clock-check and top-clock-check",both,project checks,-,-,-,-,-,"scan-sim and the partition's clock check pass; the top's fails as on top-5 (S3 0.822 ns)",
+ci-12,8ab719d,both,CI from a clean clone with an empty HOME,-,-,-,-,-,every target passes; 17 min 19 s,
