@@ -58,13 +58,119 @@ proc split_slow_clock_pins {pin_limit buffer diameter} {
     puts "FLOW the closing ECO gave $added groups of clock pins a buffer of their own"
 }
 
+# Hold the nets that exceed the kit's fanout limit only by their antenna diodes out of the design repair,
+# and give them back afterwards. Sign-off counts a diode as capacitance and not as fanout, while the
+# repair counts it as a load: on run top-12 it split seven such nets, each with fanout buffers that it
+# judged by wire-load models (EST-0027), and sign-off then read two sg13g2_buf_1 fanout buffers at 356.1
+# and 310.5 fF against 300 fF (nine loads over 1.4 mm of the spine, signoff-top-13). The held nets keep
+# their extracted wires, so their drivers' load is judged below by upsize_loaded_drivers instead.
+proc hold_diode_fanout {limit} {
+    set held {}
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net isSpecial] || [$net isDoNotTouch] || [$net getSigType] ne "SIGNAL"} {
+            continue
+        }
+        set loads 0
+        set diodes 0
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} {
+                continue
+            }
+            incr loads
+            if {[[[$iterm getInst] getMaster] getName] eq "sg13g2_antennanp"} {
+                incr diodes
+            }
+        }
+        if {$loads > $limit && $loads - $diodes <= $limit} {
+            $net setDoNotTouch 1
+            lappend held $net
+        }
+    }
+    puts "FLOW held [llength $held] nets over the fanout limit only by their diodes out of the design repair"
+    return $held
+}
+
+proc release_nets {nets} {
+    foreach net $nets {
+        $net setDoNotTouch 0
+    }
+}
+
+# Size the drivers that this session's repairs created by their placed wires. The repairs judge a net
+# that they create by wire-load models (EST-0027), which gave run top-12's fanout buffers size 1 on nets
+# of 1.4 mm. Each new cell's output net is estimated here from its pins' half perimeter at the kit's
+# signal wire capacitance, scaled by 1.12 as sign-off's slow-corner extraction is, and the driver takes
+# the next drive strength that carries it within FRACTION of its limit. Returns the number resized.
+proc size_new_drivers {fraction} {
+    set limits [liberty_capacitance_limits $::platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib]
+    set scene [sta::find_scene slow]
+    set wire_cap [expr {1.73072e-4 * 1.12}]
+    set resized 0
+    set checked 0
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[dict exists $::cells_before [$inst getName]]} {
+            continue
+        }
+        set master [[$inst getMaster] getName]
+        if {![dict exists $limits $master] || ![regexp {^(.*)_(\d+)$} $master -> base drive]} {
+            continue
+        }
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {![$iterm isOutputSignal] || $net eq "NULL" || [$net isSpecial]} {
+                continue
+            }
+            incr checked
+            set box [$net getTermBBox]
+            set length [expr {([$box xMax] - [$box xMin] + [$box yMax] - [$box yMin]) / 1000.0}]
+            # A net that the repairs made has no parasitics, so the timer gives its pins' capacitance
+            set sta_net [get_nets -quiet -of_objects [get_pins -quiet [$inst getName]/[[$iterm getMTerm] getName]]]
+            if {[llength $sta_net] != 1} {
+                fail "the timer has no single net on [$inst getName]/[[$iterm getMTerm] getName]"
+            }
+            set pins [expr {[$sta_net capacitance $scene max] * 1e12}]
+            set cap [expr {$pins + $length * $wire_cap}]
+            if {$cap <= $fraction * [dict get $limits $master]} {
+                continue
+            }
+            set choice ""
+            foreach larger {2 4 8 16} {
+                set candidate ${base}_$larger
+                if {$larger > $drive && [dict exists $limits $candidate] && [sta::find_liberty_cell $candidate] ne ""
+                        && $cap <= $fraction * [dict get $limits $candidate]} {
+                    set choice $candidate
+                    break
+                }
+            }
+            if {$choice eq "" && $cap > [dict get $limits $master]} {
+                fail [format "no larger cell for new driver %s (%s) at %.1f fF estimated, over its limit" [$inst getName] $master \
+                    [expr {$cap * 1000}]]
+            }
+            if {$choice eq ""} {
+                puts [format "FLOW no larger cell for new driver %s (%s) at %.1f fF estimated" [$inst getName] $master [expr {$cap * 1000}]]
+                continue
+            }
+            replace_cell [get_cells [$inst getName]] $choice
+            puts [format "FLOW resized new driver %s from %s to %s for %.1f fF (%.0f um) estimated" [$inst getName] $master $choice \
+                [expr {$cap * 1000}] $length]
+            incr resized
+        }
+    }
+    puts "FLOW checked $checked new drivers by their placed wires; resized $resized"
+    return $resized
+}
+
 set start [clock seconds]
 remove_fillers
 note_design
 global_route -start_incremental
 split_slow_clock_pins 0.140 sg13g2_buf_4 60.0
+set held [hold_diode_fanout 8]
 repair_design -slew_margin 15 -cap_margin 10
+release_nets $held
+upsize_loaded_drivers 0.85
 repair_timing -setup -setup_margin 0.10
+size_new_drivers 0.85
 set hold_margin [expr {[info exists ::env(ECO_HOLD_MARGIN)] ? $::env(ECO_HOLD_MARGIN) : 0.03}]
 repair_timing -hold -hold_margin $hold_margin
 report_clock_slack
