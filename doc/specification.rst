@@ -328,6 +328,23 @@ figures from the kit's technology LEF (0.0128 ohm and 0.110 fF per um), not
 the trunk's. The port net from the ``core_clk`` pin to the root mux crosses
 bank row B and is a trunk net too.
 
+The stage pads each tap to its plan less 0.18 ns. On run top-12, padded to
+the plan itself, the extracted wires gave every tap 0.11 to 0.28 ns later
+than the stage's estimate (0.18 ns on the mean), and the clock check read
+tap P1 0.305 ns late. A probe on that run's final files (the same
+database, once with the extraction and once with the stage's estimate)
+placed 0.124 ns of it ahead of the root buffer: with every other net routed,
+the global router takes the port net down the gap west of bank pair 2 and
+back along the spine, 1.7 mm against 0.94 mm of half perimeter, since the
+clock nets of pair 2's region crowd TopMetal1 and Metal5 above the root;
+routed alone, the same net and the four partition legs run straight. The
+legs add 0.03 to 0.14 ns: each crosses bank row A through a gap between
+banks, with 0.16 to 0.88 mm of Metal5, where the estimate has a straight
+TopMetal1 run. An estimate from the global route read the taps further off
+than the placement estimate did, so the stage keeps the placement estimate
+and the measured offset, and the clock check judges each tap on the
+extracted wires against its plan.
+
 The tree builder works only on the nets below the taps. It times each gated
 net on its own, so sinks on a tap's own tree arrive up to 1 ns before those
 behind the region's local gates, and some leaves end far from their

@@ -81,7 +81,7 @@ $(LINK_BUILD)/4_pdn.odb: flow/mvr_link/pdn.tcl
 $(TOP_BUILD)/4_pdn.odb: flow/mvr_top/pdn.tcl
 $(LINK_BUILD)/5_gpl.odb: flow/mvr_link/chains.tcl $(wildcard flow/mvr_link/place.tcl)
 $(TOP_BUILD)/5_gpl.odb: flow/mvr_top/chains.tcl $(wildcard flow/mvr_top/place.tcl)
-$(TOP_BUILD)/7_cts.odb: flow/mvr_top/cts.tcl flow/mvr_top/clock_plan.tcl flow/mvr_top/scan_feed.tcl
+$(TOP_BUILD)/7_cts.odb: flow/mvr_top/cts.tcl flow/mvr_top/clock_plan.tcl flow/mvr_top/scan_feed.tcl flow/common/gate_slew.tcl
 
 stage_of = $(word 2,$(subst _, ,$(basename $(notdir $(1)))))
 

@@ -8,6 +8,16 @@ set core_latency 4.0
 set region_window 0.35
 set tap_tolerance 0.05
 
+# Pad each tap to its plan less this offset, by which the extracted wires of run top-12 gave every tap
+# later than the clock tree stage's estimate: +0.113 to +0.280 ns at the slow corner, +0.18 ns on the
+# mean (the clock check read every tap 0.108 to 0.305 ns late against its plan). Of that, +0.124 ns
+# arises ahead of the root buffer: the global router takes the net from the core_clk pin round the
+# clock nets of bank pair 2's region that crowd TopMetal1 above the root, 1.7 mm against its 0.94 mm of
+# half perimeter, while the estimate follows the short way. The partition legs add up to +0.14 ns
+# (u_link1's leg crosses bank row A through the gap east of pair 4, with 0.88 mm on Metal5). The clock
+# check judges each tap on the extracted wires against its plan.
+set tap_estimate_offset 0.18
+
 # Taps: gate instance (none for the ungated spine) and tap pin. A partition's tap is its core_clk pin,
 # and a region's tap is the output of the trunk's last buffer. The clock tree stage plans each tap at
 # the common latency less the middle of the insertion span below it, as the built and balanced trees

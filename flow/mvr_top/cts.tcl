@@ -3,6 +3,7 @@
 source $block_dir/clock_plan.tcl
 source flow/common/balance.tcl
 source flow/common/clock_slew.tcl
+source flow/common/gate_slew.tcl
 source $block_dir/scan_feed.tcl
 set block [ord::get_db_block]
 set micron 1000
@@ -533,6 +534,13 @@ proc tree_nets {} {
 # extraction did, to keep a margin on the limit.
 repair_clock_slew [tree_nets] $typical_slew_limit sg13g2_buf_16
 
+# The same for the local gates' clock pins (flow/common/gate_slew.tcl), ahead of balancing, which then
+# counts each new buffer's delay.
+estimate_parasitics -placement
+set gate_buffers [buffer_slow_gate_pins [tree_nets] $typical_slew_limit sg13g2_buf_16 60.0 clk_gate_slew_]
+detailed_placement
+puts "FLOW gave $gate_buffers groups of clock-gate clock pins a buffer of their own"
+
 # Give the buffers ahead of every clock gate in the ungated regions and the pixel tree their smallest size
 set always_on_roots {}
 dict for {tap entry} $core_taps {
@@ -660,8 +668,9 @@ dict for {tap entry} $core_taps {
         set span [list [expr {[tcl::mathfunc::min {*}$arrivals] - $arrival}] [expr {[tcl::mathfunc::max {*}$arrivals] - $arrival}]]
     }
     set planned [expr {$core_latency - ([lindex $span 0] + [lindex $span 1]) / 2.0}]
-    if {$planned < $arrival - $tap_tolerance} {
-        fail [format "tap %s arrives at %.3f ns unpadded, after its plan of %.3f ns" $tap $arrival $planned]
+    if {$planned - $tap_estimate_offset < $arrival - $tap_tolerance} {
+        fail [format "tap %s arrives at %.3f ns unpadded, after its padding target of %.3f ns (plan %.3f ns)" $tap $arrival \
+            [expr {$planned - $tap_estimate_offset}] $planned]
     }
     dict set core_taps $tap below $span
     dict set core_taps $tap planned $planned
@@ -750,7 +759,7 @@ proc delay_set {gap} {
 free_trunk
 dict for {tap entry} $core_taps {
     dict set core_taps $tap names {}
-    foreach cell [delay_set [expr {[dict get $entry planned] - [dict get $entry natural]}]] {
+    foreach cell [delay_set [expr {[dict get $entry planned] - $tap_estimate_offset - [dict get $entry natural]}]] {
         add_delay $tap $cell
     }
 }
@@ -764,7 +773,7 @@ for {set round 1} {$round <= 8} {incr round} {
     set changed 0
     dict for {tap entry} $core_taps {
         set arrival [tap_arrival [dict get $entry pin]]
-        set error [expr {$arrival - [dict get $entry planned]}]
+        set error [expr {$arrival - [dict get $entry planned] + $tap_estimate_offset}]
         if {[dict exists $last_change $tap]} {
             lassign [dict get $last_change $tap] kind data before
             dict unset last_change $tap
@@ -868,8 +877,9 @@ dict for {tap entry} $core_taps {
     set arrival [tap_arrival [dict get $entry pin]]
     set delays [llength [dict get $entry delays]]
     incr trunk_delays $delays
-    puts [format "FLOW tap %-3s planned %.3f ns  arrival %.3f ns  difference %+.3f ns  delay cells %d" \
-        $tap [dict get $entry planned] $arrival [expr {$arrival - [dict get $entry planned]}] $delays]
+    puts [format "FLOW tap %-3s planned %.3f ns  target %.3f ns  arrival %.3f ns  from target %+.3f ns  delay cells %d" \
+        $tap [dict get $entry planned] [expr {[dict get $entry planned] - $tap_estimate_offset}] $arrival \
+        [expr {$arrival - [dict get $entry planned] + $tap_estimate_offset}] $delays]
     if {[string match u_link* [dict get $entry pin]]} {
         lassign [dict get $entry below] low high
         set low [expr {$arrival + $low}]
