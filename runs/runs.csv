@@ -147,3 +147,14 @@ ci-17,15a4db6,both,CI from a clean clone with an empty HOME,-,-,-,-,-,every targ
 signoff-top-13,top-12's files at d04abbe,mvr_top,sign-off,+0.289,-,+0.039,-,"routing, DRC, LVS, antenna, IR drop and clocks pass","SIGNOFF FAIL (29 passed): electrical, two sg13g2_buf_1 fanout buffers over the 300 fF limit at slow (fanout14084/X 356.1 fF, nine loads over 1.4 mm; fanout14088/X 310.5 fF); record, excepted endpoints 694 against 698 (power 50.869 mW)",top-11.rst
 checks-10,"top-12 (d04abbe) with link-final-s15: idle-power, then scan-sim and gate-enable-timing",both,project checks,-,-,-,-,-,"idle-power passes: 17.93% (8.674 mW idle over 48.370 mW at full load, slow corner); scan-sim and gate-enable-timing had not finished at this stop",top-11.rst
 ci-18,843da2c,both,CI from a clean clone with an empty HOME,-,-,-,-,-,every target passes; 17 min 38 s,
+trunk-probe-1,"top-12's final.odb (d04abbe), trunk arrivals at slow with the flow's extraction and with the clock tree stage's estimate, each in a session of its own",mvr_top,probe,-,-,-,-,-,"taps 0.113 to 0.280 ns later extracted than estimated; 0.124 ns of it before the root buffer (port net routed 1.7 mm via the gap west of bank pair 2, 0.94 mm half perimeter); legs add 0.03 to 0.14 ns (P1's global route 0.88 mm of Metal5 through the gap east of pair 4)",top-13.rst
+trunk-grt-probe,"top-12's 7_cts.odb global-routed again in five variants (3 threads each), guides of the port net and the four legs",mvr_top,probe,-,-,-,-,-,"detours stay with the rule taken off, TopMetal1 unadjusted or the nets made signal nets; routed with every other net left out, all five run straight on TopMetal1",top-13.rst
+trunk-grt-est,"top-12's 8_grt.odb, estimate_parasitics -global_routing",mvr_top,probe,-,-,-,-,-,"taps 0.132 to 0.326 ns early against the extraction, further off than the placement estimate; not used",top-13.rst
+close-trial-3,"7b0be2d's close.tcl before commit on a copy of top-12's 11_finish.odb (4 threads)",mvr_top,closing ECO (trial),+0.262 (flow),-,+0.081 fast (flow),-,0 violations,"11 nets held out of design repair for diode fanout, no fanout buffer; largest loads 285.8 fF (hold delay cell) and 254 fF (buf_1), none over a limit",top-13.rst
+top-13,"f80b9b5's tap offset and 7b0be2d's closing ECO before commit, from the clock tree stage in main's build folder (link-final-s15's partition; 8 threads); its closing ECO stopped on sta::find_liberty_port and ran again (top-13b) with the committed procedure",mvr_top,GDS,+0.228 (flow),-,+0.080 fast (flow),0 congested gcells after repair,"detailed route 336 s, 0 violations; 0 after the ECO, the finishing and the closing ECO","taps by the estimate -0.080 to +0.040 ns from their targets (plan less 0.18 ns); closing ECO held 12 nets, upsized 3 drivers, checked 4 new drivers",top-13.rst
+clock-top-13,"top-13's final files, make top-clock-check",mvr_top,clock check,-,-,-,-,-,"FAIL: every tap within -0.141 to +0.064 ns of plan (pass); one clock-gate clock pin at 192 ps at typical (_14839_/CLK, 717 um from its leaf driver); block skew 0.643 ns, insertion 3.685 to 4.328 ns",top-13.rst
+flat-top-13,"top-13's final files with link-final-s15, scripts/flat_timing.sh (3 jobs)",both,flat timing,met,-,met in both modes at both corners,-,-,"FLAT PASS: no negative slack in any session (func core_clk setup +0.228 ns at slow)",top-13.rst
+strict-antenna-13,"top-13's top GDS, the kit antenna deck with diodes not counted (copy made at run time, not committed)",mvr_top,stricter antenna deck,-,-,-,-,"no gate over 220; the largest 217.9 at about 2,966, 1,598 um; top-12's gate at 879.2 no longer shows",13 min,top-13.rst
+signoff-top-14,"top-13's files (f80b9b5 without the clock-gate step), --record",mvr_top,sign-off,+0.228,-,+0.072,-,"routing, DRC, LVS, antenna, IR drop and clocks pass","SIGNOFF PASS (30 passed; record not applicable with --record): electrical passes; power 50.840 mW, excepted endpoints 694, figures recorded in runs/signoff.csv",top-13.rst
+close-trial-4,"the closing ECO with a clock-gate pin step (not kept) on a copy of top-13's 11_finish.odb (3 threads)",mvr_top,closing ECO (trial),+0.229 (flow),-,+0.015 fast (flow),-,0 violations,"4 gate pins in 3 groups buffered; a scan path into u_config.staged_crop[1][14] lost 0.065 ns of hold to the new clock buffer, judged by wire-load models in the stage's hold repair; not kept",top-13.rst
+cts-probe-4,"f80b9b5's clock tree stage on top-13's 6_place.odb in a scratch folder (4 threads)",mvr_top,clock tree,-,-,-,-,-,"7 clock-gate pins over the limit by the estimate (0.157 to 0.235 ns) get a buffer each ahead of balancing; 346 balancing cells; taps -0.080 to +0.040 ns from their targets",top-13.rst
