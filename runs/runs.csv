@@ -158,3 +158,4 @@ strict-antenna-13,"top-13's top GDS, the kit antenna deck with diodes not counte
 signoff-top-14,"top-13's files (f80b9b5 without the clock-gate step), --record",mvr_top,sign-off,+0.228,-,+0.072,-,"routing, DRC, LVS, antenna, IR drop and clocks pass","SIGNOFF PASS (30 passed; record not applicable with --record): electrical passes; power 50.840 mW, excepted endpoints 694, figures recorded in runs/signoff.csv",top-13.rst
 close-trial-4,"the closing ECO with a clock-gate pin step (not kept) on a copy of top-13's 11_finish.odb (3 threads)",mvr_top,closing ECO (trial),+0.229 (flow),-,+0.015 fast (flow),-,0 violations,"4 gate pins in 3 groups buffered; a scan path into u_config.staged_crop[1][14] lost 0.065 ns of hold to the new clock buffer, judged by wire-load models in the stage's hold repair; not kept",top-13.rst
 cts-probe-4,"f80b9b5's clock tree stage on top-13's 6_place.odb in a scratch folder (4 threads)",mvr_top,clock tree,-,-,-,-,-,"7 clock-gate pins over the limit by the estimate (0.157 to 0.235 ns) get a buffer each ahead of balancing; 346 balancing cells; taps -0.080 to +0.040 ns from their targets",top-13.rst
+checks-11,"top-13's files (link-final-s15's partition): scan-sim, gate-enable-timing, idle-power, tm2-spacing",both,project checks,-,-,-,-,-,"all pass: scan shift simulation, gate-enable timing at both corners, idle ratio 17.93% (8.665 mW idle over 48.341 mW at full load, slow corner), no TopMetal2 line over 5 um wide",top-13.rst
