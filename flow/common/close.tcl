@@ -96,6 +96,54 @@ proc release_nets {nets} {
     }
 }
 
+# Give each driver that its extracted wire still loads beyond FRACTION of its limit, where no larger
+# cell of its kind exists, a buffer beside it that takes all its loads. On run top-14 the route stage's
+# shift-mode hold repair had left delay cells (sg13g2_dlygate4sd3_1, which has no larger size) at the
+# spine's foot driving the scan inputs of u_link2 across bank row A: the finishing ECO read 374.9, 322.0
+# and 274.4 fF on three of them, and sign-off read hold13826/X at 322 fF against 300 fF
+# (signoff-top-15); release-5 had failed on two such cells at 315 fF. Returns the number of buffers.
+proc buffer_overloaded_drivers {fraction buffer} {
+    set limits [liberty_capacitance_limits $::platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib]
+    set scene [sta::find_scene slow]
+    set block [ord::get_db_block]
+    set added 0
+    foreach inst [$block getInsts] {
+        set master [[$inst getMaster] getName]
+        if {![dict exists $limits $master]} {
+            continue
+        }
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {![$iterm isOutputSignal] || $net eq "NULL" || [$net isSpecial] || [$net isDoNotTouch]
+                    || [$net getSigType] ne "SIGNAL"} {
+                continue
+            }
+            set pin [get_pins -quiet [$inst getName]/[[$iterm getMTerm] getName]]
+            set sta_net [get_nets -quiet -of_objects $pin]
+            if {[llength $sta_net] != 1} {
+                fail "the timer has no single net on [$inst getName]/[[$iterm getMTerm] getName]"
+            }
+            set cap [expr {[$sta_net capacitance $scene max] * 1e12}]
+            if {$cap <= $fraction * [dict get $limits $master]} {
+                continue
+            }
+            set loads [get_pins -quiet -of_objects $sta_net -filter "direction == input"]
+            if {[llength $loads] == 0} {
+                continue
+            }
+            lassign [$inst getLocation] x y
+            set name drive_close_$added
+            insert_buffer -buffer_cell $buffer -load_pins $loads -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]] \
+                -buffer_name $name -net_name ${name}_net
+            puts [format "FLOW %s (%s) drives %.1f fF with no larger size: a buffer beside it takes its %d loads" \
+                [$inst getName] $master [expr {$cap * 1000}] [llength $loads]]
+            incr added
+        }
+    }
+    puts "FLOW gave $added drivers over [expr {round($fraction * 100)}]% of their limit a buffer"
+    return $added
+}
+
 # Size the drivers that this session's repairs created by their placed wires. The repairs judge a net
 # that they create by wire-load models (EST-0027), which gave run top-12's fanout buffers size 1 on nets
 # of 1.4 mm. Each new cell's output net is estimated here from its pins' half perimeter at the kit's
@@ -169,6 +217,7 @@ set held [hold_diode_fanout 8]
 repair_design -slew_margin 15 -cap_margin 10
 release_nets $held
 upsize_loaded_drivers 0.85
+buffer_overloaded_drivers 0.85 sg13g2_buf_8
 repair_timing -setup -setup_margin 0.10
 size_new_drivers 0.85
 set hold_margin [expr {[info exists ::env(ECO_HOLD_MARGIN)] ? $::env(ECO_HOLD_MARGIN) : 0.03}]
