@@ -159,3 +159,17 @@ signoff-top-14,"top-13's files (f80b9b5 without the clock-gate step), --record",
 close-trial-4,"the closing ECO with a clock-gate pin step (not kept) on a copy of top-13's 11_finish.odb (3 threads)",mvr_top,closing ECO (trial),+0.229 (flow),-,+0.015 fast (flow),-,0 violations,"4 gate pins in 3 groups buffered; a scan path into u_config.staged_crop[1][14] lost 0.065 ns of hold to the new clock buffer, judged by wire-load models in the stage's hold repair; not kept",top-13.rst
 cts-probe-4,"f80b9b5's clock tree stage on top-13's 6_place.odb in a scratch folder (4 threads)",mvr_top,clock tree,-,-,-,-,-,"7 clock-gate pins over the limit by the estimate (0.157 to 0.235 ns) get a buffer each ahead of balancing; 346 balancing cells; taps -0.080 to +0.040 ns from their targets",top-13.rst
 checks-11,"top-13's files (link-final-s15's partition): scan-sim, gate-enable-timing, idle-power, tm2-spacing",both,project checks,-,-,-,-,-,"all pass: scan shift simulation, gate-enable timing at both corners, idle ratio 17.93% (8.665 mW idle over 48.341 mW at full load, slow corner), no TopMetal2 line over 5 um wide",top-13.rst
+top-14,"f80b9b5 from the clock tree stage in a second build folder, then moved to main's (link-final-s15's partition; 8 threads, beside release-6)",mvr_top,GDS,+0.167 (flow),-,+0.080 fast (flow),0 congested gcells after repair,"detailed route 1,523 s (beside release-6), 27 violations left; 0 after the ECO, the finishing and the closing ECO","7 clock-gate pins buffered at the tree stage, as cts-probe-4; the finishing ECO found three shift-mode hold delay cells at the spine's foot at 274.4 to 374.9 fF with no larger size",top-13.rst
+clock-top-14,"top-14's final files, make top-clock-check",mvr_top,clock check,-,-,-,-,-,"CLOCK CHECK PASS: every tap within -0.139 to +0.046 ns of plan, clock pins at most 106 ps at typical, block skew 0.624 ns (insertion 3.686 to 4.310 ns), regions 0.123 to 0.436 ns, pix_clk skew 0.467 ns, rx_clk_0 0.369 ns",top-13.rst
+flat-top-14,"top-14's final files with link-final-s15, scripts/flat_timing.sh (3 jobs)",both,flat timing,met,-,met in both modes at both corners,-,-,"FLAT PASS: func setup +0.167 ns at slow, hold +0.057 ns at fast; shift hold +0.014 ns at fast",top-13.rst
+strict-antenna-14,"top-14's top GDS, the kit antenna deck with diodes not counted (copy made at run time, not committed)",mvr_top,stricter antenna deck,-,-,-,-,"one gate over 220, at 232.7 (Metal2, about 437, 1,616 um, in bank row A's pair 0); the next 209.1",13 min,top-13.rst
+signoff-top-15,top-14's files (f80b9b5),mvr_top,sign-off (stopped),-,-,-,-,"routing, LVS, antenna, IR drop, slack and clocks pass","stopped after 23 checks once the electrical miss was read: hold13826/X (sg13g2_dlygate4sd3_1, a shift-mode hold cell at the spine's foot driving u_link2's scan_in[6] across bank row A) 322 fF against 300 fF; DRC, mutants and gatesim not reached",top-13.rst
+checks-12,"top-14's files: scan-sim, gate-enable-timing, idle-power (stopped)",both,project checks,-,-,-,-,-,"scan-sim and gate-enable-timing pass; idle-power stopped with the sign-off when the closing ECO changed",top-13.rst
+drive-trial-1,"953a1c4's buffer_overloaded_drivers before commit on top-14's 11_finish.odb with its extraction (2 threads, nothing written)",mvr_top,closing ECO (trial),-,-,-,-,-,"the three delay cells (374.9, 322.0 and 274.4 fF) each get an sg13g2_buf_8 beside them that takes their one load",top-13.rst
+top-15,"953a1c4's closing ECO on top-14's 11_finish.odb in main's build folder (8 threads)",mvr_top,GDS,+0.167 (flow),-,+0.076 fast (flow),-,"0 violations after the closing ECO","the closing ECO held 13 nets, gave two shift-mode hold delay cells (hold13826 at 322.0 fF, hold13828 at 274.4 fF) an sg13g2_buf_8 each, checked 6 new drivers; 26,633 cells",top-13.rst
+clock-top-15,"top-15's final files, make top-clock-check",mvr_top,clock check,-,-,-,-,-,"CLOCK CHECK PASS: every tap within -0.139 to +0.045 ns of plan, clock pins at most 106 ps at typical, block skew 0.623 ns (insertion 3.686 to 4.309 ns), regions 0.123 to 0.436 ns, pix_clk 1.449 to 1.916 ns (skew 0.467 ns), rx_clk 1.734 to 2.126 ns (skew 0.369 ns)",top-13.rst
+flat-top-15,"top-15's final files with link-final-s15, scripts/flat_timing.sh (3 jobs)",both,flat timing,met,-,met in both modes at both corners,-,-,"FLAT PASS: func setup +0.167 ns at slow, hold +0.057 ns at fast; shift hold +0.014 ns at fast",top-13.rst
+strict-antenna-15,"top-15's top GDS, the kit antenna deck with diodes not counted (copy made at run time, not committed)",mvr_top,stricter antenna deck,-,-,-,-,"one gate over 220, at 232.7 (Metal2), the A_CLK input of bank 0's SRAM on the clock net clk_slew_1_0_net11657 (no diode); the next 209.1",13 min,top-13.rst
+signoff-top-16,"top-15's files (953a1c4), --record",mvr_top,sign-off,+0.167,-,+0.014 (shift at fast),-,"routing, DRC, LVS, antenna, IR drop (0.059%) and clocks (106 ps) pass","SIGNOFF PASS (30 passed; record not applicable with --record): electrical passes (largest load 254.9 fF); power 50.858 mW; figures recorded in runs/signoff.csv",top-13.rst
+checks-13,"top-15's files (link-final-s15's partition): scan-sim, gate-enable-timing, idle-power, tm2-spacing",both,project checks,-,-,-,-,-,"all pass: scan shift simulation, gate-enable timing at both corners, idle ratio 17.94% (8.677 mW idle over 48.359 mW at full load, slow corner), no TopMetal2 line over 5 um wide",top-13.rst
+release-6,"f80b9b5 from a clean clone (make signoff; 6 threads), fast-forwarded to 6ec30c6 during the partition's route stage and to 953a1c4 ahead of the top's closing ECO (the commits between change only run records and flow/common/close.tcl)",both,"both levels to GDS, sign-off and the project's checks",partition +0.262; top +0.201 (sign-off),-,partition +0.043; top +0.013 shift at fast (sign-off),0 (top global route),"partition detailed route 1,361 s, 0 violations; top 1,921 s, 27 left, 0 after the ECO","both levels SIGNOFF PASS (partition 29, top 30 checks; top record 20 of 20 against top-13's figures); partition 10.808 mW, top 50.865 mW, 26,632 top cells; project checks: see the next rows",top-13.rst

@@ -12,7 +12,7 @@ the links' ancillary data.
 
 <img src="doc/images/mvr_top_routed.png" width="480" alt="mvr_top routed: ten banks in two rows, the spine between them, four partitions along the south edge">
 
-The routed top of run top-12 (commit d04abbe) streamed with the routed
+The routed top of run top-15 (commit 953a1c4) streamed with the routed
 partition of run link-final-s15: bank row B at the top, the spine, bank row A, the strip of
 port buffers and the four partitions in link order 2, 0, 3, 1 along the
 south edge. The routed partition (`doc/images/mvr_link_routed.png`, run
@@ -21,10 +21,15 @@ pin edges facing the logic between them.
 
 **Main after release 1.0.** Release 1.0 (below) is the signed-off release.
 Main has since changed the flow, not the RTL. The figures in the targets
-table come from main's rebuild at 0ea16fe: the partition of run
-link-final-s15 and the top of run top-8, both SIGNOFF PASS (signoff-link-14,
-signoff-top-11). Since then the top's flow has changed again, and the
-partition only in the views that it writes for the top:
+table come from main's rebuild: the partition of run link-final-s15
+(signoff-link-14, SIGNOFF PASS) and the top of run top-15 at 953a1c4
+(top-12's placement at d04abbe with the partition's views of 0e355ab, the
+clock tree stage onward from f80b9b5 as run top-14, and the closing ECO
+again from 953a1c4), read by sign-off as signoff-top-16: SIGNOFF PASS with
+30 checks, setup +0.167 ns at slow, hold +0.014 ns at fast in shift mode,
+50.858 mW. The project's checks on those files are clock-top-15,
+flat-top-15, checks-13 and strict-antenna-15. Since release 1.0 the top's
+flow has changed as follows (`runs/top-11.rst`, `runs/top-13.rst`):
 
 - the link multiplexers' scan inputs get a feed built like the trunk and
   padded to the `core_clk` pins in shift mode at both corners
@@ -35,36 +40,34 @@ partition only in the views that it writes for the top:
   buffer, and the TopMetal2 pairs are re-spaced to reach those rows;
 - the partition's views keep the hold checks of the crop inputs and
   outputs and between its two clocks, which the top's shift mode times;
-- the closing ECO and the clock-slew repair share one grouping procedure.
+- the clock tree stage pads each trunk tap to its plan less 0.18 ns, the
+  offset by which top-12's extracted wires read every tap later than the
+  stage's estimate, and gives each local clock gate's clock pin over the
+  typical limit a buffer ahead of balancing;
+- the closing ECO keeps the nets that exceed the fanout limit only by their
+  antenna diodes out of its design repair, upsizes or buffers the drivers
+  that the extracted wires load beyond 85% of their limit, and sizes the
+  drivers that its repairs create by their placed wires.
 
-The top was rebuilt on these scripts (run top-11, at 0e355ab, stage by
-stage in main's build folder, with the partition of link-final-s15 and its
-views written again). It is not signed off: the flow's extraction of its
-final layout reads setup -0.067 ns and hold -0.431 ns, two Metal5 shorts
-are left, and its clock check fails on two `u_config` clock pins, all where
-the placer had put `u_config` registers (and on release-5 a tie cell) into
-the new rows above the partition pins (see the open items below). Commit d04abbe keeps
-those rows blocked to the placer until the clock tree stage; the top built
-on it (run top-12, stage by stage in main's build folder) routed clean, and
-flat timing across the levels passes on it in both modes at both corners.
-Its sign-off (signoff-top-13) says SIGNOFF FAIL with 29 checks passed
-(setup +0.289 ns, hold +0.039 ns; routing, DRC, LVS, antenna, IR drop and
-clocks pass): two `sg13g2_buf_1` fanout buffers drive 356.1 and 310.5 fF
-against the 300 fF limit, and the record check sees the excepted endpoints
-move from 698 to 694. A clean clone at 820f745 ran `make
-signoff` through (release-5, 6 threads; before the views' hold checks): the
-partition is SIGNOFF PASS with figures equal to link-final-s15's, and the
-top failed sign-off's electrical check (a tie cell's net and two hold cells
-after the closing ECO) and its record check.
+A clean clone of f80b9b5 runs `make signoff` (release-6, 6 threads),
+fast-forwarded to 6ec30c6 during the partition's route stage and to 953a1c4
+ahead of the top's closing ECO, the commits between differing only in run
+records and the closing ECO (`flow/common/close.tcl`), whose stage had not
+yet run. Both levels are SIGNOFF PASS there: the partition with the same
+figures as link-final-s15 (setup +0.262 ns, hold +0.043 ns, 10.808 mW), the
+top with setup +0.201 ns, hold +0.013 ns at fast in shift mode and
+50.865 mW, and its record check passes against top-13's recorded figures.
+The project's checks of that run (`make signoff`'s own list) had not all
+finished when this page was written; the runs table has them.
 
 ## Targets
 
 Figures name the run in `runs/` that made them. Unless a row says
 otherwise they come from main's rebuild: the partition of run
 link-final-s15 read by `signoff run` (signoff-link-14), the top of run
-top-8 read by `signoff run` (signoff-top-10 and, with `--record`,
-signoff-top-11), and the project's checks on those files (checks-8;
-`runs/top-7.rst` says how each was made). The project's clock check reads
+top-15 (953a1c4) read by `signoff run --record` (signoff-top-16), and the
+project's checks on those files (clock-top-15, flat-top-15, checks-13;
+`runs/top-13.rst` says how each was made). The project's clock check reads
 the flow's extraction, whose slow file equals sign-off's below its header
 (route-13). Release 1.0's figures are in `runs/top-5.rst`.
 
@@ -72,27 +75,27 @@ the flow's extraction, whose slow file equals sign-off's below its header
 |---|---|---|---|
 | Link words taken | one per link cycle | 100% of link cycles | signoff-link-14 (partition bench) |
 | Crossbar | four writes and one read per core cycle | 5.000 accesses per cycle on five banks | `make ci-xbar`; ci-15 |
-| Pixel output | no underrun | 0 pixel underruns | signoff-top-10 (top bench) |
-| core_clk 87.5 MHz, setup at the slow corner | met | partition +0.262 ns; top +0.200 ns, met in both modes at every corner | signoff-link-14; signoff-top-10 |
-| rx_clk 53.125 MHz, pix_clk 25.175 MHz | met | partition rx_clk met; top rx_clk_N and pix_clk met in both modes at every corner | signoff-link-14; signoff-top-10 |
-| Hold at every corner, both modes | 0 ns, 50 ps uncertainty | partition met in both modes (+0.043 ns func, +0.057 ns shift at fast); top met in both modes (+0.068 ns at fast) | signoff-link-14; signoff-top-10 |
-| Hold across the levels (flat) | 0 ns | top-8: shift -0.312 ns at slow; release-5 (820f745): shift -0.128 ns at fast on crop-setting registers whose hold checks the views left out; top-12 (d04abbe, with link-final-s15's partition): met in both modes at both corners | checks-8; release-5; flat-top-12 |
-| Setup uncertainty, hold uncertainty, 5% derates | 3% of each period, 50 ps | in every SDC; sign-off's sdc check passes at both levels | signoff-link-14; signoff-top-10 |
+| Pixel output | no underrun | 0 pixel underruns | signoff-top-16 (top bench) |
+| core_clk 87.5 MHz, setup at the slow corner | met | partition +0.262 ns; top +0.167 ns, met in both modes at every corner | signoff-link-14; signoff-top-16 |
+| rx_clk 53.125 MHz, pix_clk 25.175 MHz | met | partition rx_clk met; top rx_clk_N and pix_clk met in both modes at every corner | signoff-link-14; signoff-top-16 |
+| Hold at every corner, both modes | 0 ns, 50 ps uncertainty | partition met in both modes (+0.043 ns func, +0.057 ns shift at fast); top met in both modes (+0.076 ns func, +0.014 ns shift at fast, a pixel-to-core synchroniser's first stage) | signoff-link-14; signoff-top-16 |
+| Hold across the levels (flat) | 0 ns | top-8: shift -0.312 ns at slow; release-5 (820f745): shift -0.128 ns at fast on crop-setting registers whose hold checks the views left out; top-12 to top-15 (with link-final-s15's partition): met in both modes at both corners (top-15: func hold +0.057 ns, shift hold +0.014 ns at fast) | checks-8; release-5; flat-top-15 |
+| Setup uncertainty, hold uncertainty, 5% derates | 3% of each period, 50 ps | in every SDC; sign-off's sdc check passes at both levels | signoff-link-14; signoff-top-16 |
 | Link input delay | 8.5 ns from `rx_clk` pin | constrained against the pin | signoff-link-14; CI (`signoff --early`) |
-| Pixel output delay | 16 ns to `pix_clk` pin | constrained against the pin | signoff-top-10; CI (`signoff --early`) |
-| Clock-pin slew | 150 ps at typical | partition 66 ps; top: sign-off's clocks check passes at registers (94 ps); on top-8 the project's check found the partitions' `core_clk` pins of `u_link3` (210 ps) and `u_link0` (162 ps) over; release-5 (820f745), with the legs' last buffers beside the pins: at most 113 ps, pass | signoff-link-14; signoff-top-10; checks-8; release-5 |
-| core_clk insertion | 5.1 ns at every sink | partition 1.08 to 1.36 ns from its pin; top 3.94 to 4.52 ns | checks-8 |
-| core_clk skew | 0.6 ns in a partition or region, 0.8 ns across | partition 0.28 ns; top regions 0.13 to 0.46 ns, block 0.58 ns | checks-8 |
-| rx_clk insertion and skew | 4.6 ns, 0.5 ns | partition 1.47 to 1.84 ns, skew 0.37 ns; top 1.74 to 2.13 ns, skew 0.37 ns | checks-8 |
-| pix_clk insertion and skew | 2.7 ns, 0.5 ns | 1.61 to 2.08 ns, skew 0.47 ns | checks-8 |
-| Trunk taps | within 0.3 ns of plan | all 16 within 0.3 ns (+0.017 to +0.231 ns; `doc/trunk_taps.rst`) | checks-8 |
-| Idle power | 18% of full load at most | 17.79% (8.58 mW idle, 48.24 mW full load, slow corner, final netlists, SRAMs left out; by kind and domain in `doc/idle_power.rst`); release-3 had 19.66% | checks-8 |
+| Pixel output delay | 16 ns to `pix_clk` pin | constrained against the pin | signoff-top-16; CI (`signoff --early`) |
+| Clock-pin slew | 150 ps at typical | partition 66 ps; top (project check, every register, latch, macro, gate and partition clock pin): 106 ps, pass; on top-13 a local clock gate's pin read 192 ps; sign-off's clocks check passes | signoff-link-14; clock-top-15; signoff-top-16 |
+| core_clk insertion | 5.1 ns at every sink | partition 1.08 to 1.36 ns from its pin; top 3.686 to 4.309 ns | checks-8; clock-top-15 |
+| core_clk skew | 0.6 ns in a partition or region, 0.8 ns across | partition 0.28 ns; top regions 0.123 to 0.436 ns, block 0.623 ns | checks-8; clock-top-15 |
+| rx_clk insertion and skew | 4.6 ns, 0.5 ns | partition 1.47 to 1.84 ns, skew 0.37 ns; top 1.734 to 2.126 ns, skew 0.369 ns on each link | checks-8; clock-top-15 |
+| pix_clk insertion and skew | 2.7 ns, 0.5 ns | 1.449 to 1.916 ns, skew 0.467 ns | clock-top-15 |
+| Trunk taps | within 0.3 ns of plan | all 16 within 0.3 ns (-0.139 to +0.045 ns; `doc/trunk_taps.rst`); top-12 had P1 at +0.305 ns | clock-top-15 |
+| Idle power | 18% of full load at most | 17.94% (8.677 mW idle, 48.359 mW full load, slow corner, final netlists, SRAMs left out; by kind and domain in `doc/idle_power.rst`); release-3 had 19.66% | checks-13 |
 | Starting utilization in partitions | 52% | 51.5% (floorplan check) | `make link-check`; CI |
-| Die area | partition 850,000 um², top 12,000,000 um² | 849,139 um²; 11,985,081 um² | signoff-link-14; signoff-top-10 goals |
+| Die area | partition 850,000 um², top 12,000,000 um² | 849,139 um²; 11,985,081 um² | signoff-link-14; signoff-top-16 goals |
 | Channels between partitions | 40 um at most | 39.84 um (partitions of 960 um at x = 50.40, 1,050.24, 2,050.08 and 3,049.92 um) | `make top-check` on release-3's placement (same floorplan) |
-| Static IR drop | 1.0% partition, 2.0% top | 0.028% and 0.057% (static, ideal supplies at the grid pins) | signoff-link-14; signoff-top-10 |
-| TopMetal2 spacing of wide lines | 5 um | no TopMetal2 line over 5 um wide in the final GDS, partitions included (`make tm2-spacing`) | checks-8 |
-| Cells | about 80,000 placed in all (estimate) | partition 19,583, top 26,640, 4 x 19,583 + 26,640 = 104,972 | link-final-s15; top-8 |
+| Static IR drop | 1.0% partition, 2.0% top | 0.028% and 0.059% (static, ideal supplies at the grid pins) | signoff-link-14; signoff-top-16 |
+| TopMetal2 spacing of wide lines | 5 um | no TopMetal2 line over 5 um wide in the final GDS, partitions included (`make tm2-spacing`) | checks-11 (top-13) |
+| Cells | about 80,000 placed in all (estimate) | partition 19,583, top 26,633, 4 x 19,583 + 26,633 = 104,965 | link-final-s15; top-15 |
 
 ## What is closed and what is open
 
@@ -178,86 +181,80 @@ Since 0ea16fe (runs top-9 to top-11, release-5; `runs/top-11.rst`):
   grouping procedure (`buffer_pin_groups`); the partition's clock tree
   stage gave the same DEF with it.
 
-Open (each in `signoff/pending` with its figure):
-- Flat timing in shift mode at the fast corner. On top-9, -0.144 ns on 67
-  endpoints: 43 partition registers that take the crop settings from the
-  top, whose hold checks were not in the partition's views (its SDC takes
-  hold away from those inputs and between its clocks), so the top's
-  shift-mode repair could not see them; and 23 core-to-link first stages,
-  where top-9's padding put `rx_clk` up to 0.10 ns late at fast. On top-11,
-  with the checks in the views, no crop-setting register is short any more
-  (the route stage's shift-mode repair found them at -1.387 ns and padded
-  them with 215 delay cells).
-- Top-11 (0e355ab) is not signed off. The placer fills the new rows above
-  the partitions' `core_clk` pins with logic: `u_config` registers that
-  drive the partitions' configuration pins sit there (`word[18]` at 2,840,
-  994 um), 700 um from their clock tree in the spine. The closing ECO gave
-  them a clock buffer that legalisation left at the spine's foot, and
-  judged its new net by wire-load models (EST-0027): on the extracted wires
-  it takes 0.44 ns at fast, `word[18]`'s clock pin reads 442 ps at typical,
-  block insertion 5.324 ns against 5.1 and skew 1.435 ns against 0.8 (the
-  clock check's 16 taps all pass, +0.032 to +0.249 ns), and flat timing
-  finds hold -0.431 ns at fast and -0.824 ns at slow there. The same rows
-  held release-5's tie cell. Its sign-off (signoff-top-12, stopped after
-  24 checks) failed antenna, electrical, slack, clocks and routing, all on
-  nets of that logic or over bank 3, and passed LVS, IR drop and power.
-  Commit d04abbe keeps the rows blocked to the placer until the clock tree
-  stage places the legs' buffers; on it run top-12 routed clean at every
-  stage, with setup +0.289 ns and hold +0.080 ns by the flow's extraction
-  (see the next items). Still to do: give the ECOs' repairs estimates for
-  the nets that they create (a trial that estimated every net ahead of
-  reading the extraction stopped with EST-0104, close-trial-2).
-- Flat timing of top-11 also finds 21 core-to-link first stages at fast, up
-  to -0.050 ns: on the extracted wires the `rx_clk` pins came 0.055 to
-  0.070 ns after the `core_clk` pins at fast (links 0 to 2), about 0.08 ns
-  later than the clock tree stage's estimate, against a window of about
-  0.055 ns. Commit d04abbe pads the feed to 0.11 ns before the `core_clk`
-  pins by the estimate (0.07 ns for that offset). On top-12 the `rx_clk`
-  pins came 0.005 to 0.080 ns before the `core_clk` pins at fast and 0.093
-  to 0.253 ns before them at slow, and **flat timing passes in both modes
-  at both corners** (flat-top-12, top-12's files with link-final-s15's).
-  Checking and padding the feed again on the extracted wires is still to
-  do.
-- Top-12's sign-off (signoff-top-13) fails electrical on two fanout
-  buffers of size 1 that drive 356.1 fF (nine loads over 1.4 mm) and
-  310.5 fF against 300 fF, and the record check on its excepted endpoints
-  (694 against 698), which a run with `--record` takes once the design is
-  clean. The capacitance misses are the next class: no repair after the
-  closing ECO's route resizes them.
-- The idle ratio on top-12 is 17.93% (checks-10: 8.674 mW idle over
-  48.370 mW at full load), within 18%; its scan shift simulation and
-  gate-enable timing had not finished at this stop.
-- The top's clock check on top-12 (clock-top-12) misses by a small margin:
-  tap P1 at +0.305 ns against 0.3 ns (every tap came 0.108 to 0.305 ns
-  late, an offset common to the trunk's estimate) and one clock gate's
-  clock pin at 153 ps at typical; block skew 0.627 ns.
-- Release-5 (a clean clone at 820f745, 6 threads, before the views' hold
-  checks): the top failed sign-off's electrical check, three reset pins
-  of `u_config` at up to 3.31 ns of slew at slow (a tie cell, `_14945__2`,
-  in the rows above `u_link0`'s pin, driving nine loads over 3 mm) and two
-  shift-mode hold cells at the spine's foot driving 315 fF to pins on
-  `u_link2`'s north edge, against 300 fF; and its record check (wire length
-  +3.8%, excepted endpoints 696 against 698). The closing ECO's slew repair
-  runs on the extracted wires, where the nets that it creates have no
-  parasitics (EST-0027, wire-load models), which is the likely reason it
-  left them.
-- The stricter antenna deck: on top-8's GDS (strict-antenna-8) one gate
-  over 220, the input buffer of `u_link3`'s `crop_y0[9]` pin at a
-  cumulative ratio of 656.8, whose top-level net (`net9812`, from a spine
-  buffer 1.4 mm away) has no diode of its own; on release-5's GDS
-  (strict-antenna-r5) four, at 840.5 inside `u_link1` near its north edge,
-  262.2 in bank row A, 227.8 and 226.5; on top-12's GDS (strict-antenna-12)
-  one, the same `u_link1` gate at 879.2, with the six others at 200.5 to
-  208.6. Not yet read gate by gate.
-- Weaknesses found and not yet closed: the partition's abstract, as
-  OpenROAD writes it, has no antenna values, so the top's antenna check does
-  not see the partition inputs (edge diodes stand in); one coverage
-  exclusion (read_pointer == head_start) rests on reading the RTL; the short
-  reset sweep in CI judges few whole output frames; the closing ECO's
-  repairs estimate the nets that they create with wire-load models (see
-  release-5 above); a `make signoff` from a clean clone at the last commit
-  has not been run through; release 1.0 is unchanged, and its figures, not
-  main's, carry the release bars.
+Since d04abbe (runs top-13 to top-15; `runs/top-13.rst`):
+- **The top is signed off again** (signoff-top-16, SIGNOFF PASS, 30 checks; recorded). Top-12's sign-off had failed
+  electrical on two `sg13g2_buf_1` fanout buffers at 356.1 and 310.5 fF:
+  the closing ECO's design repair had split nets that exceed the kit's
+  fanout limit of 8 only by their antenna diodes (sign-off counts a diode
+  as capacitance, not fanout) and sized the new buffers by wire-load
+  models. Top-14's failed on a shift-mode hold delay cell at the spine's
+  foot driving `u_link2`'s `scan_in[6]` across bank row A (322 fF; a delay
+  cell has no larger size), the class that release-5 had shown at 315 fF.
+  The closing ECO now keeps those nets out of its design repair, upsizes
+  the drivers that the extracted wires load beyond 85% of their limit,
+  gives those with no larger size a buffer beside them, and sizes the
+  drivers that its repairs create by their placed wires.
+- **The top's clock check passes** (clock-top-15): every tap within
+  -0.139 to +0.045 ns of plan (top-12: +0.108 to +0.305 ns, P1 over),
+  clock pins at most 106 ps at typical, regions 0.123 to 0.436 ns, the
+  block 0.623 ns (insertion 3.686 to 4.309 ns). On top-12 0.124 ns of the
+  taps' common offset arose ahead of the root buffer: the net from the
+  `core_clk` pin is routed 1.7 mm round the clock nets that crowd the root
+  (0.94 mm of half perimeter, and straight when routed alone), and the
+  partition legs cross bank row A through the gaps between banks on
+  Metal5. The clock tree stage pads to plan less that offset (0.18 ns).
+  On top-13 a local clock gate's clock pin read 192 ps at typical, 717 um
+  from its leaf driver; the tree stage now gives such pins a buffer ahead
+  of balancing (seven on top-14 and top-15).
+- Flat timing passes in both modes at both corners on top-13, top-14 and
+  top-15 (flat-top-15: func setup +0.167 ns at slow, hold +0.057 ns at
+  fast; shift hold +0.014 ns at fast).
+- The project's other checks pass on top-15 (checks-13): the scan shift
+  simulation, gate-enable timing at both corners, the idle ratio (17.94%:
+  8.677 mW idle over 48.359 mW at full load; `doc/idle_power.rst`) and
+  TopMetal2 spacing.
+- The stricter antenna deck finds no gate over 220 on top-13's GDS (the
+  gate inside `u_link1` at 879.2 on top-12 is gone); on top-14's and
+  top-15's it finds one (see Open).
+
+Open (each in `signoff/pending` with its figure, where it is a miss):
+- The stricter antenna deck on top-15's GDS (strict-antenna-15): one gate
+  over 220, at 232.7 (Metal2), the `A_CLK` input of bank 0's SRAM
+  (`u_frame_store.g_pair[0].u_pair.u_low.u_ram`) on the clock net
+  `clk_slew_1_0_net11657`, which has no diode (the trunk's nets take
+  diodes by design, the trees below the taps none); the next gate is at
+  209.1. Sign-off's antenna check passes.
+- `make signoff` from a clean clone at one commit: release-6 ran from a
+  clean clone of f80b9b5 fast-forwarded twice during its run (above), so
+  no run has yet gone through from one commit's clean checkout, although
+  the stages that the later commits change ran from their final files.
+- Weaknesses found and not yet closed:
+  - the taps' padding offset (0.18 ns) and the scan feed's target
+    (-0.11 ns) rest on one run's extraction each (top-12, top-11); no stage
+    checks or pads the taps or the feed again on the extracted wires;
+  - the ECOs' timing repairs still judge the nets that they create by
+    wire-load models (EST-0027): the closing ECO now sizes new drivers by
+    their placed wires, but its hold repair cannot see a new clock
+    buffer's real delay (a trial that buffered gate clock pins there,
+    close-trial-4, lost 0.065 ns of hold), so the gates' pins are buffered
+    at the tree stage instead;
+  - the route stage's shift-mode hold repair puts delay cells at the
+    spine's foot on nets that then cross bank row A to partition pins; the
+    closing ECO buffers the ones that the wire overloads, while placing
+    the delay at the partition's end would answer the cause (the route
+    stage is shared with the partition, which was not rebuilt);
+  - the ECO stage, shared with the partition, still counts diodes as
+    fanout in its design repair (one fanout violation at the top's ECO
+    stage of top-12 and top-14, none over a limit afterwards);
+  - the clock tree stage finds the floorplan's row blockages by position
+    (above the partitions, below bank row A) and fails unless it finds
+    four;
+  - the partition's abstract, as OpenROAD writes it, has no antenna
+    values, so the top's antenna check does not see the partition inputs
+    (edge diodes stand in); one coverage exclusion
+    (read_pointer == head_start) rests on reading the RTL; the short reset
+    sweep in CI judges few whole output frames; release 1.0 is unchanged,
+    and its figures, not main's, carry the release bars.
 
 ## Verification
 
@@ -339,31 +336,31 @@ unable to change any output under legal inputs:
 ## Size
 
 Cells counted by `scripts/cell_growth.tcl` in each stage's database, fill
-cells left out, in the databases of link-final-s15 and top-8.
+cells left out, in the databases of link-final-s15 and top-15.
 
 | Stage | Partition | Top | What the stage adds |
 |---|---|---|---|
 | synthesis (floorplan) | 13,821 | 13,190 | |
 | scan | 13,821 | 13,190 | scan flops replace flops one for one, lockup latches at the top |
 | placement | 17,541 | 19,905 | tie cells split to the fanout limit of 8, fanout buffers of scan enable, resets and selects, placement hold repair |
-| clock tree | 19,147 | 23,649 | clock buffers, dummy loads, balancing delay cells, the top's trunk and its diodes |
-| global route | 19,280 | 25,361 | edge diodes, repair, antenna diodes |
-| detailed route | 19,548 | 26,395 | shift-mode hold cells |
-| ECO | 19,583 | 26,617 | ECO repair and antenna diodes |
-| finishing ECO (top only) | | 26,622 | antenna diodes; resized drivers count once |
-| closing ECO (top only) | | 26,640 | clock-pin buffers, setup and slew repair, hold buffers |
+| clock tree | 19,147 | 23,659 | clock buffers, dummy loads, balancing delay cells, the top's trunk and its diodes, the clock-gate pins' buffers |
+| global route | 19,280 | 25,438 | edge diodes, repair, antenna diodes |
+| detailed route | 19,548 | 26,306 | shift-mode hold cells |
+| ECO | 19,583 | 26,610 | ECO repair and antenna diodes |
+| finishing ECO (top only) | | 26,624 | shift-mode hold cells, antenna diodes; resized drivers count once |
+| closing ECO (top only) | | 26,633 | setup, slew and hold repair, buffers after overloaded delay cells |
 
 Scan itself adds no cells but takes area, since each scan flop is larger
 than its plain twin. The growth from synthesis to the final layout is 42%
 in the partition, of which repair and fanout buffers are 20 points, the
 clock tree 11 (its balancing cells grew from 12 to 259 with the clock-tree
 power steps, release-3 had 19,253 cells), ties 5, hold cells 5 and diodes 1.
-At the top it is 102%: repair and fanout buffers 33 points, hold cells 24
-(most of them for shift mode, whose crossings between the former clock
-domains see the skew of separate trees), the trunk and trees 19, diodes 13
-and ties 12. All five levels together place 4 x 19,583 + 26,640 = 104,972
-cells against the estimate of about 80,000. The function is neither padded
-nor cut.
+At the top it is 102% (top-15): repair and fanout buffers 33 points, hold
+cells 23 (most of them for shift mode, whose crossings between the former
+clock domains see the skew of separate trees), the trunk and trees 20,
+diodes 14 and ties 12. All five levels together place 4 x 19,583 + 26,633
+= 104,965 cells against the estimate of about 80,000. The function is
+neither padded nor cut.
 
 ## Release
 
