@@ -131,3 +131,75 @@ buffers such pins ahead of balancing (``flow/common/gate_slew.tcl``);
 over the limit by the estimate (0.157 to 0.235 ns), seven buffers, then
 balancing as before (346 delay cells) and the taps padded within -0.080 to
 +0.040 ns of their targets.
+
+Top-14 (f80b9b5)
+----------------
+
+``make -f flow/flow.mk top-final THREADS=8`` with ``TOP_BUILD`` set to a
+second build folder holding top-13's stages up to placement, beside
+release-6, then moved to main's build folder. The clock tree stage buffered
+the same seven gate pins as ``cts-probe-4``. The detailed route took 1,523 s
+(beside release-6) and left 27 violations, which the ECO stage cleared; the
+finishing and closing ECOs ended at 0. The flow's extraction read setup
++0.167 ns at slow and hold +0.080 ns at fast.
+
+* ``clock-top-14``: CLOCK CHECK PASS, every tap within -0.139 to +0.046 ns
+  of plan, clock pins at most 106 ps at typical, block skew 0.624 ns.
+* ``flat-top-14``: FLAT PASS (shift hold +0.014 ns at fast).
+* ``strict-antenna-14``: one gate over 220, at 232.7 (Metal2), inside bank
+  row A's pair 0 (see top-15).
+* ``signoff-top-15`` was stopped after 23 checks once its electrical miss
+  was read: ``hold13826/X``, an ``sg13g2_dlygate4sd3_1`` that the route
+  stage's shift-mode hold repair had put at the spine's foot (1,179, 1,667 um)
+  on the net to ``u_link2``'s ``scan_in[6]`` pin across bank row A, drives
+  322 fF against 300 fF. The finishing ECO had read it, with two more such
+  cells at 374.9 and 274.4 fF, and found no larger size for them. Release-5
+  had failed on the same class (two cells at 315 fF).
+
+The closing ECO now gives each driver that the extracted wires load beyond
+85% of its limit, and that has no larger size, an ``sg13g2_buf_8`` beside
+it that takes its loads (``buffer_overloaded_drivers``). ``drive-trial-1``
+ran the procedure on top-14's ``11_finish.odb`` with its extraction: each of
+the three cells got its buffer.
+
+Top-15 (953a1c4)
+----------------
+
+The closing ECO of 953a1c4 on top-14's ``11_finish.odb`` in main's build
+folder (8 threads): 13 nets held out of the design repair, two delay cells
+buffered (322.0 and 274.4 fF; the third had fallen below the fraction in the
+finishing ECO's reroute), six new drivers checked, 0 routing violations,
+setup +0.167 ns and hold +0.076 ns by the flow's extraction; 26,633 cells.
+
+* ``signoff-top-16`` (with ``--record``): SIGNOFF PASS, 30 checks. Setup
+  +0.167 ns at slow (``g_link[3].u_queue.read_pointer[0]`` to
+  ``u_frame_store.bank_data[11]``), hold +0.076 ns in functional mode and
+  +0.014 ns in shift mode at fast (``frame_toggle`` into
+  ``u_output_frame.u_toggle_sync.stage1``), the largest load 254.9 fF,
+  clock-pin slew 106 ps, IR drop 0.059%, power 50.858 mW.
+* ``clock-top-15``: CLOCK CHECK PASS, every tap within -0.139 to +0.045 ns
+  of plan, clock pins at most 106 ps at typical, regions 0.123 to
+  0.436 ns, block 0.623 ns.
+* ``flat-top-15``: FLAT PASS in both modes at both corners.
+* ``checks-13``: scan shift simulation, gate-enable timing, idle ratio
+  (17.94%) and TopMetal2 spacing pass.
+* ``strict-antenna-15``: one gate over 220, at 232.7 on Metal2: the
+  ``A_CLK`` input of ``u_frame_store.g_pair[0].u_pair.u_low.u_ram`` on the
+  clock net ``clk_slew_1_0_net11657``, which has no diode (the trunk's
+  nets get diodes by design, the trees below the taps none). Not yet
+  answered; it stands in ``signoff/pending``.
+
+Release-6
+---------
+
+``make signoff THREADS=6`` from a clean clone of f80b9b5 with an empty
+HOME. The clone was fast-forwarded to 6ec30c6 (run records only) during the
+partition's route stage and to 953a1c4 (the closing ECO's
+``buffer_overloaded_drivers``) before the top's closing ECO began, so every
+stage ran from the files of the commit that it would have run from at
+953a1c4. The partition is SIGNOFF PASS with link-final-s15's figures
+(setup +0.262 ns, hold +0.043 ns, 10.808 mW); the top is SIGNOFF PASS with
+setup +0.201 ns, hold +0.013 ns at fast in shift mode, 50.865 mW and 26,632
+cells, and its record check passes against top-13's recorded figures
+(20 of 20). The top's closing ECO buffered the same two delay cells as
+top-15's.
