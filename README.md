@@ -57,8 +57,11 @@ yet run. Both levels are SIGNOFF PASS there: the partition with the same
 figures as link-final-s15 (setup +0.262 ns, hold +0.043 ns, 10.808 mW), the
 top with setup +0.201 ns, hold +0.013 ns at fast in shift mode and
 50.865 mW, and its record check passes against top-13's recorded figures.
-The project's checks of that run (`make signoff`'s own list) had not all
-finished when this page was written; the runs table has them.
+Of the project's checks in `make signoff`'s own list, the reset simulation,
+the long reset sweep, the scan shift simulation, both clock checks,
+gate-enable timing and flat timing pass on release-6's files; its idle ratio
+and TopMetal2 checks were still running when this page was written (the
+runs table has them).
 
 ## Targets
 
@@ -142,7 +145,7 @@ signoff-top-10, signoff-top-11 and checks-8; `runs/top-7.rst`):
   (`flow/common/close.tcl`) repairs functional setup, slew and the clock
   pins that the extracted wires leave over the typical limit, after the
   ECO's antenna rounds and the finishing ECO have rerouted nets.
-- CI passes at 843da2c (ci-18, 17 min 38 s), 15a4db6 (ci-17), 0e355ab (ci-16), 8b5fc46
+- CI passes at 0a5cb71 (ci-19, 21 min 6 s), 843da2c (ci-18, 17 min 38 s), 15a4db6 (ci-17), 0e355ab (ci-16), 8b5fc46
   (ci-15) and c558d7f (ci-14). At dbb4f8b it had failed (ci-13): the partition's shift
   constraints gave `rx_clk` a source latency on its port, which sign-off's
   sdc check refuses.
