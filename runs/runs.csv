@@ -174,4 +174,4 @@ signoff-top-16,"top-15's files (953a1c4), --record",mvr_top,sign-off,+0.167,-,+0
 checks-13,"top-15's files (link-final-s15's partition): scan-sim, gate-enable-timing, idle-power, tm2-spacing",both,project checks,-,-,-,-,-,"all pass: scan shift simulation, gate-enable timing at both corners, idle ratio 17.94% (8.677 mW idle over 48.359 mW at full load, slow corner), no TopMetal2 line over 5 um wide",top-13.rst
 release-6,"f80b9b5 from a clean clone (make signoff; 6 threads), fast-forwarded to 6ec30c6 during the partition's route stage and to 953a1c4 ahead of the top's closing ECO (the commits between change only run records and flow/common/close.tcl)",both,"both levels to GDS, sign-off and the project's checks",partition +0.262; top +0.201 (sign-off),-,partition +0.043; top +0.013 shift at fast (sign-off),0 (top global route),"partition detailed route 1,361 s, 0 violations; top 1,921 s, 27 left, 0 after the ECO","both levels SIGNOFF PASS (partition 29, top 30 checks; top record 20 of 20 against top-13's figures); partition 10.808 mW, top 50.865 mW, 26,632 top cells; project checks: see the next rows",top-13.rst
 ci-19,0a5cb71,both,CI from a clean clone with an empty HOME,-,-,-,-,-,every target passes; 21 min 6 s,
-release-6-checks,"release-6's files, make signoff's own list of project checks",both,project checks,-,-,-,-,-,"reset-sim, reset-sweep (long), scan-sim, link-clock-check, top-clock-check, gate-enable-timing and flat-timing pass; idle-power and tm2-spacing still running at this record",top-13.rst
+release-6-checks,"release-6's files, make signoff's own list of project checks",both,project checks,-,-,-,-,-,"every check passes: reset-sim, reset-sweep (long), scan-sim, link-clock-check, top-clock-check, gate-enable-timing, flat-timing, idle-power (17.95%: 8.683 mW idle over 48.366 mW at full load), tm2-spacing and its self-test; make signoff ended with no failure",top-13.rst

@@ -57,11 +57,11 @@ yet run. Both levels are SIGNOFF PASS there: the partition with the same
 figures as link-final-s15 (setup +0.262 ns, hold +0.043 ns, 10.808 mW), the
 top with setup +0.201 ns, hold +0.013 ns at fast in shift mode and
 50.865 mW, and its record check passes against top-13's recorded figures.
-Of the project's checks in `make signoff`'s own list, the reset simulation,
-the long reset sweep, the scan shift simulation, both clock checks,
-gate-enable timing and flat timing pass on release-6's files; its idle ratio
-and TopMetal2 checks were still running when this page was written (the
-runs table has them).
+Every project check in `make signoff`'s own list passes on release-6's
+files: the reset simulation, the long reset sweep, the scan shift
+simulation, both clock checks, gate-enable timing, flat timing, the idle
+ratio (17.95%) and TopMetal2 spacing with its self-test; `make signoff`
+ended with no failure.
 
 ## Targets
 
