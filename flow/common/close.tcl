@@ -96,14 +96,15 @@ proc release_nets {nets} {
     }
 }
 
-# Give each driver that its extracted wire still loads beyond FRACTION of its limit, where no larger
-# cell of its kind exists, a buffer beside it that takes all its loads. On run top-14 the route stage's
-# shift-mode hold repair had left delay cells (sg13g2_dlygate4sd3_1, which has no larger size) at the
-# spine's foot driving the scan inputs of u_link2 across bank row A: the finishing ECO read 374.9, 322.0
-# and 274.4 fF on three of them, and sign-off read hold13826/X at 322 fF against 300 fF
-# (signoff-top-15); release-5 had failed on two such cells at 315 fF. Returns the number of buffers.
-proc buffer_overloaded_drivers {fraction buffer} {
-    set limits [liberty_capacitance_limits $::platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib]
+# Give each driver that its extracted wire still loads beyond FRACTION of its limit a buffer beside it
+# that takes all its loads. Run after upsize_loaded_drivers at the same fraction, this reaches only the
+# drivers that have no larger cell of their kind. LIMITS holds the cells' capacitance limits. On run
+# top-14 the route stage's shift-mode hold repair had left delay cells (sg13g2_dlygate4sd3_1, which has
+# no larger size) at the spine's foot driving the scan inputs of u_link2 across bank row A: the
+# finishing ECO read 374.9, 322.0 and 274.4 fF on three of them, and sign-off read hold13826/X at 322 fF
+# against 300 fF (signoff-top-15); release-5 had failed on two such cells at 315 fF. Returns the number
+# of buffers.
+proc buffer_overloaded_drivers {fraction buffer limits} {
     set scene [sta::find_scene slow]
     set block [ord::get_db_block]
     set added 0
@@ -148,9 +149,9 @@ proc buffer_overloaded_drivers {fraction buffer} {
 # that they create by wire-load models (EST-0027), which gave run top-12's fanout buffers size 1 on nets
 # of 1.4 mm. Each new cell's output net is estimated here from its pins' half perimeter at the kit's
 # signal wire capacitance, scaled by 1.12 as sign-off's slow-corner extraction is, and the driver takes
-# the next drive strength that carries it within FRACTION of its limit. Returns the number resized.
-proc size_new_drivers {fraction} {
-    set limits [liberty_capacitance_limits $::platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib]
+# the next drive strength that carries it within FRACTION of its limit (LIMITS as above). Returns the
+# number resized.
+proc size_new_drivers {fraction limits} {
     set scene [sta::find_scene slow]
     set wire_cap [expr {1.73072e-4 * 1.12}]
     set resized 0
@@ -217,9 +218,10 @@ set held [hold_diode_fanout 8]
 repair_design -slew_margin 15 -cap_margin 10
 release_nets $held
 upsize_loaded_drivers 0.85
-buffer_overloaded_drivers 0.85 sg13g2_buf_8
+set cap_limits [liberty_capacitance_limits $::platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib]
+buffer_overloaded_drivers 0.85 sg13g2_buf_8 $cap_limits
 repair_timing -setup -setup_margin 0.10
-size_new_drivers 0.85
+size_new_drivers 0.85 $cap_limits
 set hold_margin [expr {[info exists ::env(ECO_HOLD_MARGIN)] ? $::env(ECO_HOLD_MARGIN) : 0.03}]
 repair_timing -hold -hold_margin $hold_margin
 report_clock_slack
