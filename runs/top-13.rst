@@ -167,8 +167,8 @@ Top-15 (953a1c4)
 
 The closing ECO of 953a1c4 on top-14's ``11_finish.odb`` in main's build
 folder (8 threads): 13 nets held out of the design repair, two delay cells
-buffered (322.0 and 274.4 fF; the third had fallen below the fraction in the
-finishing ECO's reroute), six new drivers checked, 0 routing violations,
+buffered (322.0 and 274.4 fF; the stage's design repair, which runs first,
+had already resized the third, ``hold13821``, to ``sg13g2_buf_2``), six new drivers checked, 0 routing violations,
 setup +0.167 ns and hold +0.076 ns by the flow's extraction; 26,633 cells.
 
 * ``signoff-top-16`` (with ``--record``): SIGNOFF PASS, 30 checks. Setup
