@@ -626,48 +626,6 @@ foreach net $trunk_nets {
 detailed_placement
 hold_trunk
 
-# Give each bank's clock pin an antenna diode at the edge of its halo. The route stage's antenna repair
-# judges the leaf nets by the kit's rule, which counts a driver that only a higher metal joins, so it
-# left them without one, and the stricter deck of the sign-off notes read a ratio of 232.7 on Metal2 at
-# bank 0's A_CLK in run top-15 (limit 200, up to 220 may stand): its leaf net ran about 230 um of Metal2
-# into the pin. The diodes go in ahead of the tap plan, which then counts their load.
-set bank_diodes {}
-foreach inst [$block getInsts] {
-    set bank_master [$inst getMaster]
-    if {![$bank_master isBlock] || ![string match RM_* [$bank_master getName]]} {
-        continue
-    }
-    foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net eq "NULL" || [[$iterm getMTerm] getName] ne "A_CLK"} {
-            continue
-        }
-        set diode [odb::dbInst_create $block [master sg13g2_antennanp] bank_clk_diode_[llength $bank_diodes]]
-        [$diode findITerm A] connect $net
-        lassign [pin_xy $iterm] x y
-        $diode setLocation $x $y
-        $diode setPlacementStatus PLACED
-        lappend bank_diodes [list $diode $iterm]
-    }
-}
-if {[llength $bank_diodes] != 10} {
-    fail "found [llength $bank_diodes] connected A_CLK pins on the banks, not 10"
-}
-detailed_placement
-set bank_farthest 0.0
-foreach pair $bank_diodes {
-    lassign $pair diode iterm
-    lassign [pin_xy [$diode findITerm A]] x1 y1
-    lassign [pin_xy $iterm] x2 y2
-    set bank_farthest [expr {max($bank_farthest, (abs($x1 - $x2) + abs($y1 - $y2)) / double($micron))}]
-}
-puts [format "FLOW the banks' clock pins have %d antenna diodes, the farthest %.1f um from its pin" \
-    [llength $bank_diodes] $bank_farthest]
-# The floorplan's halo is 20 um: a diode beyond twice that has been legalised away from its pin
-if {$bank_farthest > 40.0} {
-    fail "a bank clock diode lies [format %.1f $bank_farthest] um from its pin"
-}
-
 # Plan each tap at the common latency less the middle of the span below it: the balanced tree's for a
 # region, the timing view's clock tree paths for a partition
 proc view_span {block_name pin} {
