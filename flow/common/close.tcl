@@ -209,6 +209,60 @@ proc size_new_drivers {fraction limits} {
     return $resized
 }
 
+# Give each bank's A_CLK pin an antenna diode near the pin, on its leaf net, which is then routed again
+# with the diode (its pin count changes). The route stage's antenna repair judges nets by the kit's rule,
+# which counts a driver that only a higher metal joins, and gave the tree's leaf nets none; the stricter
+# antenna deck of the sign-off notes read 232.7 on Metal2 at bank 0's A_CLK in run top-15 (limit 200, up
+# to 220 may stand), where about 230 um of Metal2 ran into the pin. Added in the clock tree stage
+# instead, the same diodes left the top's detailed route of the same placement at 631 violations after
+# its 15th iteration, at over 30 minutes an iteration (run top-16; top-14 had 23 there without them), so
+# they come here, where only the leaf nets are routed again. The diode is put on the pin and legalised by place_changed; the
+# farthest is checked after legalisation.
+proc diode_bank_clock_pins {} {
+    set block [ord::get_db_block]
+    set master [[ord::get_db] findMaster sg13g2_antennanp]
+    set added {}
+    foreach inst [$block getInsts] {
+        set bank [$inst getMaster]
+        if {![$bank isBlock] || ![string match RM_* [$bank getName]]} {
+            continue
+        }
+        set iterm [$inst findITerm A_CLK]
+        if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+            fail "bank [$inst getName] has no connected A_CLK pin"
+        }
+        set diode [odb::dbInst_create $block $master bank_clk_diode_[llength $added]]
+        if {$diode eq "NULL"} {
+            fail "could not create diode bank_clk_diode_[llength $added]"
+        }
+        [$diode findITerm A] connect [$iterm getNet]
+        lassign [$iterm getAvgXY] found x y
+        if {!$found} {
+            fail "no pin shape for [$inst getName]/A_CLK"
+        }
+        $diode setLocation $x $y
+        $diode setPlacementStatus PLACED
+        lappend added [list $diode $iterm]
+    }
+    puts "FLOW gave [llength $added] bank clock pins a diode"
+    return $added
+}
+
+proc check_bank_diodes {added limit} {
+    set farthest 0.0
+    foreach pair $added {
+        lassign $pair diode iterm
+        lassign [[$diode findITerm A] getAvgXY] found x1 y1
+        lassign [$iterm getAvgXY] found x2 y2
+        set distance [expr {(abs($x1 - $x2) + abs($y1 - $y2)) / 1000.0}]
+        puts [format "FLOW %s %.1f um from %s/A_CLK on %s" [$diode getName] $distance [[$iterm getInst] getName] [[$iterm getNet] getName]]
+        set farthest [expr {max($farthest, $distance)}]
+    }
+    if {$farthest > $limit} {
+        fail [format "a bank clock diode lies %.1f um from its pin, over %.1f um" $farthest $limit]
+    }
+}
+
 set start [clock seconds]
 remove_fillers
 note_design
@@ -225,7 +279,9 @@ size_new_drivers 0.85 $cap_limits
 set hold_margin [expr {[info exists ::env(ECO_HOLD_MARGIN)] ? $::env(ECO_HOLD_MARGIN) : 0.03}]
 repair_timing -hold -hold_margin $hold_margin
 report_clock_slack
+set bank_diodes [diode_bank_clock_pins]
 place_changed
+check_bank_diodes $bank_diodes 60.0
 check_supplies
 set touched [unroute_touched]
 puts "FLOW the closing ECO touched $touched nets"
