@@ -56,22 +56,18 @@ ci-floorplan: link-check
 
 ci: check-cases ci-link ci-top ci-xbar ci-flow ci-early ci-floorplan reset-sweep
 
-# Rebuild both levels to GDS, run the whole sign-off on each, then the project's own checks.
-# The partition is signed off first, because the top reads its layout, views and verdict.
+# Rebuild both levels to GDS, run the whole sign-off on each, and the project's own checks, each group
+# of checks beside the work that it does not depend on (scripts/make_signoff.sh).
 # SIGNOFF_FLAGS passes options to both runs, such as --release, which compares the figures with those
 # that an earlier run wrote with --record (the two options do not go together).
 SIGNOFF_OUT := $(BUILD)/signoff
 CHECKS_LOG := $(BUILD)/checks
 SIGNOFF_FLAGS ?=
+SIGNOFF_CHECKS_RTL := reset-sim reset-sweep
+SIGNOFF_CHECKS_LINK := link-clock-check
+SIGNOFF_CHECKS_TOP := scan-sim top-clock-check gate-enable-timing flat-timing tm2-spacing tm2-spacing-selftest
+SIGNOFF_CHECKS_POWER := idle-power
 signoff:
-	mkdir -p $(CHECKS_LOG)
-	rm -f $(CHECKS_LOG)/failed
-	$(MAKE) -f flow/flow.mk link-final
-	$(SIGNOFF) run signoff/mvr_link.toml -j 4 $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/mvr_link || echo "signoff mvr_link" >> $(CHECKS_LOG)/failed
-	$(MAKE) -f flow/flow.mk top-final
-	$(SIGNOFF) run signoff/mvr_top.toml -j 4 $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/mvr_top || echo "signoff mvr_top" >> $(CHECKS_LOG)/failed
-	for check in reset-sim reset-sweep scan-sim link-clock-check top-clock-check gate-enable-timing flat-timing idle-power tm2-spacing tm2-spacing-selftest; do \
-	    echo "checks: $$check"; \
-	    $(MAKE) --no-print-directory $$check RESET_SWEEP=long > $(CHECKS_LOG)/$$check.log 2>&1 && echo "checks: $$check PASS" || { echo "checks: $$check FAIL"; echo "$$check" >> $(CHECKS_LOG)/failed; }; \
-	done
-	@if [ -s $(CHECKS_LOG)/failed ]; then echo "failed:"; cat $(CHECKS_LOG)/failed; exit 1; fi
+	SIGNOFF="$(SIGNOFF)" SIGNOFF_FLAGS="$(SIGNOFF_FLAGS)" SIGNOFF_OUT="$(SIGNOFF_OUT)" CHECKS_LOG="$(CHECKS_LOG)" \
+	    SIGNOFF_CHECKS_RTL="$(SIGNOFF_CHECKS_RTL)" SIGNOFF_CHECKS_LINK="$(SIGNOFF_CHECKS_LINK)" \
+	    SIGNOFF_CHECKS_TOP="$(SIGNOFF_CHECKS_TOP)" SIGNOFF_CHECKS_POWER="$(SIGNOFF_CHECKS_POWER)" scripts/make_signoff.sh
