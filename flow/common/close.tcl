@@ -209,44 +209,75 @@ proc size_new_drivers {fraction limits} {
     return $resized
 }
 
-# Give each bank's A_CLK pin an antenna diode near the pin, on its leaf net, which is then routed again
-# with the diode (its pin count changes). The route stage's antenna repair judges nets by the kit's rule,
-# which counts a driver that only a higher metal joins, and gave the tree's leaf nets none; the stricter
-# antenna deck of the sign-off notes read 232.7 on Metal2 at bank 0's A_CLK in run top-15 (limit 200, up
-# to 220 may stand), where about 230 um of Metal2 ran into the pin. Added in the clock tree stage
-# instead, the same diodes left the top's detailed route of the same placement at 631 violations after
-# its 15th iteration, at over 30 minutes an iteration (run top-16; top-14 had 23 there without them), so
-# they come here, where only the leaf nets are routed again. The diode is put on the pin and legalised by place_changed; the
-# farthest is checked after legalisation.
-proc diode_bank_clock_pins {} {
+# Give each bank input whose routed wires the kit's checker reads over a ratio of 150 a diode near the
+# pin, on its net, which is then routed again with the diode (its pin count changes). The checker reads
+# the bank's own metal from its LEF, which gives less than the drawn layout: the stricter antenna deck of
+# the sign-off notes read 232.7 on Metal2 at A_ADDR[1] of bank 0 in run top-15's GDS (limit 200, up to
+# 220 may stand), where check_antennas read 192.7 and passed it, because about 190 um of Metal2 ran into
+# the pin with no driver joined below Metal3. At 150 by the checker a bank input stays under 200 by the
+# deck while the difference stays under 50 (it was 10 to 40 on top-15's banks). Only the pins that the
+# checker reads with no diffusion on the net below the layer (required ratio 200) are judged.
+proc diode_bank_inputs {report threshold} {
     set block [ord::get_db_block]
     set master [[ord::get_db] findMaster sg13g2_antennanp]
+    check_antennas -verbose -report_file $report
+    set channel [open $report]
+    set net_name ""
+    set pin_name ""
+    set ratio ""
+    set bank_pins 0
+    set over [dict create]
+    while {[gets $channel line] >= 0} {
+        if {[regexp {^Net: (\S+)$} $line -> net_name]} {
+            set pin_name ""
+        } elseif {[regexp {^  Pin: +(\S+) \((\S+)\)} $line -> name cell]} {
+            set pin_name [expr {[string match RM_* $cell] ? $name : ""}]
+            if {$pin_name ne ""} {
+                incr bank_pins
+            }
+        } elseif {[regexp {Cumulative area ratio: +([0-9.]+)$} $line -> ratio]} {
+        } elseif {$pin_name ne "" && [regexp {Required ratio: +([0-9.]+) \(Cumulative area\)} $line -> required]} {
+            if {$required == 200.0 && $ratio > $threshold} {
+                if {![dict exists $over $pin_name] || [dict get $over $pin_name] < $ratio} {
+                    dict set over $pin_name $ratio
+                }
+            }
+        }
+    }
+    close $channel
+    if {$bank_pins == 0} {
+        fail "$report lists no bank pin"
+    }
     set added {}
-    foreach inst [$block getInsts] {
-        set bank [$inst getMaster]
-        if {![$bank isBlock] || ![string match RM_* [$bank getName]]} {
-            continue
+    dict for {pin_name ratio} $over {
+        set slash [string last / $pin_name]
+        set inst [$block findInst [string range $pin_name 0 [expr {$slash - 1}]]]
+        if {$inst eq "NULL"} {
+            fail "no instance for bank pin $pin_name"
         }
-        set iterm [$inst findITerm A_CLK]
+        set iterm [$inst findITerm [string range $pin_name [expr {$slash + 1}] end]]
         if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
-            fail "bank [$inst getName] has no connected A_CLK pin"
+            fail "no connected bank pin $pin_name"
         }
-        set diode [odb::dbInst_create $block $master bank_clk_diode_[llength $added]]
+        while {[$block findInst bank_diode_[incr ::bank_diodes]] ne "NULL"} {}
+        set diode [odb::dbInst_create $block $master bank_diode_$::bank_diodes]
         if {$diode eq "NULL"} {
-            fail "could not create diode bank_clk_diode_[llength $added]"
+            fail "could not create diode bank_diode_$::bank_diodes"
         }
         [$diode findITerm A] connect [$iterm getNet]
         lassign [$iterm getAvgXY] found x y
         if {!$found} {
-            fail "no pin shape for [$inst getName]/A_CLK"
+            fail "no pin shape for $pin_name"
         }
         $diode setLocation $x $y
         $diode setPlacementStatus PLACED
+        puts [format "FLOW %s on %s for %s at %.1f" [$diode getName] [[$iterm getNet] getName] $pin_name $ratio]
         lappend added [list $diode $iterm]
     }
-    puts "FLOW gave [llength $added] bank clock pins a diode"
+    puts "FLOW read $bank_pins bank pins; [llength $added] over $threshold by the checker got a diode"
     return $added
 }
+set ::bank_diodes 0
 
 proc check_bank_diodes {added limit} {
     set farthest 0.0
@@ -255,11 +286,11 @@ proc check_bank_diodes {added limit} {
         lassign [[$diode findITerm A] getAvgXY] found x1 y1
         lassign [$iterm getAvgXY] found x2 y2
         set distance [expr {(abs($x1 - $x2) + abs($y1 - $y2)) / 1000.0}]
-        puts [format "FLOW %s %.1f um from %s/A_CLK on %s" [$diode getName] $distance [[$iterm getInst] getName] [[$iterm getNet] getName]]
+        puts [format "FLOW %s %.1f um from %s/%s" [$diode getName] $distance [[$iterm getInst] getName] [[$iterm getMTerm] getName]]
         set farthest [expr {max($farthest, $distance)}]
     }
     if {$farthest > $limit} {
-        fail [format "a bank clock diode lies %.1f um from its pin, over %.1f um" $farthest $limit]
+        fail [format "a bank diode lies %.1f um from its pin, over %.1f um" $farthest $limit]
     }
 }
 
@@ -279,9 +310,9 @@ size_new_drivers 0.85 $cap_limits
 set hold_margin [expr {[info exists ::env(ECO_HOLD_MARGIN)] ? $::env(ECO_HOLD_MARGIN) : 0.03}]
 repair_timing -hold -hold_margin $hold_margin
 report_clock_slack
-set bank_diodes [diode_bank_clock_pins]
+set bank_diode_list [diode_bank_inputs $build/12_close_bank_antennas.rpt 150.0]
 place_changed
-check_bank_diodes $bank_diodes 60.0
+check_bank_diodes $bank_diode_list 60.0
 check_supplies
 set touched [unroute_touched]
 puts "FLOW the closing ECO touched $touched nets"
