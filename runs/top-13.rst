@@ -183,11 +183,11 @@ setup +0.167 ns and hold +0.076 ns by the flow's extraction; 26,633 cells.
 * ``flat-top-15``: FLAT PASS in both modes at both corners.
 * ``checks-13``: scan shift simulation, gate-enable timing, idle ratio
   (17.94%) and TopMetal2 spacing pass.
-* ``strict-antenna-15``: one gate over 220, at 232.7 on Metal2: the
-  ``A_CLK`` input of ``u_frame_store.g_pair[0].u_pair.u_low.u_ram`` on the
-  clock net ``clk_slew_1_0_net11657``, which has no diode (the trunk's
-  nets get diodes by design, the trees below the taps none). Not yet
-  answered; it stands in ``signoff/pending``.
+* ``strict-antenna-15``: one gate over 220, at 232.7 on Metal2, inside
+  ``u_frame_store.g_pair[0].u_pair.u_low.u_ram``. It was first named the
+  ``A_CLK`` input on the clock net ``clk_slew_1_0_net11657`` by the clock
+  pin nearest to it; that was wrong, the gate is on ``A_ADDR[1]`` (see
+  the stricter antenna deck's gate below).
 
 Release-6
 ---------
@@ -203,3 +203,83 @@ setup +0.201 ns, hold +0.013 ns at fast in shift mode, 50.865 mW and 26,632
 cells, and its record check passes against top-13's recorded figures
 (20 of 20). The top's closing ECO buffered the same two delay cells as
 top-15's.
+
+The stricter antenna deck's gate (top-16, release-7, top-16b, top-16c)
+----------------------------------------------------------------------
+
+``strict-antenna-15`` had named the one gate over 220 (232.7 on Metal2,
+inside bank 0 of row A, ``u_frame_store.g_pair[0].u_pair.u_low.u_ram``) by
+the clock net whose pin lies nearest to it, ``A_CLK`` on
+``clk_slew_1_0_net11657``. That reading was wrong, and the first two fixes
+aimed at it:
+
+* ``top-16`` (59ef103): the clock tree stage gave each bank's ``A_CLK`` an
+  ``sg13g2_antennanp`` at the edge of its halo, ahead of the tap plan, on
+  top-12's placement in a second build folder (8 threads). The stage placed
+  ten diodes, the farthest 30.9 um from its pin, with every tap arrival as
+  on top-14. The route stage then began with shift hold at -0.306 ns
+  (TNS -10.753 ns; top-14 -0.144 ns, -0.986 ns) and padded 405 delay cells
+  (439), and the detailed route stood at 969 violations after its fourth
+  iteration (top-14: 609), 755 after the 14th (38) and 631 after the 15th
+  (23), the last iteration taking 35 minutes. It was stopped as not
+  converging, and 59ef103 reverted (8b903dc).
+* ``release-7``: ``make signoff THREADS=6`` from a clean clone of 59ef103
+  with an empty HOME. The partition is SIGNOFF PASS (29 checks, record 16
+  of 16, link-final-s15's figures). The top's route stage repeated
+  top-16's (shift hold -0.306 ns before its repair; 8,905 violations after
+  the first iteration and 826 after the 11th on both), so it was stopped
+  with top-16.
+* ``top-16b`` (f46431d): the closing ECO gave the ten ``A_CLK`` nets their
+  diodes instead, on top-15's ``11_finish.odb`` (8 threads): 25.8 to
+  38.8 um from the pins, 42 nets rerouted, 0 violations, 229 s.
+  ``strict-antenna-16`` on its GDS read the same gate at the same 232.7,
+  and every other figure as on top-15.
+
+The deck's own figures for that gate (``m2_ratio`` 231.76, ``v2_ratio``
+0.18, ``m3_ratio`` 0) show a Metal2 component with no diffusion that
+Metal3 joins to a driver, which the ``A_CLK`` net is not: it runs 24 um on
+Metal2 from its driver's output into the pin, and on top-16b also to the
+diode. The bank's nets were then read in the routed DEF, taking for each
+pin the Metal2 wire that touches it on Metal2: ``net8538`` on ``A_ADDR[1]``
+(pin at x = 438.5 um, beside ``A_CLK`` at 436.9 um) has 193.5 um of Metal2
+there with no cell on it, and OpenROAD's ``check_antennas -verbose`` reads
+that pin at 192.72 on Metal2 against 200, so it passed. The difference (40)
+is the bank's own metal, which its LEF gives as a partial area of 4.05 um2
+and the drawn layout as more. On top-15's files the checker read 29 bank
+pins over 120, 20 over 150 and 13 over 180, the highest 198.97
+(``A_DIN[38]`` of pair 0's upper bank), against the deck's next gates at
+209.1, 208.6 and 206.2.
+
+* ``top-16c``: the closing ECO now reads every bank pin with
+  ``check_antennas -verbose`` on the finishing ECO's wires and gives each
+  pin over 150 (where the checker counts no diffusion) a diode near the
+  pin, on top-15's ``11_finish.odb`` (4 threads): 2,878 bank pins read, 19
+  diodes (``A_ADDR[1]`` of bank 0 at 192.7 among them), 25.3 to 29.5 um
+  from their pins, 51 nets rerouted, 0 violations, 358 s.
+* ``strict-antenna-16c``: the stricter deck on top-16c's GDS finds no gate
+  over 220; two gates stand just over 200 (200.5 on Metal4 and 200.3 on
+  Metal3, at (735.5, 677.2) and (1,821.7, 987.4) um), against nine over
+  200 on top-15 (232.7, 209.1, 208.6, 206.2 and 203.8 the highest).
+
+Top-16c is main's build from here: top-15's stages up to the finishing ECO
+with the closing ECO of 193dd50, moved into main's build folder (top-16b
+kept aside). It has 26,652 cells (19 diodes more than top-15).
+
+* ``signoff-top-17`` (with ``--record``): SIGNOFF PASS, 30 checks. Setup
+  +0.167 ns at slow (the same path as top-15), hold +0.079 ns in
+  functional mode and +0.014 ns in shift mode at fast (``frame_toggle``
+  into ``u_output_frame.u_toggle_sync.stage1``), the largest load
+  254.9 fF, clock-pin slew 106 ps, IR drop 0.059%, power 50.859 mW.
+* ``checks-14`` (top-16c's files, the top's checks in make signoff's two
+  groups, beside signoff-top-17): scan shift simulation, top clock check
+  (every tap -0.139 to +0.046 ns of plan, clock pins at most 106 ps at
+  typical), gate-enable timing, flat timing (shift hold +0.014 ns at fast),
+  TopMetal2 spacing and its self-test pass, and so does the idle ratio
+  (17.94%: 8.678 mW idle over 48.359 mW at full load), whose group of one
+  took 70 minutes.
+* ``main-signoff-16``: ``make signoff SIGNOFF_FLAGS=--record THREADS=8`` on
+  main's build with top-16b's files, the first run of the grouped checks:
+  the partition's sign-off passed (29 checks, figures as recorded) beside
+  the reset simulation, the long reset sweep and the partition's clock
+  check, which passed. It was stopped during the top's sign-off once
+  strict-antenna-16 had shown that top-16b's diodes missed the gate.
