@@ -247,8 +247,13 @@ that pin at 192.72 on Metal2 against 200, so it passed. The difference (40)
 is the bank's own metal, which its LEF gives as a partial area of 4.05 um2
 and the drawn layout as more. On top-15's files the checker read 29 bank
 pins over 120, 20 over 150 and 13 over 180, the highest 198.97
-(``A_DIN[38]`` of pair 0's upper bank), against the deck's next gates at
-209.1, 208.6 and 206.2.
+(``A_DIN[38]`` of pair 0's upper bank). Each of the deck's seven gates over
+200 inside a bank lies within 4 um (in x) of exactly one bank pin that the
+checker read over 100: 232.7 against 192.72 at ``A_ADDR[1]``, and 209.1,
+208.6, 206.2, 203.8, 202.8 and 202.2 against 198.97, 198.40, 195.99, 193.62,
+192.66 and 192.04 at six ``A_DIN`` pins, a difference of 40.0 and of 10.1
+to 10.2. The deck's other two gates over 200 (200.5 and 200.3) lie outside
+the banks and were not traced.
 
 * ``top-16c``: the closing ECO now reads every bank pin with
   ``check_antennas -verbose`` on the finishing ECO's wires and gives each

@@ -215,9 +215,10 @@ proc size_new_drivers {fraction limits} {
 # the sign-off notes read 232.7 on Metal2 at A_ADDR[1] of bank 0 in run top-15's GDS (limit 200, up to
 # 220 may stand), where check_antennas read 192.7 and passed it, because about 190 um of Metal2 ran into
 # the pin with no driver joined below Metal3. At 150 by the checker a bank input stays under 200 by the
-# deck while the difference stays under 50 (it was 40 at that pin, the only one matched between the two
-# readings). Only the pins that the checker reads with no diffusion on the net below the layer (required
-# ratio 200) are judged.
+# deck while the difference stays under 50 (on top-15 it was 40 at that pin and 10.1 to 10.2 at six
+# A_DIN pins, the seven bank gates over 200 by the deck, each matched to the one bank pin within 4 um
+# that the checker read over 100). Only the pins that the checker reads with no diffusion on the net
+# below the layer (required ratio 200) are judged.
 proc diode_bank_inputs {report threshold} {
     set block [ord::get_db_block]
     set master [[ord::get_db] findMaster sg13g2_antennanp]

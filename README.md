@@ -255,11 +255,13 @@ Open (`signoff/pending` is empty: no listed miss stands on main's rebuild):
   simulation, the long reset sweep and the partition's clock check pass.
 - Weaknesses found and not yet closed:
   - the closing ECO's threshold for bank inputs (150 by OpenROAD's
-    checker) rests on one pin's difference between the checker and the
-    stricter deck (192.72 against 232.7 at `A_ADDR[1]` of bank 0 on
-    top-15), the only pin matched between the two readings; the
-    partitions' FIFO SRAM inputs are not judged that way (the deck found no
-    gate over 220 inside a partition);
+    checker) rests on the differences between the checker and the stricter
+    deck at the seven bank gates that the deck read over 200 on top-15
+    (40.0 at `A_ADDR[1]` of bank 0, 10.1 to 10.2 at six `A_DIN` pins, each
+    gate matched to the one bank pin within 4 um that the checker read over
+    100); other pins of the bank may differ more. The partitions' FIFO SRAM
+    inputs are not judged that way (the deck found no gate over 220 inside
+    a partition);
   - why the ten diodes at the clock tree stage upset the top's detailed
     route (top-16) was not found; the stage's shift-mode hold before its
     repair read -0.306 ns against -0.144 ns without them;
