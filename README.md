@@ -443,7 +443,8 @@ model` also needs rumur (Debian package `rumur`).
     make -f flow/flow.mk link-final   partition to GDS, LEF and Liberty per corner
     make -f flow/flow.mk top-final    top to GDS on the routed partition
     make signoff            both levels from a clean checkout to GDS, the whole
-                            sign-off of each, then the project's own scripts
+                            sign-off of each, and the project's own scripts
+                            beside them (scripts/make_signoff.sh)
     make signoff SIGNOFF_FLAGS=--release   the same with the release bars, which
                             compare the figures with runs/signoff.csv
     make handoff            every view of both levels with its manifest, each read back
