@@ -288,3 +288,7 @@ kept aside). It has 26,652 cells (19 diodes more than top-15).
   the reset simulation, the long reset sweep and the partition's clock
   check, which passed. It was stopped during the top's sign-off once
   strict-antenna-16 had shown that top-16b's diodes missed the gate.
+* ``strict-antenna-release-8``: the stricter deck on release-8's top GDS
+  (a clean clone of 11f1aa1, whose closing ECO gives the ``A_CLK`` nets
+  their diodes and not the bank inputs) finds the same gate at 232.7 on
+  ``A_ADDR[1]`` of bank 0 as on top-15, and seven more over 200.

@@ -253,6 +253,10 @@ Open (`signoff/pending` is empty: no listed miss stands on main's rebuild):
   diodes) at 8 threads with an empty HOME, had not ended when this page
   was written: its partition is SIGNOFF PASS (29 checks), and the reset
   simulation, the long reset sweep and the partition's clock check pass.
+  The stricter antenna deck on its top GDS finds the gate at 232.7 on
+  `A_ADDR[1]` of bank 0 as on top-15 (strict-antenna-release-8), since
+  11f1aa1's closing ECO has no bank-input diodes; a release at the last
+  commit is still to run.
 - Weaknesses found and not yet closed:
   - the closing ECO's threshold for bank inputs (150 by OpenROAD's
     checker) rests on the differences between the checker and the stricter
