@@ -292,3 +292,21 @@ kept aside). It has 26,652 cells (19 diodes more than top-15).
   (a clean clone of 11f1aa1, whose closing ECO gives the ``A_CLK`` nets
   their diodes and not the bank inputs) finds the same gate at 232.7 on
   ``A_ADDR[1]`` of bank 0 as on top-15, and seven more over 200.
+
+Release-8
+---------
+
+``make signoff THREADS=8`` from a clean clone of 11f1aa1 with an empty
+HOME, one commit throughout (06:11 to 10:06 UTC, 3 h 55 min, beside main's
+runs and ci-20). Both levels are SIGNOFF PASS: the partition with
+link-final-s15's figures (29 checks, record 16 of 16), the top with setup
++0.142 ns, hold +0.068 ns, 50.857 mW and record 20 of 20 against top-15's
+recorded figures (30 checks). Every project check in make signoff's list
+passes, in its groups: the reset simulation, the long reset sweep, the
+partition's clock check, the scan shift simulation, the top's clock check,
+gate-enable timing, flat timing, the idle ratio (17.94%) and TopMetal2
+spacing with its self-test; make signoff ended with "every build, sign-off
+and check passed". Its closing ECO is 11f1aa1's (diodes on the ten
+``A_CLK`` nets), so the stricter deck's gate at 232.7 stands on its GDS
+(strict-antenna-release-8); 193dd50's bank-input diodes were run on main's
+build only (top-16c).

@@ -246,17 +246,16 @@ Since 953a1c4 (runs top-16 to top-16c, release-7; `runs/top-13.rst`):
   top's GDS, one after another.
 
 Open (`signoff/pending` is empty: no listed miss stands on main's rebuild):
-- `make signoff` from a clean clone at one commit: release-6 ran from a
-  clean clone of f80b9b5 fast-forwarded twice during its run (above), and
-  release-7 (59ef103) was stopped with top-16. Release-8, a clean clone
-  of 11f1aa1 (the `A_CLK` diodes of f46431d, before 193dd50's bank-input
-  diodes) at 8 threads with an empty HOME, had not ended when this page
-  was written: its partition is SIGNOFF PASS (29 checks), and the reset
-  simulation, the long reset sweep and the partition's clock check pass.
-  The stricter antenna deck on its top GDS finds the gate at 232.7 on
-  `A_ADDR[1]` of bank 0 as on top-15 (strict-antenna-release-8), since
-  11f1aa1's closing ECO has no bank-input diodes; a release at the last
-  commit is still to run.
+- `make signoff` at the last commit from a clean clone: release-8, a
+  clean clone of 11f1aa1 at 8 threads with an empty HOME, ran through at
+  one commit in 3 h 55 min: both levels SIGNOFF PASS (top setup +0.142 ns,
+  hold +0.068 ns, 50.857 mW, record 20 of 20) and every project check in
+  make signoff's list passes (idle ratio 17.94%); "every build, sign-off
+  and check passed". But 11f1aa1's closing ECO predates 193dd50's
+  bank-input diodes, and the stricter antenna deck on release-8's top GDS
+  finds the gate at 232.7 on `A_ADDR[1]` of bank 0 as on top-15
+  (strict-antenna-release-8). The bank-input diodes have run on main's
+  build only (top-16c); a release at the last commit is still to run.
 - Weaknesses found and not yet closed:
   - the closing ECO's threshold for bank inputs (150 by OpenROAD's
     checker) rests on the differences between the checker and the stricter
