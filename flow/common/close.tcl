@@ -224,13 +224,12 @@ proc diode_bank_inputs {report threshold} {
     set master [[ord::get_db] findMaster sg13g2_antennanp]
     check_antennas -verbose -report_file $report
     set channel [open $report]
-    set net_name ""
     set pin_name ""
     set ratio ""
     set bank_pins 0
     set over [dict create]
     while {[gets $channel line] >= 0} {
-        if {[regexp {^Net: (\S+)$} $line -> net_name]} {
+        if {[string match "Net: *" $line]} {
             set pin_name ""
         } elseif {[regexp {^  Pin: +(\S+) \((\S+)\)} $line -> name cell]} {
             set pin_name [expr {[string match RM_* $cell] ? $name : ""}]
