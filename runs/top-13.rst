@@ -310,3 +310,57 @@ and check passed". Its closing ECO is 11f1aa1's (diodes on the ten
 ``A_CLK`` nets), so the stricter deck's gate at 232.7 stands on its GDS
 (strict-antenna-release-8); 193dd50's bank-input diodes were run on main's
 build only (top-16c).
+
+The bank inputs judged with the bank's own metal (top-17)
+---------------------------------------------------------
+
+The seven differences between the stricter deck and OpenROAD's antenna
+checker at the bank gates of top-15 (40.0 at ``A_ADDR[1]``, 10.1 to 10.2 at
+six ``A_DIN`` pins) were read against the bank's LEF in the kit. Each pin
+gives ``ANTENNAGATEAREA`` 0.20085, an ``ANTENNAPARTIALMETALAREA`` on Metal2
+and an ``ANTENNAMAXAREACAR``, the cumulative ratio of the bank's own metal
+behind the pin: 39.66 at ``A_ADDR[1]`` and 9.84 at every ``A_DIN`` pin.
+The checker reads neither: at ``A_ADDR[1]`` of bank 0 it read 192.72, which
+is the routed Metal2 alone (193.5 um at the kit's 0.2 um width over
+0.20085 um2 gives 192.7). Its ratio plus the pin's ``ANTENNAMAXAREACAR``
+predicts the deck's figure within 0.3 to 0.4 at all seven gates (232.4
+against 232.7, 208.8 against 209.1, 208.2 against 208.6, 205.8 against
+206.2, 203.5 against 203.8, 202.5 against 202.8, 201.9 against 202.2;
+script run on top-15's saved ``check_antennas -verbose`` report, not
+committed). The bank's inputs carry 4.50 (``A_BM``) to 70.25
+(``A_ADDR[5]``), so the fixed threshold of 150 could have left an address
+pin at about 220.6 by the deck, while it gave diodes to ``A_DIN`` pins
+that stood under 200. A run-time copy of the LEF with larger partial metal
+areas, named before as the more general fix, would not help, since the
+checker does not read those areas.
+
+* ``top-17``: the closing ECO now judges each bank input by the checker's
+  ratio plus the pin's ``ANTENNAMAXAREACAR`` from the bank's LEF against a
+  target of 190 (``flow/common/close.tcl``, ``bank_pin_ratios``; a missing
+  LEF, a LEF with no such value or a pin that it does not list fails the
+  stage: the procedure that reads the LEF was seen to fail on a missing
+  file and on the kit's technology LEF, the third case was not tried), on
+  top-15's ``11_finish.odb`` in a second build folder (4 threads): 2,878
+  bank pins read, 13 diodes (the six pins that top-16c gave one at 150.7
+  to 171.4, ``A_MEN`` and five ``A_DIN`` pins, stand at 160.5 to 185.5 with
+  the bank's metal and get none), 25.4 to 29.5 um from their pins, 45 nets
+  rerouted, 0 violations,
+  406 s; flow timing core_clk setup +0.168 ns at slow, hold +0.080 ns at
+  fast. The largest figure left on a bank pin without a diode is 185.5
+  (``A_MEN`` of pair 0's upper bank).
+* ``strict-antenna-17``: the stricter deck on top-17's GDS finds no gate
+  over 220 and none over 200 inside a bank; the two gates over 200 are the
+  same as on top-16c. The one at 200.5 on Metal4, (735.5, 677.2) um, lies
+  inside ``u_link2``; the one at 200.3 on Metal3, (1,821.7, 987.4) um, is
+  the input of ``hold_pad_1_15113491`` (``sg13g2_dlygate4sd3_1``, a
+  shift-mode hold cell on ``g_link[0].u_crop.crop_y0[9]``) above
+  ``u_link0`` (traced on top-17's ``final.odb`` by position).
+* ``link-antennas-s15``: ``check_antennas -verbose`` on link-final-s15's
+  ``final.odb`` read with the FIFO SRAM's LEF
+  (``RM_IHPSG13_2P_256x32_c2_bm_bist``, whose address inputs carry up to
+  82.44): the checker's ratio plus the pin's ``ANTENNAMAXAREACAR`` is at
+  most 123.6 at the partition's 616 SRAM pins (``A_ADDR[7]`` of the lower
+  FIFO SRAM), so no partition SRAM input stands near 200 on this layout.
+  The partition's flow does not apply the rule.
+
+Top-17 is main's build from here (top-16c kept aside).

@@ -209,18 +209,46 @@ proc size_new_drivers {fraction limits} {
     return $resized
 }
 
-# Give each bank input whose routed wires OpenROAD's antenna checker reads over a ratio of 150 a diode
-# near the pin, on its net, which is then routed again with the diode (its pin count changes). It reads
-# the bank's own metal from its LEF, which gives less than the drawn layout: the stricter antenna deck of
-# the sign-off notes read 232.7 on Metal2 at A_ADDR[1] of bank 0 in run top-15's GDS (limit 200, up to
-# 220 may stand), where check_antennas read 192.7 and passed it, because about 190 um of Metal2 ran into
-# the pin with no driver joined below Metal3. At 150 by the checker a bank input stays under 200 by the
-# deck while the difference stays under 50 (on top-15 it was 40 at that pin and 10.1 to 10.2 at six
-# A_DIN pins, the seven bank gates over 200 by the deck, each matched to the one bank pin within 4 um
-# that the checker read over 100). Only the pins that the checker reads with no diffusion on the net
-# below the layer (required ratio 200) are judged.
-proc diode_bank_inputs {report threshold} {
+# Give each bank input whose routed wires, with the bank's own metal added, exceed a target ratio a diode
+# near the pin, on its net, which is then routed again with the diode (its pin count changes).
+# OpenROAD's antenna checker counts only the routed wires at a bank pin: it reads neither the pin's
+# ANTENNAPARTIALMETALAREA nor its ANTENNAMAXAREACAR, the cumulative ratio of the bank's own metal behind
+# the pin, which the LEF gives for every input. The stricter antenna deck of the sign-off notes, which
+# reads the drawn layout, read the checker's ratio plus that pin's ANTENNAMAXAREACAR plus 0.3 to 0.4 at
+# each of the seven bank gates over 200 in run top-15's GDS: 232.7 at A_ADDR[1] of bank 0, where
+# check_antennas read 192.7 and passed it (39.66 from the LEF), and 202.2 to 209.1 at six A_DIN pins
+# (9.84). The bank's inputs carry 4.5 (A_BM) to 70.2 (A_ADDR[5]). Each pin is therefore judged against
+# the target less its own ANTENNAMAXAREACAR, read from the bank's LEF in the kit (a pin that it does not
+# list fails the stage). The target, 190, keeps every bank gate that gets no diode under the kit's limit of
+# 200 by the deck. Only the pins that the checker reads with no diffusion on the net below the layer
+# (required ratio 200) are judged.
+proc bank_pin_ratios {lef} {
+    if {![file readable $lef]} {
+        fail "no bank LEF $lef"
+    }
+    set channel [open $lef]
+    set pin ""
+    set ratios [dict create]
+    while {[gets $channel line] >= 0} {
+        if {[regexp {^\s*PIN\s+(\S+)} $line -> pin]} {
+        } elseif {[regexp {^\s*END\s+(\S+)} $line -> name] && $name eq $pin} {
+            set pin ""
+        } elseif {$pin ne "" && [regexp {ANTENNAMAXAREACAR\s+([0-9.]+)} $line -> ratio]} {
+            if {![dict exists $ratios $pin] || [dict get $ratios $pin] < $ratio} {
+                dict set ratios $pin $ratio
+            }
+        }
+    }
+    close $channel
+    if {[dict size $ratios] == 0} {
+        fail "$lef gives no ANTENNAMAXAREACAR"
+    }
+    return $ratios
+}
+
+proc diode_bank_inputs {report target lef_dir} {
     set block [ord::get_db_block]
+    set own [dict create]
     set master [[ord::get_db] findMaster sg13g2_antennanp]
     check_antennas -verbose -report_file $report
     set channel [open $report]
@@ -235,12 +263,21 @@ proc diode_bank_inputs {report threshold} {
             set pin_name [expr {[string match RM_* $cell] ? $name : ""}]
             if {$pin_name ne ""} {
                 incr bank_pins
+                if {![dict exists $own $cell]} {
+                    dict set own $cell [bank_pin_ratios $lef_dir/$cell.lef]
+                }
+                set cell_ratios [dict get $own $cell]
             }
         } elseif {[regexp {Cumulative area ratio: +([0-9.]+)$} $line -> ratio]} {
         } elseif {$pin_name ne "" && [regexp {Required ratio: +([0-9.]+) \(Cumulative area\)} $line -> required]} {
-            if {$required == 200.0 && $ratio > $threshold} {
-                if {![dict exists $over $pin_name] || [dict get $over $pin_name] < $ratio} {
-                    dict set over $pin_name $ratio
+            if {$required == 200.0} {
+                set terminal [string range $pin_name [expr {[string last / $pin_name] + 1}] end]
+                if {![dict exists $cell_ratios $terminal]} {
+                    fail "$lef_dir/$cell.lef gives no ANTENNAMAXAREACAR for bank pin $terminal"
+                }
+                set total [expr {$ratio + [dict get $cell_ratios $terminal]}]
+                if {$total > $target && (![dict exists $over $pin_name] || [lindex [dict get $over $pin_name] 1] < $total)} {
+                    dict set over $pin_name [list $ratio $total]
                 }
             }
         }
@@ -250,7 +287,8 @@ proc diode_bank_inputs {report threshold} {
         fail "$report lists no bank pin"
     }
     set added {}
-    dict for {pin_name ratio} $over {
+    dict for {pin_name ratios} $over {
+        lassign $ratios ratio total
         set slash [string last / $pin_name]
         set inst [$block findInst [string range $pin_name 0 [expr {$slash - 1}]]]
         if {$inst eq "NULL"} {
@@ -272,10 +310,11 @@ proc diode_bank_inputs {report threshold} {
         }
         $diode setLocation $x $y
         $diode setPlacementStatus PLACED
-        puts [format "FLOW %s on %s for %s at %.1f" [$diode getName] [[$iterm getNet] getName] $pin_name $ratio]
+        puts [format "FLOW %s on %s for %s at %.1f, %.1f with the bank's own metal" [$diode getName] \
+            [[$iterm getNet] getName] $pin_name $ratio $total]
         lappend added [list $diode $iterm]
     }
-    puts "FLOW read $bank_pins bank pins; [llength $added] over $threshold by the checker got a diode"
+    puts "FLOW read $bank_pins bank pins; [llength $added] over $target with the bank's own metal got a diode"
     return $added
 }
 set ::bank_diodes 0
@@ -311,7 +350,7 @@ size_new_drivers 0.85 $cap_limits
 set hold_margin [expr {[info exists ::env(ECO_HOLD_MARGIN)] ? $::env(ECO_HOLD_MARGIN) : 0.03}]
 repair_timing -hold -hold_margin $hold_margin
 report_clock_slack
-set bank_diode_list [diode_bank_inputs $build/12_close_bank_antennas.rpt 150.0]
+set bank_diode_list [diode_bank_inputs $build/12_close_bank_antennas.rpt 190.0 $sram_views/lef]
 place_changed
 check_bank_diodes $bank_diode_list 60.0
 check_supplies

@@ -48,9 +48,9 @@ flow has changed as follows (`runs/top-11.rst`, `runs/top-13.rst`):
   antenna diodes out of its design repair, upsizes or buffers the drivers
   that the extracted wires load beyond 85% of their limit, and sizes the
   drivers that its repairs create by their placed wires, and gives each
-  bank input that OpenROAD's antenna checker reads over a ratio of 150 a
-  diode near the pin (the checker reads less of a bank's own metal than
-  its layout holds).
+  bank input a diode near the pin where OpenROAD's antenna checker's ratio
+  plus the bank's own cumulative ratio behind the pin (the LEF's
+  `ANTENNAMAXAREACAR`, which the checker does not read) exceeds 190.
 
 A clean clone of f80b9b5 runs `make signoff` (release-6, 6 threads),
 fast-forwarded to 6ec30c6 during the partition's route stage and to 953a1c4
@@ -245,6 +245,21 @@ Since 953a1c4 (runs top-16 to top-16c, release-7; `runs/top-13.rst`):
   the top's sign-off. On release-6 the checks took 2 h 45 min after the
   top's GDS, one after another.
 
+Since 0113e76 (runs top-17, strict-antenna-17; `runs/top-13.rst`):
+- The difference between the stricter antenna deck and OpenROAD's checker
+  at a bank input is found: the checker counts only the routed wires and
+  reads neither the pin's partial metal area nor its `ANTENNAMAXAREACAR`
+  (the cumulative ratio of the bank's own metal behind the pin, 4.50 at
+  `A_BM` to 70.25 at `A_ADDR[5]` in the bank's LEF). The checker's ratio
+  plus that value predicts the deck within 0.3 to 0.4 at all seven bank
+  gates that the deck read over 200 on top-15. The closing ECO now judges
+  each bank input that way against 190, in place of the fixed 150 by the
+  checker, which could have left an address pin near 220.6: on top-15's
+  finished database (top-17) 13 diodes in place of 19, and the stricter
+  deck finds no gate over 200 inside a bank and none over 220 anywhere.
+  The two gates at 200.5 and 200.3 are traced: one inside `u_link2`, one
+  at a shift-mode hold cell's input above `u_link0`.
+
 Open (`signoff/pending` is empty: no listed miss stands on main's rebuild):
 - `make signoff` at the last commit from a clean clone: release-8, a
   clean clone of 11f1aa1 at 8 threads with an empty HOME, ran through at
@@ -257,14 +272,13 @@ Open (`signoff/pending` is empty: no listed miss stands on main's rebuild):
   (strict-antenna-release-8). The bank-input diodes have run on main's
   build only (top-16c); a release at the last commit is still to run.
 - Weaknesses found and not yet closed:
-  - the closing ECO's threshold for bank inputs (150 by OpenROAD's
-    checker) rests on the differences between the checker and the stricter
-    deck at the seven bank gates that the deck read over 200 on top-15
-    (40.0 at `A_ADDR[1]` of bank 0, 10.1 to 10.2 at six `A_DIN` pins, each
-    gate matched to the one bank pin within 4 um that the checker read over
-    100); other pins of the bank may differ more. The partitions' FIFO SRAM
-    inputs are not judged that way (the deck found no gate over 220 inside
-    a partition);
+  - the bank inputs' rule (the checker's ratio plus the pin's
+    `ANTENNAMAXAREACAR`, against 190) is checked against the deck at seven
+    gates of one layout (top-15) and by the deck's result on top-17. The
+    partition's FIFO SRAM inputs are not judged that way: on
+    link-final-s15 the checker's ratio plus the SRAM's own is at most 123.6
+    at its 616 SRAM pins, so none stands near 200 there, but the partition's
+    flow does not apply the rule (the closing ECO runs at the top only);
   - why the ten diodes at the clock tree stage upset the top's detailed
     route (top-16) was not found; the stage's shift-mode hold before its
     repair read -0.306 ns against -0.144 ns without them;
