@@ -18,16 +18,16 @@ mvr_top,bench_full_load_start_ns,2.8661e+06
 mvr_top,bench_idle_end_ns,335000
 mvr_top,bench_idle_start_ns,100000
 mvr_top,bench_pixel_underruns,0
-mvr_top,cell_area_um2,619471
+mvr_top,cell_area_um2,619438
 mvr_top,core_area_um2,1.15483e+07
 mvr_top,die_area_um2,1.19851e+07
 mvr_top,excepted_endpoints,694
 mvr_top,exceptions,19
-mvr_top,hold_slack_ns,0.014303
+mvr_top,hold_slack_ns,0.014482
 mvr_top,max_delays_ns,15.4286
 mvr_top,period_ns,11.4286
-mvr_top,power_mw,50.859
-mvr_top,setup_slack_ns,0.167427
+mvr_top,power_mw,50.8582
+mvr_top,setup_slack_ns,0.167503
 mvr_top,synth_cells,13190
 mvr_top,timed_endpoints,30866
 mvr_top,wire_length_um,4.2973e+06

@@ -363,4 +363,10 @@ checker does not read those areas.
   FIFO SRAM), so no partition SRAM input stands near 200 on this layout.
   The partition's flow does not apply the rule.
 
-Top-17 is main's build from here (top-16c kept aside).
+Top-17 is main's build from here (top-16c kept aside). It has 26,646
+cells (six diodes fewer than top-16c).
+
+* ``signoff-top-18`` (with ``--record``): SIGNOFF PASS, 30 checks. Setup
+  +0.168 ns at slow, hold +0.080 ns in functional mode and +0.014 ns in
+  shift mode at fast, the largest load 254.9 fF, clock-pin slew 106 ps,
+  IR drop 0.059%, power 50.858 mW.
