@@ -370,3 +370,18 @@ cells (six diodes fewer than top-16c).
   +0.168 ns at slow, hold +0.080 ns in functional mode and +0.014 ns in
   shift mode at fast, the largest load 254.9 fF, clock-pin slew 106 ps,
   IR drop 0.059%, power 50.858 mW.
+* ``checks-15`` (top-17's files, the top's checks in make signoff's two
+  groups, beside signoff-top-18): scan shift simulation, top clock check
+  (every tap -0.139 to +0.046 ns of plan, clock pins at most 106 ps at
+  typical, block skew 0.624 ns), gate-enable timing, flat timing (shift
+  hold +0.014 ns at fast), TopMetal2 spacing and its self-test pass, and so
+  does the idle ratio (17.94%: 8.677 mW idle over 48.359 mW at full load).
+  ``doc/idle_power.rst`` and ``doc/trunk_taps.rst`` were written again
+  from these runs, and the routed picture from top-17's GDS.
+
+Top-16's route (read again from its log): the 631 violations that its
+detailed route left after 15 iterations lay on TopMetal1 (447: 240 shorts,
+207 spacing), Metal5 (96), Metal4 (75), TopVia1 (8) and Via4 (5), mostly
+in the top's clock layers (Metal5 and TopMetal1), while the ten diodes sat on
+Metal1 beside the banks' ``A_CLK`` pins. Where on the layout they lay was
+not read (the run's build folder was not kept), so the cause stays open.

@@ -12,7 +12,7 @@ the links' ancillary data.
 
 <img src="doc/images/mvr_top_routed.png" width="480" alt="mvr_top routed: ten banks in two rows, the spine between them, four partitions along the south edge">
 
-The routed top of run top-16c (commit 193dd50) streamed with the routed
+The routed top of run top-17 (commit a01aac3) streamed with the routed
 partition of run link-final-s15: bank row B at the top, the spine, bank row A, the strip of
 port buffers and the four partitions in link order 2, 0, 3, 1 along the
 south edge. The routed partition (`doc/images/mvr_link_routed.png`, run
@@ -22,13 +22,13 @@ pin edges facing the logic between them.
 **Main after release 1.0.** Release 1.0 (below) is the signed-off release.
 Main has since changed the flow, not the RTL. The figures in the targets
 table come from main's rebuild: the partition of run link-final-s15
-(signoff-link-14, SIGNOFF PASS) and the top of run top-16c at 193dd50
+(signoff-link-14, SIGNOFF PASS) and the top of run top-17 at a01aac3
 (top-12's placement at d04abbe with the partition's views of 0e355ab, the
 clock tree stage to the finishing ECO from f80b9b5 as run top-14, and the
-closing ECO from 193dd50), read by sign-off as signoff-top-17: SIGNOFF PASS
-with 30 checks, setup +0.167 ns at slow, hold +0.014 ns at fast in shift
-mode, 50.859 mW. The project's checks on those files are checks-14 and
-strict-antenna-16c. Since release 1.0 the top's
+closing ECO from a01aac3), read by sign-off as signoff-top-18: SIGNOFF PASS
+with 30 checks, setup +0.168 ns at slow, hold +0.014 ns at fast in shift
+mode, 50.858 mW. The project's checks on those files are checks-15 and
+strict-antenna-17. Since release 1.0 the top's
 flow has changed as follows (`runs/top-11.rst`, `runs/top-13.rst`):
 
 - the link multiplexers' scan inputs get a feed built like the trunk and
@@ -71,8 +71,8 @@ ended with no failure.
 Figures name the run in `runs/` that made them. Unless a row says
 otherwise they come from main's rebuild: the partition of run
 link-final-s15 read by `signoff run` (signoff-link-14), the top of run
-top-16c (193dd50) read by `signoff run --record` (signoff-top-17), and the
-project's checks on those files (checks-14; `runs/top-13.rst` says how
+top-17 (a01aac3) read by `signoff run --record` (signoff-top-18), and the
+project's checks on those files (checks-15; `runs/top-13.rst` says how
 each was made). The project's clock check reads
 the flow's extraction, whose slow file equals sign-off's below its header
 (route-13). Release 1.0's figures are in `runs/top-5.rst`.
@@ -81,27 +81,27 @@ the flow's extraction, whose slow file equals sign-off's below its header
 |---|---|---|---|
 | Link words taken | one per link cycle | 100% of link cycles | signoff-link-14 (partition bench) |
 | Crossbar | four writes and one read per core cycle | 5.000 accesses per cycle on five banks | `make ci-xbar`; ci-15 |
-| Pixel output | no underrun | 0 pixel underruns | signoff-top-17 (top bench) |
-| core_clk 87.5 MHz, setup at the slow corner | met | partition +0.262 ns; top +0.167 ns, met in both modes at every corner | signoff-link-14; signoff-top-17 |
-| rx_clk 53.125 MHz, pix_clk 25.175 MHz | met | partition rx_clk met; top rx_clk_N and pix_clk met in both modes at every corner | signoff-link-14; signoff-top-17 |
-| Hold at every corner, both modes | 0 ns, 50 ps uncertainty | partition met in both modes (+0.043 ns func, +0.057 ns shift at fast); top met in both modes (+0.079 ns func, +0.014 ns shift at fast, a pixel-to-core synchroniser's first stage) | signoff-link-14; signoff-top-17 |
-| Hold across the levels (flat) | 0 ns | top-8: shift -0.312 ns at slow; release-5 (820f745): shift -0.128 ns at fast on crop-setting registers whose hold checks the views left out; top-12 to top-16c (with link-final-s15's partition): met in both modes at both corners (top-16c: shift hold +0.014 ns at fast) | checks-8; release-5; checks-14 |
-| Setup uncertainty, hold uncertainty, 5% derates | 3% of each period, 50 ps | in every SDC; sign-off's sdc check passes at both levels | signoff-link-14; signoff-top-17 |
+| Pixel output | no underrun | 0 pixel underruns | signoff-top-18 (top bench) |
+| core_clk 87.5 MHz, setup at the slow corner | met | partition +0.262 ns; top +0.168 ns, met in both modes at every corner | signoff-link-14; signoff-top-18 |
+| rx_clk 53.125 MHz, pix_clk 25.175 MHz | met | partition rx_clk met; top rx_clk_N and pix_clk met in both modes at every corner | signoff-link-14; signoff-top-18 |
+| Hold at every corner, both modes | 0 ns, 50 ps uncertainty | partition met in both modes (+0.043 ns func, +0.057 ns shift at fast); top met in both modes (+0.080 ns func, +0.014 ns shift at fast, a pixel-to-core synchroniser's first stage) | signoff-link-14; signoff-top-18 |
+| Hold across the levels (flat) | 0 ns | top-8: shift -0.312 ns at slow; release-5 (820f745): shift -0.128 ns at fast on crop-setting registers whose hold checks the views left out; top-12 to top-17 (with link-final-s15's partition): met in both modes at both corners (top-17: shift hold +0.014 ns at fast) | checks-8; release-5; checks-15 |
+| Setup uncertainty, hold uncertainty, 5% derates | 3% of each period, 50 ps | in every SDC; sign-off's sdc check passes at both levels | signoff-link-14; signoff-top-18 |
 | Link input delay | 8.5 ns from `rx_clk` pin | constrained against the pin | signoff-link-14; CI (`signoff --early`) |
-| Pixel output delay | 16 ns to `pix_clk` pin | constrained against the pin | signoff-top-17; CI (`signoff --early`) |
-| Clock-pin slew | 150 ps at typical | partition 66 ps; top (project check, every register, latch, macro, gate and partition clock pin): 106 ps, pass; on top-13 a local clock gate's pin read 192 ps; sign-off's clocks check passes | signoff-link-14; checks-14; signoff-top-17 |
-| core_clk insertion | 5.1 ns at every sink | partition 1.08 to 1.36 ns from its pin; top 3.686 to 4.309 ns | checks-8; checks-14 |
-| core_clk skew | 0.6 ns in a partition or region, 0.8 ns across | partition 0.28 ns; top regions 0.123 to 0.436 ns, block 0.623 ns | checks-8; checks-14 |
-| rx_clk insertion and skew | 4.6 ns, 0.5 ns | partition 1.47 to 1.84 ns, skew 0.37 ns; top 1.734 to 2.126 ns, skew 0.369 ns on each link | checks-8; checks-14 |
-| pix_clk insertion and skew | 2.7 ns, 0.5 ns | 1.449 to 1.916 ns, skew 0.467 ns | checks-14 |
-| Trunk taps | within 0.3 ns of plan | all 16 within 0.3 ns (-0.139 to +0.046 ns; `doc/trunk_taps.rst`); top-12 had P1 at +0.305 ns | checks-14 |
-| Idle power | 18% of full load at most | 17.94% (8.678 mW idle, 48.359 mW full load, slow corner, final netlists, SRAMs left out; by kind and domain in `doc/idle_power.rst`); release-3 had 19.66% | checks-14 |
+| Pixel output delay | 16 ns to `pix_clk` pin | constrained against the pin | signoff-top-18; CI (`signoff --early`) |
+| Clock-pin slew | 150 ps at typical | partition 66 ps; top (project check, every register, latch, macro, gate and partition clock pin): 106 ps, pass; on top-13 a local clock gate's pin read 192 ps; sign-off's clocks check passes | signoff-link-14; checks-15; signoff-top-18 |
+| core_clk insertion | 5.1 ns at every sink | partition 1.08 to 1.36 ns from its pin; top 3.686 to 4.310 ns | checks-8; checks-15 |
+| core_clk skew | 0.6 ns in a partition or region, 0.8 ns across | partition 0.28 ns; top regions 0.123 to 0.436 ns, block 0.624 ns | checks-8; checks-15 |
+| rx_clk insertion and skew | 4.6 ns, 0.5 ns | partition 1.47 to 1.84 ns, skew 0.37 ns; top 1.734 to 2.126 ns, skew 0.369 ns on each link | checks-8; checks-15 |
+| pix_clk insertion and skew | 2.7 ns, 0.5 ns | 1.449 to 1.916 ns, skew 0.467 ns | checks-15 |
+| Trunk taps | within 0.3 ns of plan | all 16 within 0.3 ns (-0.139 to +0.046 ns; `doc/trunk_taps.rst`); top-12 had P1 at +0.305 ns | checks-15 |
+| Idle power | 18% of full load at most | 17.94% (8.677 mW idle, 48.359 mW full load, slow corner, final netlists, SRAMs left out; by kind and domain in `doc/idle_power.rst`); release-3 had 19.66% | checks-15 |
 | Starting utilization in partitions | 52% | 51.5% (floorplan check) | `make link-check`; CI |
-| Die area | partition 850,000 um², top 12,000,000 um² | 849,139 um²; 11,985,081 um² | signoff-link-14; signoff-top-17 goals |
+| Die area | partition 850,000 um², top 12,000,000 um² | 849,139 um²; 11,985,081 um² | signoff-link-14; signoff-top-18 goals |
 | Channels between partitions | 40 um at most | 39.84 um (partitions of 960 um at x = 50.40, 1,050.24, 2,050.08 and 3,049.92 um) | `make top-check` on release-3's placement (same floorplan) |
-| Static IR drop | 1.0% partition, 2.0% top | 0.028% and 0.059% (static, ideal supplies at the grid pins) | signoff-link-14; signoff-top-17 |
+| Static IR drop | 1.0% partition, 2.0% top | 0.028% and 0.059% (static, ideal supplies at the grid pins) | signoff-link-14; signoff-top-18 |
 | TopMetal2 spacing of wide lines | 5 um | no TopMetal2 line over 5 um wide in the final GDS, partitions included (`make tm2-spacing`) | checks-11 (top-13) |
-| Cells | about 80,000 placed in all (estimate) | partition 19,583, top 26,652, 4 x 19,583 + 26,652 = 104,984 | link-final-s15; top-16c |
+| Cells | about 80,000 placed in all (estimate) | partition 19,583, top 26,646, 4 x 19,583 + 26,646 = 104,978 | link-final-s15; top-17 |
 
 ## What is closed and what is open
 
@@ -148,7 +148,7 @@ signoff-top-10, signoff-top-11 and checks-8; `runs/top-7.rst`):
   (`flow/common/close.tcl`) repairs functional setup, slew and the clock
   pins that the extracted wires leave over the typical limit, after the
   ECO's antenna rounds and the finishing ECO have rerouted nets.
-- CI passes at d93a16e (ci-20, 23 min 56 s, beside release-8), 0a5cb71 (ci-19, 21 min 6 s), 843da2c (ci-18, 17 min 38 s), 15a4db6 (ci-17), 0e355ab (ci-16), 8b5fc46
+- CI passes at 0113e76 (ci-21, 29 min 7 s, beside release-9), d93a16e (ci-20, 23 min 56 s, beside release-8), 0a5cb71 (ci-19, 21 min 6 s), 843da2c (ci-18, 17 min 38 s), 15a4db6 (ci-17), 0e355ab (ci-16), 8b5fc46
   (ci-15) and c558d7f (ci-14). At dbb4f8b it had failed (ci-13): the partition's shift
   constraints gave `rx_clk` a source latency on its port, which sign-off's
   sdc check refuses.
@@ -280,8 +280,10 @@ Open (`signoff/pending` is empty: no listed miss stands on main's rebuild):
     at its 616 SRAM pins, so none stands near 200 there, but the partition's
     flow does not apply the rule (the closing ECO runs at the top only);
   - why the ten diodes at the clock tree stage upset the top's detailed
-    route (top-16) was not found; the stage's shift-mode hold before its
-    repair read -0.306 ns against -0.144 ns without them;
+    route (top-16) was not found: its 631 violations lay on TopMetal1
+    (447), Metal5 (96) and Metal4 (75), mostly in the clock layers
+    (Metal5 and TopMetal1), and where on the layout was not read; the stage's shift-mode hold before its repair read
+    -0.306 ns against -0.144 ns without them;
   - the taps' padding offset (0.18 ns) and the scan feed's target
     (-0.11 ns) rest on one run's extraction each (top-12, top-11); no stage
     checks or pads the taps or the feed again on the extracted wires;
@@ -389,7 +391,7 @@ unable to change any output under legal inputs:
 ## Size
 
 Cells counted by `scripts/cell_growth.tcl` in each stage's database, fill
-cells left out, in the databases of link-final-s15 and top-16c.
+cells left out, in the databases of link-final-s15 and top-17.
 
 | Stage | Partition | Top | What the stage adds |
 |---|---|---|---|
@@ -401,18 +403,18 @@ cells left out, in the databases of link-final-s15 and top-16c.
 | detailed route | 19,548 | 26,306 | shift-mode hold cells |
 | ECO | 19,583 | 26,610 | ECO repair and antenna diodes |
 | finishing ECO (top only) | | 26,624 | shift-mode hold cells, antenna diodes; resized drivers count once |
-| closing ECO (top only) | | 26,652 | setup, slew and hold repair, buffers after overloaded delay cells, diodes at bank inputs |
+| closing ECO (top only) | | 26,646 | setup, slew and hold repair, buffers after overloaded delay cells, diodes at bank inputs |
 
 Scan itself adds no cells but takes area, since each scan flop is larger
 than its plain twin. The growth from synthesis to the final layout is 42%
 in the partition, of which repair and fanout buffers are 20 points, the
 clock tree 11 (its balancing cells grew from 12 to 259 with the clock-tree
 power steps, release-3 had 19,253 cells), ties 5, hold cells 5 and diodes 1.
-At the top it is 102% (top-16c): repair and fanout buffers 33 points, hold
+At the top it is 102% (top-17): repair and fanout buffers 33 points, hold
 cells 23 (most of them for shift mode, whose crossings between the former
 clock domains see the skew of separate trees), the trunk and trees 20,
-diodes 14 and ties 12. All five levels together place 4 x 19,583 + 26,652
-= 104,984 cells against the estimate of about 80,000. The function is
+diodes 14 and ties 12. All five levels together place 4 x 19,583 + 26,646
+= 104,978 cells against the estimate of about 80,000. The function is
 neither padded nor cut.
 
 ## Release
