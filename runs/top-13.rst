@@ -385,3 +385,35 @@ detailed route left after 15 iterations lay on TopMetal1 (447: 240 shorts,
 in the top's clock layers (Metal5 and TopMetal1), while the ten diodes sat on
 Metal1 beside the banks' ``A_CLK`` pins. Where on the layout they lay was
 not read (the run's build folder was not kept), so the cause stays open.
+
+Release-9
+---------
+
+``make signoff THREADS=8`` from a clean clone of 0113e76 with an empty
+HOME (10:36 to 14:48 UTC, 4 h 12 min, beside top-17's sign-off and checks
+and ci-21 and ci-22). At 12:13, during the top's detailed route and before
+its closing ECO had run, the clone was fast-forwarded to c8076c2; the
+commits between change ``flow/common/close.tcl`` (a01aac3, the bank-input
+rule above), run records and the README, so every stage that ran before
+the fast-forward has the same inputs at both commits. Both levels are
+SIGNOFF PASS: the partition with link-final-s15's figures (setup
++0.262 ns, hold +0.043 ns, 10.808 mW; 29 checks, record 16 of 16), the top
+with setup +0.142 ns, hold +0.068 ns and 50.856 mW (30 checks, record 20
+of 20 against top-17's recorded figures). Its closing ECO read 2,878 bank
+pins and gave 13 a diode. Every project check in make signoff's list
+passes, in its groups: the reset simulation, the long reset sweep (six
+start states, and its self-test's fault caught), the partition's clock
+check, the scan shift simulation, the top's clock check (taps -0.139 to
++0.056 ns of plan, block skew 0.634 ns), gate-enable timing, flat timing
+(shift hold +0.018 ns at fast), the idle ratio (17.94%: 8.676 mW idle over
+48.357 mW) and TopMetal2 spacing with its self-test; make signoff ended
+with "every build, sign-off and check passed".
+
+* ``strict-antenna-release-9``: the stricter deck on release-9's top GDS
+  finds no gate over 220 and none over 200 inside a bank. One gate stands
+  over 200: 200.5 on Metal4 at (735.5, 677.2) um, inside ``u_link2``, at
+  the inputs of the parser's ``sg13g2_nor2_1`` ``_16271_`` (traced by
+  position on link-final-s15's ``final.odb`` in main's build, with ``u_link2`` at
+  (50.4, 90.72) um and unrotated). The four partitions are one GDS cell,
+  and why the deck finds it in ``u_link2`` alone was not found. The gate
+  at 200.3 beside ``u_link0`` on top-17 is not there.

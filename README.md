@@ -52,19 +52,23 @@ flow has changed as follows (`runs/top-11.rst`, `runs/top-13.rst`):
   plus the bank's own cumulative ratio behind the pin (the LEF's
   `ANTENNAMAXAREACAR`, which the checker does not read) exceeds 190.
 
-A clean clone of f80b9b5 runs `make signoff` (release-6, 6 threads),
-fast-forwarded to 6ec30c6 during the partition's route stage and to 953a1c4
-ahead of the top's closing ECO, the commits between differing only in run
-records and the closing ECO (`flow/common/close.tcl`), whose stage had not
-yet run. Both levels are SIGNOFF PASS there: the partition with the same
-figures as link-final-s15 (setup +0.262 ns, hold +0.043 ns, 10.808 mW), the
-top with setup +0.201 ns, hold +0.013 ns at fast in shift mode and
-50.865 mW, and its record check passes against top-13's recorded figures.
-Every project check in `make signoff`'s own list passes on release-6's
-files: the reset simulation, the long reset sweep, the scan shift
-simulation, both clock checks, gate-enable timing, flat timing, the idle
-ratio (17.95%) and TopMetal2 spacing with its self-test; `make signoff`
-ended with no failure.
+**`make signoff` from a clean clone** (release-9): a clean clone of
+0113e76 with an empty HOME at 8 threads (4 h 12 min), fast-forwarded to
+c8076c2 during the top's detailed route, before the closing ECO had run
+(the commits between change the closing ECO's bank-input rule, run records
+and the README). Both levels are SIGNOFF PASS there: the partition with
+link-final-s15's figures (setup +0.262 ns, hold +0.043 ns, 10.808 mW), the
+top with setup +0.142 ns, hold +0.068 ns and 50.856 mW, and each record
+check passes (16 of 16, 20 of 20). Every project check in `make signoff`'s
+own list passes on release-9's files: the reset simulation, the long reset
+sweep, the scan shift simulation, both clock checks (taps -0.139 to
++0.056 ns of plan), gate-enable timing, flat timing, the idle ratio
+(17.94%) and TopMetal2 spacing with its self-test; `make signoff` ended with
+"every build, sign-off and check passed". The stricter antenna deck finds
+no gate over 220 on its top GDS and none over 200 inside a bank
+(strict-antenna-release-9). Release-6 (f80b9b5 fast-forwarded to 953a1c4)
+and release-8 (11f1aa1, one commit throughout) had passed the same way
+before the bank-input diodes.
 
 ## Targets
 
@@ -148,7 +152,7 @@ signoff-top-10, signoff-top-11 and checks-8; `runs/top-7.rst`):
   (`flow/common/close.tcl`) repairs functional setup, slew and the clock
   pins that the extracted wires leave over the typical limit, after the
   ECO's antenna rounds and the finishing ECO have rerouted nets.
-- CI passes at 0113e76 (ci-21, 29 min 7 s, beside release-9), d93a16e (ci-20, 23 min 56 s, beside release-8), 0a5cb71 (ci-19, 21 min 6 s), 843da2c (ci-18, 17 min 38 s), 15a4db6 (ci-17), 0e355ab (ci-16), 8b5fc46
+- CI passes at ae610a1 (ci-22, 27 min 41 s, beside release-9), 0113e76 (ci-21, 29 min 7 s), d93a16e (ci-20, 23 min 56 s, beside release-8), 0a5cb71 (ci-19, 21 min 6 s), 843da2c (ci-18, 17 min 38 s), 15a4db6 (ci-17), 0e355ab (ci-16), 8b5fc46
   (ci-15) and c558d7f (ci-14). At dbb4f8b it had failed (ci-13): the partition's shift
   constraints gave `rx_clk` a source latency on its port, which sign-off's
   sdc check refuses.
@@ -245,7 +249,7 @@ Since 953a1c4 (runs top-16 to top-16c, release-7; `runs/top-13.rst`):
   the top's sign-off. On release-6 the checks took 2 h 45 min after the
   top's GDS, one after another.
 
-Since 0113e76 (runs top-17, strict-antenna-17; `runs/top-13.rst`):
+Since 0113e76 (runs top-17, strict-antenna-17, release-9; `runs/top-13.rst`):
 - The difference between the stricter antenna deck and OpenROAD's checker
   at a bank input is found: the checker counts only the routed wires and
   reads neither the pin's partial metal area nor its `ANTENNAMAXAREACAR`
@@ -259,18 +263,16 @@ Since 0113e76 (runs top-17, strict-antenna-17; `runs/top-13.rst`):
   deck finds no gate over 200 inside a bank and none over 220 anywhere.
   The two gates at 200.5 and 200.3 are traced: one inside `u_link2`, one
   at a shift-mode hold cell's input above `u_link0`.
+- Release-9 (`make signoff` from a clean clone, above) passes with this
+  rule: both levels SIGNOFF PASS, every project check passes, and the
+  stricter deck finds one gate over 200 on its GDS (200.5, inside
+  `u_link2`, at a parser `nor2` by position; why in that partition alone
+  was not found).
 
 Open (`signoff/pending` is empty: no listed miss stands on main's rebuild):
-- `make signoff` at the last commit from a clean clone: release-8, a
-  clean clone of 11f1aa1 at 8 threads with an empty HOME, ran through at
-  one commit in 3 h 55 min: both levels SIGNOFF PASS (top setup +0.142 ns,
-  hold +0.068 ns, 50.857 mW, record 20 of 20) and every project check in
-  make signoff's list passes (idle ratio 17.94%); "every build, sign-off
-  and check passed". But 11f1aa1's closing ECO predates 193dd50's
-  bank-input diodes, and the stricter antenna deck on release-8's top GDS
-  finds the gate at 232.7 on `A_ADDR[1]` of bank 0 as on top-15
-  (strict-antenna-release-8). The bank-input diodes have run on main's
-  build only (top-16c); a release at the last commit is still to run.
+- Nothing is open against a target: `signoff/pending` is empty, both
+  levels are SIGNOFF PASS and every project check passes on release-9
+  (above) and on main's rebuild (top-17).
 - Weaknesses found and not yet closed:
   - the bank inputs' rule (the checker's ratio plus the pin's
     `ANTENNAMAXAREACAR`, against 190) is checked against the deck at seven
