@@ -21,14 +21,15 @@ pin edges facing the logic between them.
 
 **Main after release 1.0.** Release 1.0 (below) is the signed-off release.
 Main has since changed the flow, not the RTL. The figures in the targets
-table come from main's rebuild: the partition of run link-final-s15
-(signoff-link-14, SIGNOFF PASS) and the top of run top-17 at a01aac3
-(top-12's placement at d04abbe with the partition's views of 0e355ab, the
-clock tree stage to the finishing ECO from f80b9b5 as run top-14, and the
-closing ECO from a01aac3), read by sign-off as signoff-top-18: SIGNOFF PASS
-with 30 checks, setup +0.168 ns at slow, hold +0.014 ns at fast in shift
-mode, 50.858 mW. The project's checks on those files are checks-15 and
-strict-antenna-17. Since release 1.0 the top's
+table come from release-9, `make signoff` from a clean clone (below), where
+both levels are SIGNOFF PASS and every project check passes. Main's own
+rebuild agrees: the partition of run link-final-s15 (signoff-link-14,
+SIGNOFF PASS) and the top of run top-17 at a01aac3 (top-12's placement at
+d04abbe with the partition's views of 0e355ab, the clock tree stage to the
+finishing ECO from f80b9b5 as run top-14, and the closing ECO from
+a01aac3), read by sign-off as signoff-top-18: SIGNOFF PASS with 30 checks,
+setup +0.168 ns at slow, hold +0.014 ns at fast in shift mode, 50.858 mW;
+its project checks are checks-15 and strict-antenna-17. Since release 1.0 the top's
 flow has changed as follows (`runs/top-11.rst`, `runs/top-13.rst`):
 
 - the link multiplexers' scan inputs get a feed built like the trunk and
@@ -73,39 +74,41 @@ before the bank-input diodes.
 ## Targets
 
 Figures name the run in `runs/` that made them. Unless a row says
-otherwise they come from main's rebuild: the partition of run
-link-final-s15 read by `signoff run` (signoff-link-14), the top of run
-top-17 (a01aac3) read by `signoff run --record` (signoff-top-18), and the
-project's checks on those files (checks-15; `runs/top-13.rst` says how
-each was made). The project's clock check reads
-the flow's extraction, whose slow file equals sign-off's below its header
-(route-13). Release 1.0's figures are in `runs/top-5.rst`.
+otherwise they come from release-9: `make signoff THREADS=8` from a clean
+clone of 0113e76, fast-forwarded to c8076c2 before the top's closing ECO
+ran (both levels' sign-off and the project's checks in that run;
+`runs/top-13.rst` says how it was made). Main's rebuild (the partition of
+link-final-s15 with signoff-link-14, the top of top-17 at a01aac3 with
+signoff-top-18 and checks-15) gives the same verdicts; where its figure
+differs by more than a few ps it is given in the row. The project's clock
+check reads the flow's extraction, whose slow file equals sign-off's below
+its header (route-13). Release 1.0's figures are in `runs/top-5.rst`.
 
 | Target (specification) | Limit | Measured | Run |
 |---|---|---|---|
-| Link words taken | one per link cycle | 100% of link cycles | signoff-link-14 (partition bench) |
+| Link words taken | one per link cycle | 100% of link cycles | release-9 (partition bench) |
 | Crossbar | four writes and one read per core cycle | 5.000 accesses per cycle on five banks | `make ci-xbar`; ci-15 |
-| Pixel output | no underrun | 0 pixel underruns | signoff-top-18 (top bench) |
-| core_clk 87.5 MHz, setup at the slow corner | met | partition +0.262 ns; top +0.168 ns, met in both modes at every corner | signoff-link-14; signoff-top-18 |
-| rx_clk 53.125 MHz, pix_clk 25.175 MHz | met | partition rx_clk met; top rx_clk_N and pix_clk met in both modes at every corner | signoff-link-14; signoff-top-18 |
-| Hold at every corner, both modes | 0 ns, 50 ps uncertainty | partition met in both modes (+0.043 ns func, +0.057 ns shift at fast); top met in both modes (+0.080 ns func, +0.014 ns shift at fast, a pixel-to-core synchroniser's first stage) | signoff-link-14; signoff-top-18 |
-| Hold across the levels (flat) | 0 ns | top-8: shift -0.312 ns at slow; release-5 (820f745): shift -0.128 ns at fast on crop-setting registers whose hold checks the views left out; top-12 to top-17 (with link-final-s15's partition): met in both modes at both corners (top-17: shift hold +0.014 ns at fast) | checks-8; release-5; checks-15 |
-| Setup uncertainty, hold uncertainty, 5% derates | 3% of each period, 50 ps | in every SDC; sign-off's sdc check passes at both levels | signoff-link-14; signoff-top-18 |
-| Link input delay | 8.5 ns from `rx_clk` pin | constrained against the pin | signoff-link-14; CI (`signoff --early`) |
-| Pixel output delay | 16 ns to `pix_clk` pin | constrained against the pin | signoff-top-18; CI (`signoff --early`) |
-| Clock-pin slew | 150 ps at typical | partition 66 ps; top (project check, every register, latch, macro, gate and partition clock pin): 106 ps, pass; on top-13 a local clock gate's pin read 192 ps; sign-off's clocks check passes | signoff-link-14; checks-15; signoff-top-18 |
-| core_clk insertion | 5.1 ns at every sink | partition 1.08 to 1.36 ns from its pin; top 3.686 to 4.310 ns | checks-8; checks-15 |
-| core_clk skew | 0.6 ns in a partition or region, 0.8 ns across | partition 0.28 ns; top regions 0.123 to 0.436 ns, block 0.624 ns | checks-8; checks-15 |
-| rx_clk insertion and skew | 4.6 ns, 0.5 ns | partition 1.47 to 1.84 ns, skew 0.37 ns; top 1.734 to 2.126 ns, skew 0.369 ns on each link | checks-8; checks-15 |
-| pix_clk insertion and skew | 2.7 ns, 0.5 ns | 1.449 to 1.916 ns, skew 0.467 ns | checks-15 |
-| Trunk taps | within 0.3 ns of plan | all 16 within 0.3 ns (-0.139 to +0.046 ns; `doc/trunk_taps.rst`); top-12 had P1 at +0.305 ns | checks-15 |
-| Idle power | 18% of full load at most | 17.94% (8.677 mW idle, 48.359 mW full load, slow corner, final netlists, SRAMs left out; by kind and domain in `doc/idle_power.rst`); release-3 had 19.66% | checks-15 |
+| Pixel output | no underrun | 0 pixel underruns | release-9 (top bench) |
+| core_clk 87.5 MHz, setup at the slow corner | met | partition +0.262 ns; top +0.142 ns (top-17: +0.168 ns), met in both modes at every corner | release-9; signoff-top-18 |
+| rx_clk 53.125 MHz, pix_clk 25.175 MHz | met | partition rx_clk met; top rx_clk_N and pix_clk met in both modes at every corner | release-9 |
+| Hold at every corner, both modes | 0 ns, 50 ps uncertainty | partition met in both modes (+0.043 ns func, +0.057 ns shift at fast); top met in both modes (+0.080 ns func, +0.068 ns shift at fast; top-17: shift +0.014 ns, a pixel-to-core synchroniser's first stage) | release-9; signoff-top-18 |
+| Hold across the levels (flat) | 0 ns | top-8: shift -0.312 ns at slow; release-5 (820f745): shift -0.128 ns at fast on crop-setting registers whose hold checks the views left out; top-12 to top-17 and release-9 (with link-final-s15's partition figures): met in both modes at both corners (release-9: shift hold +0.018 ns at fast, func setup +0.142 ns at slow) | checks-8; release-5; checks-15; release-9 |
+| Setup uncertainty, hold uncertainty, 5% derates | 3% of each period, 50 ps | in every SDC; sign-off's sdc check passes at both levels | release-9 |
+| Link input delay | 8.5 ns from `rx_clk` pin | constrained against the pin | release-9; CI (`signoff --early`) |
+| Pixel output delay | 16 ns to `pix_clk` pin | constrained against the pin | release-9; CI (`signoff --early`) |
+| Clock-pin slew | 150 ps at typical | partition 66 ps; top 101 ps (top-17: 106 ps); the project check passes at every corner and mode on every register, latch, macro, gate and partition clock pin; on top-13 a local clock gate's pin read 192 ps; sign-off's clocks check passes | release-9 |
+| core_clk insertion | 5.1 ns at every sink | partition 1.078 to 1.361 ns from its pin; top 3.686 to 4.320 ns | release-9 |
+| core_clk skew | 0.6 ns in a partition or region, 0.8 ns across | partition 0.283 ns; top regions 0.122 to 0.436 ns, block 0.634 ns | release-9 |
+| rx_clk insertion and skew | 4.6 ns, 0.5 ns | partition 1.468 to 1.837 ns, skew 0.369 ns; top 1.734 to 2.126 ns, skew 0.369 ns on each link | release-9 |
+| pix_clk insertion and skew | 2.7 ns, 0.5 ns | 1.449 to 1.916 ns, skew 0.467 ns | release-9 |
+| Trunk taps | within 0.3 ns of plan | all 16 within 0.3 ns (-0.139 to +0.056 ns; top-17's in `doc/trunk_taps.rst`, -0.139 to +0.046 ns); top-12 had P1 at +0.305 ns | release-9; checks-15 |
+| Idle power | 18% of full load at most | 17.94% (8.676 mW idle, 48.357 mW full load, slow corner, final netlists, SRAMs left out; top-17's by kind and domain in `doc/idle_power.rst`); release-3 had 19.66% | release-9; checks-15 |
 | Starting utilization in partitions | 52% | 51.5% (floorplan check) | `make link-check`; CI |
-| Die area | partition 850,000 um², top 12,000,000 um² | 849,139 um²; 11,985,081 um² | signoff-link-14; signoff-top-18 goals |
+| Die area | partition 850,000 um², top 12,000,000 um² | 849,139 um²; 11,985,081 um² | release-9 (sign-off goals) |
 | Channels between partitions | 40 um at most | 39.84 um (partitions of 960 um at x = 50.40, 1,050.24, 2,050.08 and 3,049.92 um) | `make top-check` on release-3's placement (same floorplan) |
-| Static IR drop | 1.0% partition, 2.0% top | 0.028% and 0.059% (static, ideal supplies at the grid pins) | signoff-link-14; signoff-top-18 |
-| TopMetal2 spacing of wide lines | 5 um | no TopMetal2 line over 5 um wide in the final GDS, partitions included (`make tm2-spacing`) | checks-11 (top-13) |
-| Cells | about 80,000 placed in all (estimate) | partition 19,583, top 26,646, 4 x 19,583 + 26,646 = 104,978 | link-final-s15; top-17 |
+| Static IR drop | 1.0% partition, 2.0% top | 0.028% and 0.059% (static, ideal supplies at the grid pins) | release-9 |
+| TopMetal2 spacing of wide lines | 5 um | no TopMetal2 line over 5 um wide in the final GDS, partitions included (`make tm2-spacing`) | release-9 |
+| Cells | about 80,000 placed in all (estimate) | partition 19,583, top 26,645, 4 x 19,583 + 26,645 = 104,977 (top-17: 26,646) | release-9 |
 
 ## What is closed and what is open
 
