@@ -155,7 +155,7 @@ signoff-top-10, signoff-top-11 and checks-8; `runs/top-7.rst`):
   (`flow/common/close.tcl`) repairs functional setup, slew and the clock
   pins that the extracted wires leave over the typical limit, after the
   ECO's antenna rounds and the finishing ECO have rerouted nets.
-- CI passes at ae610a1 (ci-22, 27 min 41 s, beside release-9), 0113e76 (ci-21, 29 min 7 s), d93a16e (ci-20, 23 min 56 s, beside release-8), 0a5cb71 (ci-19, 21 min 6 s), 843da2c (ci-18, 17 min 38 s), 15a4db6 (ci-17), 0e355ab (ci-16), 8b5fc46
+- CI passes at 05e8299 (ci-23, 19 min 5 s), ae610a1 (ci-22, 27 min 41 s, beside release-9), 0113e76 (ci-21, 29 min 7 s), d93a16e (ci-20, 23 min 56 s, beside release-8), 0a5cb71 (ci-19, 21 min 6 s), 843da2c (ci-18, 17 min 38 s), 15a4db6 (ci-17), 0e355ab (ci-16), 8b5fc46
   (ci-15) and c558d7f (ci-14). At dbb4f8b it had failed (ci-13): the partition's shift
   constraints gave `rx_clk` a source latency on its port, which sign-off's
   sdc check refuses.
