@@ -11,8 +11,11 @@ block's order. Its ports and registers are given in the
 `Specification <specification.html>`_. These notes give what you need to
 place, connect, time and test it on the chip.
 
-The design is not signed off. The open items are listed at the end of this
-page, and you should read them before you use any figure of the views.
+These notes describe release 1.1, whose views come from run release-11
+(``make signoff`` from a clean clone of commit 630f9b7). Both levels are
+signed off there, and every figure on this page names the run that made it.
+The open items are listed at the end of this page, and you should read them
+before you use any figure of the views.
 
 
 Hand-off views
@@ -504,15 +507,14 @@ start.
 
 In shift mode the partition is closed with ``scan_clk`` on both clock pins
 together (its ``mvr_link_shift.sdc``). This top brings ``scan_clk`` to each
-partition's ``rx_clk`` pin through the scan input of the link's multiplexer,
-fed from the ``scan_clk`` port through repair buffers, and to its
-``core_clk`` pin through the core trunk, so the two pins do not arrive
-together: on release-3 ``rx_clk`` led by 0.2 to 0.5 ns and the link-to-core
-synchroniser first stages missed hold at the fast corner; on run top-8 it
-comes later at the slow corner and the core-to-link first stages miss
-there. The flat timing check across the levels shows it. A level that
-places the partition elsewhere should bring both pins together in shift
-mode, within the partition's own hold margin.
+partition's ``core_clk`` pin through the core trunk, and to its ``rx_clk``
+pin through the scan input of the link's multiplexer, fed by a buffer tree
+that is built like the trunk and padded to the ``core_clk`` pins at both
+corners. Across the levels, shift-mode hold then meets at the fast corner
+(+0.018 ns by the flat timing check of release-11). A level that
+places the partition elsewhere must bring both pins together in shift mode,
+within the partition's own hold margin, because neither level's sign-off
+sees the paths between them.
 
 
 Resets
@@ -631,7 +633,7 @@ Pin                 Use
 
 Top chain 8·N + j runs through partition ``u_linkN`` (its chain j). The
 lengths below are those that the chain trace of the scan simulation found on
-the final netlists of run checks-2.
+the final netlists of run release-11.
 
 ============== ======================= ============ ============ ===============
 Top chains     Level                   Clock        Flops        Lockup latches
@@ -680,7 +682,7 @@ Supply pins of ``mvr_top``:
 Net     Layer     Direction  Shapes Width (um) Length (um)
 ======= ========= ========== ====== ========== ==================
 ``VDD`` TopMetal2 horizontal 48     4.50       4212.36
-``VSS`` TopMetal2 horizontal 48     4.50       4197.36 to 4212.36
+``VSS`` TopMetal2 horizontal 47     4.50       4197.36 to 4212.36
 ======= ========= ========== ====== ========== ==================
 
 .. end generated supply pin table
@@ -711,9 +713,9 @@ chip.
 Open items
 ----------
 
-The list below stands as of run release-3: ``make signoff`` from a clean
-clone of commit 8307fa2, with ``signoff run --release`` on the files that it
-built and the project's checks of the same run.
+The list below stands as of run release-11: ``make signoff
+SIGNOFF_FLAGS=--release`` from a clean clone of commit 630f9b7, which is
+release 1.1, with the project's checks of the same run.
 
 .. list-table::
    :header-rows: 1
@@ -723,43 +725,48 @@ built and the project's checks of the same run.
      - State
      - What it means for you
    * - Sign-off verdicts
-     - Both levels say SIGNOFF PASS with the release bars (partition 30
-       checks, top 31 checks), on the layouts of release 1.0.
+     - Both levels say SIGNOFF PASS with the release bars (partition
+       30 checks, top 31 checks), on the layouts of release 1.1.
      - The delivered files of both levels are signed off.
    * - Partition outputs
      - The core-side outputs leave through ``sg13g2_buf_8``. At the top they
        cross bank row A, about 700 um with no rows, to the spine.
      - An integrator who places the partition elsewhere gets the same drive.
    * - Top clock trunk
-     - Every trunk net routes whole. The trunk keeps its double-width,
-       double-space rule on Metal5; on TopMetal1 it uses the default
-       1.64 um line. 15 of 16 taps come within 0.3 ns of plan; P1 is
-       +0.360 ns, because the global router put its leg to ``u_link1``
-       on Metal2 and Metal3. Region S3 spans 0.822 ns and the block
-       0.913 ns against 0.6 and 0.8 ns.
-     - Clock arrivals in the delivered SPEF are whole; the skew limits are
-       not met.
+     - Every trunk net routes whole. All 16 taps come within 0.3 ns of
+       plan (-0.138 to +0.051 ns), every region within 0.6 ns (0.123 to 0.437 ns) and the
+       block within 0.8 ns (0.628 ns). The clock tree stage pads each tap
+       to its plan less 0.18 ns, an offset measured on one earlier layout.
+     - Clock arrivals in the delivered SPEF are whole and meet the skew
+       limits.
+   * - ``core_clk`` pin
+     - The pin's net into the root multiplexer has no buffer. It carries
+       210 fF and reaches 0.345 ns of slew at the slow corner with the
+       block's own driver, ``sg13g2_buf_4``.
+     - Drive ``core_clk`` with a clock driver that is good for 210 fF.
    * - Top timing
-     - Setup meets in both modes at every corner (+0.285 ns at slow) and
-       hold in both modes (+0.074 ns at fast). Across the levels (flat
-       timing), shift-mode hold misses by up to 0.296 ns at fast inside the
-       partitions at their link-to-core synchronisers, since the top brings
-       ``rx_clk`` to each partition 0.2 to 0.5 ns before ``core_clk`` in
-       shift mode; neither level's sign-off sees these paths.
-     - Scan capture at the fast corner is not yet safe at those
-       synchronisers; functional timing holds.
+     - Setup meets in both modes at every corner (+0.148 ns at slow)
+       and hold in both modes (+0.080 ns in functional mode and
+       +0.068 ns in shift mode at fast). Across the levels (flat
+       timing), both modes meet at both corners, with shift-mode hold at
+       +0.018 ns at fast.
+     - Shift-mode hold is the thinnest margin of the block. Keep the scan
+       clock's own skew at the block's pins within the budgets above.
    * - Top electrical
      - Slew, capacitance and fanout meet at every corner; the heaviest load
-       is 274 fF against 300 fF at the slow corner. Drivers of nets across
+       is 254.9 fF against 300 fF at the slow corner. Drivers of nets across
        the rowless strips around bank row A are one drive strength up.
      - None.
    * - Idle power
-     - 19.66% of full load on the final netlists at the slow corner, against
-       18%; 7.22 of the 9.70 mW idle is clock tree.
-     - The idle ratio misses its limit.
+     - 17.94% of full load on the final netlists at the slow corner
+       (8.674 mW over 48.354 mW), against 18%; the clock trees draw
+       most of the idle power.
+     - The idle ratio meets its limit with 0.06 points to spare.
    * - Partition abstract
      - The partition's abstract carries no antenna values, so nets into the
        partitions are not held to the antenna rule at the top. A diode
        beside each partition input inside the partition and beside each gate
-       that a partition output drives at the top stand in.
+       that a partition output drives at the top stand in. The kit's
+       stricter antenna deck (diodes not counted) finds no gate over 220 on
+       the top's GDS.
      - None of these changes a port or a budget.
