@@ -10,7 +10,9 @@ Rows R1 to R10 come from the first review and S1 to S6 from the second, and
 rows P1 to P6 are faults found while the specification was written. Rows C1
 to C9 come from a review of the constraints, clock scripts and closure stages
 of the first full pass to GDS (runs signoff-link-3 and signoff-top-2), read
-against the requirements and the run records.
+against the requirements and the run records. Their fix and test columns
+give the state at commit 630f9b7. Rows D1 to D3 come from a review of the
+signed-off layouts at commit 630f9b7, before release 1.1.
 
 Partition bench runs are named by their plusargs (``test=NAME``) in the
 partition's design file, and top bench runs likewise in the top's. The
@@ -101,7 +103,11 @@ Runs named without ``test=`` are layout runs, recorded in ``runs/``.
      - serious
      - Enable registers sit beside their gates but are clocked at the
        common latency L, which leaves 7.6 ns on the register-to-gate path.
-     - not yet covered
+     - the gate-enable timing check (``make gate-enable-timing``), which
+       times every clock-gate enable of both levels at the slow and the
+       fast corner on the final layouts; it passes on release-11 (top:
+       117 enables, worst setup +0.350 ns at slow; partition: 58 enables,
+       worst setup +4.748 ns at slow)
    * - R9
      - Timing the link inputs from the mean clock arrival hides a hold
        requirement of up to the rx tree's insertion on all 152 link inputs,
@@ -109,9 +115,10 @@ Runs named without ``test=`` are layout runs, recorded in ``runs/``.
      - serious
      - Link inputs and pixel outputs are budgeted from the clock pin, and
        the hold delay cells are counted in the partition's size.
-     - partly, by ``signoff run --early`` (sdc, at both levels) and the
-       placed hold of run place-3 (+0.069 ns in the partition, ideal
-       clocks); sign-off hold on the routed layout is not yet run
+     - ``signoff run --early`` (sdc, at both levels), and sign-off's hold
+       on the routed layouts of release-11 at every corner in both modes
+       (partition +0.043 ns at fast; the link inputs are held by their
+       delay cells, see row D3)
    * - R10
      - In the first floorplan bank 4 ended 0.08 um outside the core and the
        bands filled the core height exactly, so snapping a macro to the row
@@ -285,9 +292,11 @@ Runs named without ``test=`` are layout runs, recorded in ``runs/``.
        face one band of logic, each SRAM carries a Metal2 to Metal4 routing
        obstruction stored in the database, and repair is back at global
        route, before detailed routing (shift hold) and in a scripted ECO.
-     - route-13, each of whose detailed routes ended at 0 violations
-       (commit 4381f57); route-13 and its sign-off run signoff-link-4 are
-       named in commits 4381f57 and adca5b5 but not yet in the run table
+     - route-13 and route-14, each of whose detailed routes ended at 0
+       violations, and signoff-link-6 on route-14 (SIGNOFF PASS, setup
+       +2.446 ns at slow). Link-final-s15 ended its detailed route and its
+       ECO at 0 violations, and release-11's partition is SIGNOFF PASS with
+       the same figures (setup +0.262 ns at slow).
    * - C2
      - The top's global-route stage clears every do-not-touch flag, so the
        ECO reroutes the core_clk trunk nets and leaves 23 of them open.
@@ -299,44 +308,76 @@ Runs named without ``test=`` are layout runs, recorded in ``runs/``.
        out. The opens that remained (35 on top-3b, 21 on top-4) came from
        the ECO's detailed routes, which rerouted parts of the trunk nets on
        the routed database and dropped segments at the ends of what they
-       rerouted; the ECO now takes the trunk's wires off before each of its
-       routes, and the router routes them afresh.
+       rerouted. The ECO now takes the trunk's wires off before each of its
+       routes, and the router routes them afresh. The finishing and closing
+       ECOs added since (8307fa2, 26fa34e) route through the same procedure
+       (``route_eco`` in ``flow/common/incremental.tcl``).
      - top-5, whose extraction has every net whole, and its sign-off run
-       signoff-top-5, whose routing, LVS and parasitics checks pass
+       signoff-top-5, whose routing, LVS and parasitics checks pass. On
+       release-11 these checks pass again, and so do the clock check, flat
+       timing and idle power on its extraction.
    * - C3
      - Tap padding times the trunks at the kit's clock wire resistance,
        while they are routed double-width on Metal5 and TopMetal1. Far taps
        come out about 0.1 ns early per segment, and taps P0 and P3, on
        nets that are not open, 0.23 ns early.
      - moderate
-     - Partly fixed: the padding times the trunks with the resistance
-       and capacitance per um of a routed top (flow/mvr_top/cts.tcl), and
-       the trunk's rule now stands on Metal5 only. On top-5 every tap came
-       0.17 to 0.37 ns later than the estimate it was padded to, so the
-       figures are to be measured again on a routed top.
-     - checks-5: 15 of 16 taps within 0.3 ns, P1 +0.373 ns
+     - Fixed in commits dbb4f8b, ff1d38d and f80b9b5. The padding times
+       the trunk at 1.27 ohm and 0.140 fF per um and the other long clock
+       nets at 0.90 ohm and 0.173 fF per um, as release-3's slow extraction
+       gave them (rc-calibration-release-3), and the runs over bank row A
+       on TopMetal1 at that layer's figures from the kit's LEF. The
+       trunk's rule stands on Metal5 only (e30e313). Each partition leg
+       ends on a buffer in the rows above its core_clk pin and reaches the
+       pin over the bank in the clock layers, where on top-8 the legs of P0
+       and P3 had run down the bank gaps on Metal2.
+       Each tap is padded to its plan less 0.18 ns, the mean offset by
+       which top-12's extraction read the taps later than the stage's
+       estimate (trunk-probe-1). That offset rests on one run's
+       extraction, and no stage pads the taps again on the extracted
+       wires.
+     - clock-top-13, with every tap within -0.141 to +0.064 ns of plan
+       (top-12 had +0.108 to +0.305 ns), and release-11, with all 16 taps
+       within -0.138 to +0.051 ns
    * - C4
      - Taps are planned from each region's mean, and balancing only delays
        early leaves. The sinks outside the partitions spanned 0.73 ns with
        every tap within 0.09 ns of its plan, so a tap 0.08 ns late breaks
        the 0.8 ns block skew limit.
      - serious
-     - None yet. Taps are to be planned from each region's span, and the
-       trees balanced into a window that leaves room for the tap
-       tolerance.
-     - none yet; the top clock check of checks-2 (block skew 1.25 ns)
-       shows the fault
+     - Fixed in commit 77c5e19, with dbb4f8b. The clock tree stage plans
+       each tap at the common latency less the middle of the insertion
+       span below it, taken from the balanced tree of a region or from the
+       timing view of a partition. It balances each region into a 0.35 ns
+       window from its latest sink, so no sink is made earlier and the
+       window bounds the region's span. On release-3 region S3 still
+       spanned 0.822 ns, because the slew repair had moved a balancing
+       delay cell's buffer away from the cell (s3-path-release-3). The
+       repair now moves the two together (dbb4f8b).
+     - checks-8 on top-8, the first full build whose regions and block
+       passed (region S3 0.424 ns, block 0.582 ns), and release-11, with
+       regions of 0.123 to 0.437 ns and a block skew of 0.628 ns
    * - C5
      - The partition's abstract carries no antenna data and no diode
        stands at the partition edge, so the top's antenna check sees no
        gate on the 28 core-side inputs of each partition, some of them
        driven 690 um across bank row A.
      - serious
-     - Partly fixed in commit 4381f57: global routing places a diode
+     - Partly fixed in commit 4381f57. Global routing places a diode
        beside each partition input pin and, at the top, beside each gate
-       that a partition output drives. The top's GDS is not yet checked
-       with the stricter antenna deck.
-     - route-13 for the partition's diodes; none yet at the top
+       that a partition output drives. The abstract still carries no
+       antenna values, so the top's antenna check still does not see the
+       partition inputs, and the edge diodes stand in for it. The stricter
+       antenna deck has been run on the top's GDS since top-5. It read a
+       gate over 220 inside a partition on top-5 to top-12 (904.9 at
+       ``u_link2``'s ``cfg_take`` input buffer on top-5, 879.2 inside
+       ``u_link1`` on top-12) and none from top-13 on, and the records
+       give no cause for that change.
+     - route-13 for the partition's diodes. Strict-antenna-release-11 finds
+       no gate over 220 on the top's GDS and none over 200 inside a bank.
+       One gate stands at 200.5, inside ``u_link2`` at a parser ``nor2``
+       (traced by position), and why the deck finds it in that partition
+       alone was not found.
    * - C6
      - No stage aims at the 150 ps clock-pin slew limit, which applies at
        the typical corner. The flow loads the slow and fast libraries only
@@ -344,39 +385,107 @@ Runs named without ``test=`` are layout runs, recorded in ``runs/``.
        clock pins are over the limit, at up to 251 ps in the partition and
        337 ps at the top.
      - moderate
-     - None yet. Tree building and repair are to take a clock-path
-       transition target at the slow corner, and the project's clock check
-       is to read the typical corner.
-     - none yet; the clocks checks of signoff-link-3 and signoff-top-2
-       show the fault
+     - Fixed at the top in commit 77c5e19 and after. The top's trees take
+       a slow-corner clock-path transition target of the typical limit
+       over 0.65 (``flow/common/clock_slew.tcl``), and the tree stage
+       buffers the clock pins whose typical slew, estimated from the slow
+       corner's, is over 150 ps. Later commits give each partition's
+       rx_clk pin a buffer beside its multiplexer (dbb4f8b), end each
+       core_clk trunk leg on a buffer 12 um from the partition's pin
+       (ff1d38d), buffer the local clock gates' pins over the limit ahead
+       of balancing (f80b9b5), and buffer each group of pins that the
+       extracted wires leave over 140 ps in the closing ECO (0ea16fe). The
+       flow still times the slow and fast corners only. The partition's
+       tree takes no target, and its worst pin was 64 ps on route-14
+       (signoff-link-6) and is 66 ps on link-final-s15. The project's
+       clock check reads the typical corner on the nominal extraction
+       (77c5e19).
+     - release-11, where sign-off's clocks check passes at 66 ps in the
+       partition and 101 ps at the top and the project's clock check
+       passes on every clock pin at the typical corner in both modes. The
+       last top to miss was top-13, on one clock gate's pin at 192 ps
+       (clock-top-13).
    * - C7
      - Setup is last repaired at global route, and the flow extracts
        nominal RC, about 11% below sign-off's slow corner, so top-1 reads
        +0.236 ns in the flow and -0.586 ns at sign-off.
      - serious
-     - Fixed: the ECO and the views read parasitics per corner (the
-       nominal extraction with its capacitance scaled by 1.12 and 0.88, as
-       sign-off's corner files are), and setup is repaired at global route
-       with a 0.1 ns margin and again in the ECO.
-     - release-3 (sign-off of both levels with the release bars): setup
-       met in both modes at every corner
+     - Fixed in commits 4381f57 and adca5b5. The ECO, the views and the
+       final reports read parasitics per corner, the nominal extraction
+       with its capacitance unit scaled by 1.12 and 0.88 as in sign-off's
+       corner files, so the flow's slow file equals sign-off's below its
+       header (route-13). Setup is repaired at global route with a 0.1 ns
+       margin and again in the ECO, and at the top once more in the
+       closing ECO, with a 0.10 ns margin on the finishing ECO's extracted
+       wires (26fa34e).
+     - release-11, with setup met in both modes at every corner at both
+       levels (partition +0.262 ns, top +0.148 ns at slow). On top-17 the
+       flow's extraction and sign-off read the same +0.168 ns
+       (signoff-top-18).
    * - C8
      - The top's floorplan read a partition LEF older than the final one,
        so sign-off's macros check fails and two TopMetal1 routes short the
        partitions' straps.
      - serious
-     - Fixed: the top's floorplan depends on a digest of the partition's
-       LEF and timing views, so a change of their content builds the top
-       again.
-     - signoff-top-5 and release-3: the macros check passes, and routing and
-       LVS find no short at the partitions
+     - Fixed in commit 4381f57. The top's floorplan depends on a digest of
+       the partition's LEF and timing views (``link_views.sha256`` in
+       ``flow/flow.mk``), so a change of their content builds the top
+       again, while a partition run that gives the same views leaves the
+       top as it is.
+     - signoff-top-5, release-3 and release-11, where the macros check
+       passes and routing and LVS find no short at the partitions
    * - C9
      - Clock balancing inserts delay cells after scan stitching. This left
        lockup latch scan_lockup_40_3 no longer opened by the low phase of
        the clock of the flop before it, which the shift simulation, having
        no delays, cannot show.
      - serious
-     - None yet. The lockups are to be checked against the built tree, and
-       the chains simulated in shift with routed delays at both corners.
-     - the chain trace of ``make scan-sim`` finds the fault (checks-2);
-       no shift simulation with routed delays exists yet
+     - Fixed in commit 77c5e19. The top's clock tree stage moves each
+       lockup latch beside the register that launches into it, so that the
+       tree builder puts both on one leaf, and checks each latch against
+       the built tree after balancing. A latch left on another leaf joins
+       the register's leaf, and the stage fails if that leaf is full. The
+       scan wire from each latch to the next register gets a buffer every
+       600 um. ``make scan-sim`` shifts every chain of both levels at zero
+       delay and again with the routed layouts' delays at the fast and the
+       slow corner, written from each layout's own extraction of that
+       corner (``scripts/scan_sdf.tcl`` and ``scripts/scan_sdf.py``;
+       77c5e19, f645760). Icarus, which runs these simulations, ignores
+       setup, hold and width checks and the constraints' derates, so they
+       show a fault only where the delays let a wrong bit through.
+     - the chain trace and the shift simulations with routed delays of
+       ``make scan-sim``, which pass on release-11 (at the top first on
+       checks-5). On top-11 the delay simulations caught the ``u_config``
+       hold miss on chain 38 (checks-9).
+   * - D1
+     - On the top's worst setup path (``core_clk``, slow corner, +0.148 ns)
+       a select net passes a chain of nine fanout buffers (``place7198``,
+       an ``sg13g2_buf_2``, then ``place7197`` to ``place7190``, each an
+       ``sg13g2_buf_1``), with a fanout of 6 to 8 at each, which take
+       3.88 ns of the path (3.41 ns in the eight ``buf_1``). Placement's
+       fanout repair builds such linear chains of the smallest buffer. The
+       core reset is distributed the same way, with a ``buf_1`` stage
+       driving 210.7 fF at 1.33 ns of slew and a ``mux2_1`` driving
+       173.8 fF at 1.10 ns.
+     - moderate
+     - None in release 1.1; no change is made in this release.
+     - release-11 (``make signoff`` at 630f9b7)
+   * - D2
+     - The core_clk port net, from the pin to the root multiplexer, has no
+       buffer. It carries 210 fF at 0.345 ns of slew at the slow corner,
+       and top-12's records put 0.124 ns of the taps' common offset on it
+       (trunk-probe-1).
+     - minor
+     - None in release 1.1; no change is made in this release.
+     - release-11 (``make signoff`` at 630f9b7)
+   * - D3
+     - The partition contains 626 ``sg13g2_dlygate4sd3_1`` hold cells, and
+       link input ``rx_data[1]`` passes six of them (4.4 ns at the slow
+       corner) on its way to its port register. The link inputs are timed
+       from the rx_clk pin with a minimum input delay of 0 ns (-0.4 ns in
+       the constraints, for the top's scan multiplexer on the clock),
+       while the port registers capture at the full rx_clk insertion, and
+       the hold repair makes up that insertion in delay cells.
+     - minor
+     - None in release 1.1; no change is made in this release.
+     - release-11 (``make signoff`` at 630f9b7)

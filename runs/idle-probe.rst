@@ -1,0 +1,114 @@
+Idle power probe (idle-probe-17)
+================================
+
+The idle ratio of top-17 with the partition of link-final-s15 is 17.94%
+(checks-15: 8.677 mW idle over 48.359 mW at full load, standard cells, slow
+corner). This probe splits the idle figure by clock gate, register group and
+clock-tree branch, to find what still clocks while the links send idles, no
+window is enabled and the display is blanked. It loads the same files as the
+idle-power check (both final netlists with their slow extraction, the
+functional constraints with propagated clocks, and the check's idle and
+full-load SAIF files) in STA sessions of its own, and sums each cell's power
+by group. The table gives the groups that matter for the idle figure, not
+every cell. Its totals equal the check's: 8.6770 mW idle and 48.359 mW at full
+load. Nothing was rebuilt, and every saving below is an estimate.
+
+Every clock gate is closed in the idle window: the 51 synthesised gates of
+each partition's ``rx_clk`` side, its 7 on the core side, the ten regional
+gates and 103 synthesised gates of the top and the four gates on ``pix_clk``
+all pass at most 0.12% of their clock's edges. The idle power is therefore
+the power of cells that no gate stops. Those cells clock alike in both
+windows, so a saving on them lowers the full load by the same amount, and
+15% needs a saving S of at least 1.67 mW, from (8.677 - S)/(48.359 - S).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Idle (mW)
+     - Full load (mW)
+   * - Partition ``rx_clk`` tree, branch to the 233 ungated registers (each partition)
+     - 0.467
+     - 0.467
+   * - Partition ``rx_clk`` tree, branch to the 51 gates' clock pins and the FIFO SRAMs (each)
+     - 0.294
+     - 0.294
+   * - Partition ``rx_clk`` dummy loads on always-on nets (each)
+     - 0.047
+     - 0.047
+   * - Partition ungated ``rx_clk`` registers, 233 (each)
+     - 0.437
+     - 0.554
+   * - Partition ``rx_clk`` gates and the trees below them (each)
+     - 0.038
+     - 2.990
+   * - Partition ``rx_clk`` registers behind the gates (each)
+     - 0.011
+     - 4.239
+   * - Partition core side, below the top's regional gate (each)
+     - 0.002
+     - 0.74
+   * - Top ``core_clk`` tree below the root multiplexer, always on
+     - 2.521
+     - 2.52
+   * - Top ungated ``core_clk`` registers, 192
+     - 0.578
+     - 0.58
+   * - Top ``pix_clk`` tree and registers
+     - 0.112
+     - 0.228
+
+About 62 of each partition's 233 ungated ``rx_clk`` registers must see every
+idle word: the port registers, the decoder's class flags, the delimiter
+state of ``u_frame``, the reset, crop, flush and configuration synchronisers
+and the wake flag. The other 171 (``u_frame.crc``, the event, valid and
+line-end pipelines of ``u_crop``, ``u_lane`` and ``u_pack``, the parser's
+flags and the link side's pointer synchronisers) change only within frames.
+
+The always-on buffers are mostly ``sg13g2_buf_16``: 268 in the four
+``rx_clk`` trees (2.54 mW) and 113 in the top's ``core_clk`` tree
+(1.99 mW), many of them at 7 to 40 fF of load. A ``buf_16`` draws about
+10 uW of internal power at 87.5 MHz whatever its load. The clock tree
+stage's downsizing of always-on buffers skips every leaf that also drives a
+dummy load, because it counts the dummy as a tree cell, and it goes no
+smaller than ``buf_4``. In each partition 28 ``rx_clk`` leaf buffers of
+size 16 drive 2 to 7 registers and a dummy.
+
+Resizing in the loaded session (cells swapped, extraction unchanged, slow
+corner only) gives these estimates:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Change
+     - Idle saving (mW)
+     - Ratio
+     - Effect seen at the slow corner
+   * - Partition ``rx_clk`` register leaves of size 16 to size 4, always-on dummies to the smallest size
+     - 0.60
+     - 16.9%
+     - arrival +0.04 ns, slack unchanged
+   * - The rest of each partition's always-on ``rx_clk`` tree, buffers to the smallest size within 0.20 ns of slew
+     - 0.78 more
+     - 15.5%
+     - gated registers' spread 0.70 ns (0.5 ns bar), hold -0.097 ns before repair
+   * - The top's always-on leaf buffers of the S and C regions within 0.20 ns of slew, and its dummies
+     - 0.37 more
+     - 14.87%
+     - region spreads at most 0.45 ns, taps unchanged
+   * - A regional gate on each partition's link side, opened for frames, with the 62 registers that see idle words on an ungated branch
+     - 2.6 to 3.0
+     - about 12%
+     - not laid out; from the per-cell figures
+
+Resizing alone reaches 15% only before the partition's trees are balanced
+again and its hold repaired, which take part of the saving back. The
+regional gate on the link side has the margin, and leaves the full load
+nearly unchanged, because the gate is open while frames arrive. Smaller
+steps are the CRC register of ``u_frame`` written as an enabled register
+(0.23 mW), the top's trunk buffers at size 8 (0.12 mW, taps +0.05 ns) and
+the top's ungated configuration and queue registers (0.15 to 0.4 mW).
+
+Not checked in this probe: hold at the fast corner, clock-pin slew at the
+typical corner, the taps against their plan, and every figure after a
+rebuild. The SRAMs are left out, as in the check.
