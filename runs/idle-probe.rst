@@ -112,3 +112,34 @@ the top's ungated configuration and queue registers (0.15 to 0.4 mW).
 Not checked in this probe: hold at the fast corner, clock-pin slew at the
 typical corner, the taps against their plan, and every figure after a
 rebuild. The SRAMs are left out, as in the check.
+
+Attempt 1: always-on leaves with dummy loads (link-idle-1)
+----------------------------------------------------------
+
+The clock tree stage's downsizing of always-on leaf buffers
+(``flow/common/clock_slew.tcl``) was changed on a branch so that a dummy
+load no longer makes a leaf look like an inner node, the dummy loads of the
+leaves that it resizes are removed, and ``sg13g2_buf_2`` joins the sizes it
+may choose. The partition was rebuilt from release-11's placement at 6
+threads. The stage then found 75 always-on buffers where it had found 43,
+resized 73 of them to ``sg13g2_buf_2`` and one to ``sg13g2_buf_4``, and
+removed 32 dummy loads; balancing added 263 delay cells (259 on
+release-11).
+
+The partition missed setup. After its ECO, ``core_clk`` read -0.217 ns at
+the slow corner (release-11: +0.262 ns) on the path from
+``u_core_flush.state[1]`` to ``u_core_read.out_index[11]``, the partition's
+worst path in every run. The stage's legalisation had moved that path's
+logic by over 100 um (``_07638_`` from (887.5, 718.2) to (774.2, 858.1) um),
+so the routed path came out about 1 ns slower than on release-11, and the
+ECO's repair, which judged its new wires by estimate, left it short. Hold
+met (+0.052 ns and +0.081 ns at fast).
+
+The change also resized the partition's ``core_clk`` leaves, which lie below
+the top's regional gate and so switch only at full load: that lowers the
+full load and raises the ratio. Timed flat with top-17's top netlist and
+checks-15's activity (an estimate, since the top was not rebuilt and the
+activity comes from the earlier netlists), the standard-cell power is
+7.675 mW idle and 47.14 mW at full load, 16.28% against 17.94%. The change
+is not kept. A next attempt limits it to the clocks that run in the idle
+window, here ``rx_clk``, and must hold the partition's setup.

@@ -31,6 +31,11 @@ view (25 of 25 read-backs pass; the timing read back lies within 3.1 ps of sign-
 and clock pins are in `runs/release-1.1.rst`, and the history of runs and
 fixes that led here is in `runs/history.rst`.
 
+Main after release 1.1 adds records only. Work on the idle power has
+begun: `runs/idle-probe.rst` gives where the idle power goes on top-17
+(every clock gate is closed in the idle window, and the always-on trees and
+ungated registers draw the rest) and the first attempts, none of them kept.
+
 ## Targets
 
 Margins are against the specification's bar. Figures are at the slow corner
