@@ -690,7 +690,11 @@ FIFO SRAMs' write clocks, and 0.437 mW in those registers. The link-side
 gate stops the second branch, most of the first, and 152 of the registers
 between frames. By that run's figures per cell, this saves about 0.8 mW per
 partition in the idle window and changes little at full load, where the gate
-is open (an estimate until a partition with the gate is measured).
+is open. The idle-power check on the first partition built with the gate
+(run link-idle-2, its routed netlist with top-17's top) reads 0.332 mW per
+``rx_clk`` domain in the idle window, 0.97 mW less than before, and an
+idle ratio of 10.14%; the top's part of that figure is an estimate, because
+the top was not rebuilt.
 
 
 Resets

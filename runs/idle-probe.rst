@@ -143,3 +143,69 @@ activity comes from the earlier netlists), the standard-cell power is
 7.675 mW idle and 47.14 mW at full load, 16.28% against 17.94%. The change
 is not kept. A next attempt limits it to the clocks that run in the idle
 window, here ``rx_clk``, and must hold the partition's setup.
+
+Attempt 2: a regional gate on each partition's link side (link-idle-2)
+----------------------------------------------------------------------
+
+The partition gains a regional clock gate on its link side
+(``u_pipeline_gate``, the top's enable register beside an
+``sg13g2_slgcp_1``, with a hold of 16 edges), in front of the frame
+checker, parser, crop, lanes, pack stage, the FIFO SRAMs' write clock and
+the configuration packet words. The port registers, the word decoder, the
+reset, crop, flush and configuration synchronisers, the pack stage's pointer
+synchronisers and ``wake_rx`` stay on the ungated clock (82 registers, 37
+more behind two gates there). An SOF in the port registers opens the gate
+for the second edge after it, the first at which the frame checker needs a
+clock, and every data word, the pack stage's own work, a flush and the crop
+acknowledge keep it open; the Link-side gate section of the specification
+gives the terms and edges. The clock tree stage carries the change of
+attempt 1 and sizes the tree below the gate like the always-on tree.
+
+At RTL every partition and top testbench run passes, as do the reset
+simulation and the long reset sweep (six start states, 1,262 resets each).
+A comparison of the gated and the ungated partition, edge by edge under
+every testbench run (a harness outside the repository), found no output
+difference. Coverage is 100% of lines and branches in the partition. The
+partition's mutant draw falls to 25 of 30, against the bar of 85%, because
+the new survivors hold the gate open and so change no output; that stands
+in ``signoff/pending``.
+
+The partition was built from synthesis at 6 threads (13,931 cells, 60
+clock gates). Its detailed route took 3,777 s (931 s on release-11) and
+ended with 7 shorts near the upper FIFO SRAM's south-east corner, about
+(776, 753) um, among the core side's fanout buffers; its ECO started at
+setup +1.382 ns and hold +0.062 ns and was still routing its antenna round
+at 7 violations when this record was written. The project's idle-power
+check was run on the routed netlist before the ECO with top-17's top (the
+top is not rebuilt, so the figure is an estimate for the top's part):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.1 (release-11)
+     - Attempt 2 with top-17's top
+   * - Idle, standard cells
+     - 8.674 mW
+     - 4.793 mW
+   * - Full load, standard cells
+     - 48.354 mW
+     - 47.255 mW
+   * - Idle ratio
+     - 17.94%
+     - 10.14%
+   * - Each ``rx_clk_N`` domain, idle
+     - 1.304 mW
+     - 0.332 mW
+   * - Clock trees, idle
+     - 6.124 mW
+     - 3.356 mW
+   * - Registers, idle
+     - 2.384 mW
+     - 1.270 mW
+
+The gate meets the 15% target with margin on this estimate, and the full
+load falls by 1.1 mW. Still to do: close the partition's route and ECO, and
+find why its detailed route runs four times longer; rebuild the top on the
+new partition; the gate-enable timing, crossings, equivalence and clock
+checks on the layouts; the partition's mutant draw.

@@ -27,14 +27,25 @@ empty HOME and an empty build folder (18:36 to 20:56 UTC, 2 h 19 min on 2026-12-
 levels are SIGNOFF PASS with the release bars (partition 30
 passed, top 31 passed), every project check in `make signoff`'s
 list passes on the same files, and `make handoff` wrote and read back every
-view (25 of 25 read-backs pass; the timing read back lies within 3.1 ps of sign-off). `signoff/pending` is empty. The run's worst paths, taps
+view (25 of 25 read-backs pass; the timing read back lies within 3.1 ps of sign-off). `signoff/pending` was empty at the release. The run's worst paths, taps
 and clock pins are in `runs/release-1.1.rst`, and the history of runs and
 fixes that led here is in `runs/history.rst`.
 
-Main after release 1.1 adds records only. Work on the idle power has
-begun: `runs/idle-probe.rst` gives where the idle power goes on top-17
-(every clock gate is closed in the idle window, and the always-on trees and
-ungated registers draw the rest) and the first attempts, none of them kept.
+**Main after release 1.1** is not signed off. It works toward an idle
+ratio of 15% (`runs/idle-probe.rst`). Every clock gate is closed in the
+idle window on top-17, so the always-on trees and ungated registers draw
+the idle power. Main's partition now has a regional clock gate on its link
+side (`u_pipeline_gate`, the Link-side gate section of
+`doc/specification.rst`, review row I1), and the clock tree stage downsizes
+the always-on leaf buffers that also drive a dummy load. Every testbench
+run and the long reset sweep pass on main's RTL. The partition built from
+it (link-idle-2) reads an idle ratio of 10.14% with top-17's top (4.793 mW
+over 47.255 mW, an estimate, since the top is not rebuilt), but its route
+is not closed (its detailed route took four times release-11's and left 7
+shorts, and its ECO had not ended) and the top is not rebuilt on it. The
+partition's mutant draw is 25 of 30 against 85%, which stands in
+`signoff/pending`. The targets table and everything below give release
+1.1.
 
 ## Targets
 
@@ -53,7 +64,7 @@ unless the row gives another.
 | Setup uncertainty, hold uncertainty, derates | 3% of each period, 50 ps, 5% | in every SDC; sign-off's sdc check passes at both levels | met |
 | Link input delay | 8.5 ns from the `rx_clk` pin | constrained against the pin | met |
 | Pixel output delay | 16 ns to the `pix_clk` pin | constrained against the pin | met |
-| Clock-pin slew | 150 ps at typical | partition 66 ps, top 101 ps (sign-off); the project's check passes at every corner and mode on every register, latch, SRAM, gate and partition clock pin | 49 ps |
+| Clock-pin slew | 150 ps at typical | partition 66 ps, top 101 ps (sign-off); the project's check holds every register, latch, SRAM, gate and partition clock pin to it at typical in both modes (partition 87 ps, top 101 ps) | 49 ps |
 | `core_clk` insertion | 5.1 ns at every sink | partition 1.078 to 1.361 ns from its pin; top 3.687 to 4.315 ns | 0.785 ns |
 | `core_clk` skew | 0.6 ns in a partition or region, 0.8 ns across | partition 0.283 ns; regions 0.123 to 0.437 ns; block 0.628 ns | 0.163 ns |
 | `rx_clk` insertion and skew | 4.6 ns, 0.5 ns | partition 1.468 to 1.837 ns, skew 0.369 ns; from the top's pin 1.734 to 2.126 ns, skew 0.369 ns on each link | 0.131 ns (skew) |
@@ -98,7 +109,7 @@ Closed in release 1.1, on the files of release-11:
   release run's databases, and `doc/integration.rst` gives release 1.1's
   pins, clocks, budgets and chains.
 
-Open: nothing against a target; `signoff/pending` is empty. One project
+Open at release 1.1: nothing against a target; `signoff/pending` was empty. One project
 check outside `make signoff`'s list misses: `make top-check` fails 8 of its
 items on release-11's placement (and on top-15's), because the rows that the
 floorplan leaves above each partition's `core_clk` pin for the trunk's leg
@@ -159,10 +170,14 @@ origins among them. These weaknesses are known and not mended:
 - The clock tree stage finds the floorplan's row blockages by position
   (above the partitions, below bank row A) and fails unless it finds
   four.
-- The always-on clock buffers that drive a dummy load are not downsized
-  (the downsizing step counts the dummy as a tree cell): in each partition
-  28 `rx_clk` leaf buffers of size 16 stay, at 2 to 7 registers each
-  (probe of top-17 and link-final-s15, `runs/idle-probe.rst`).
+- In release 1.1 the always-on clock buffers that drive a dummy load are
+  not downsized (the downsizing step counts the dummy as a tree cell): in
+  each partition 28 `rx_clk` leaf buffers of size 16 stay, at 2 to 7
+  registers each (probe of top-17 and link-final-s15,
+  `runs/idle-probe.rst`). Main's tree stage downsizes them; on release-11's
+  placement that alone cost the partition 0.479 ns of setup after its ECO
+  (link-idle-1), because the stage's legalisation moves logic by over
+  100 um when the tree changes.
 - The top's detailed route does not repeat at a pinned thread count.
   Release-9 and release-11 had equal inputs and equal logs up to the first
   detailed-route iteration, which left 8,278 and 8,285 markers, so the two
