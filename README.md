@@ -225,7 +225,7 @@ fail.
 
 ### Surviving mutants
 
-The mutant bars are met at both levels. With the extra benches the top
+At release 1.1 the mutant bars are met at both levels; on main the partition's draw is 25 of 30 (two rows below). With the extra benches the top
 catches 28 of 30 and 16 of 20 in control logic, and the partition 27 of 30
 and 20 of 20 (`signoff run ... --only mutants` on the sign-off
 configurations). Each survivor was either answered with a bench run that
