@@ -173,9 +173,12 @@ in ``signoff/pending``.
 The partition was built from synthesis at 6 threads (13,931 cells, 60
 clock gates). Its detailed route took 3,777 s (931 s on release-11) and
 ended with 7 shorts near the upper FIFO SRAM's south-east corner, about
-(776, 753) um, among the core side's fanout buffers; its ECO started at
-setup +1.382 ns and hold +0.062 ns and was still routing its antenna round
-at 7 violations when this record was written. The project's idle-power
+(776, 753) um, among the core side's fanout buffers. Its ECO took 1 h 48 min
+(release-11's: 13 min) through four antenna rounds and two clean-up rounds,
+and left 2 shorts at the same place (net ``_03600_`` against ``_04525_`` on
+Metal2 and against ``VSS`` on Metal3), with setup +1.322 ns at slow and hold
++0.069 ns at fast by the flow's figures; the partition is therefore not
+signed off. The project's idle-power
 check was run on the routed netlist before the ECO with top-17's top (the
 top is not rebuilt, so the figure is an estimate for the top's part):
 
@@ -205,7 +208,7 @@ top is not rebuilt, so the figure is an estimate for the top's part):
      - 1.270 mW
 
 The gate meets the 15% target with margin on this estimate, and the full
-load falls by 1.1 mW. Still to do: close the partition's route and ECO, and
-find why its detailed route runs four times longer; rebuild the top on the
+load falls by 1.1 mW. Still to do: find why the partition's detailed route
+runs four times longer and clear its last two shorts; rebuild the top on the
 new partition; the gate-enable timing, crossings, equivalence and clock
 checks on the layouts; the partition's mutant draw.

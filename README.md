@@ -41,8 +41,9 @@ the always-on leaf buffers that also drive a dummy load. Every testbench
 run and the long reset sweep pass on main's RTL. The partition built from
 it (link-idle-2) reads an idle ratio of 10.14% with top-17's top (4.793 mW
 over 47.255 mW, an estimate, since the top is not rebuilt), but its route
-is not closed (its detailed route took four times release-11's and left 7
-shorts, and its ECO had not ended) and the top is not rebuilt on it. The
+is not closed (its detailed route took four times release-11's, and its
+ECO left 2 shorts near the upper FIFO SRAM's south-east corner) and the top
+is not rebuilt on it. The
 partition's mutant draw is 25 of 30 against 85%, which stands in
 `signoff/pending`. The targets table and everything below give release
 1.1.
