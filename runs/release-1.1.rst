@@ -4,9 +4,9 @@ Release 1.1 (run release-11)
 Release 1.1 is built from commit 630f9b7. Run release-11 made every file and
 figure of it: ``make signoff THREADS=8 SIGNOFF_FLAGS=--release`` in a clean
 clone of that commit, with an empty HOME and no build folder, from
-18:36 to 20:56 UTC on 2026-12-27 (2 h 19 min). The clone stood beside the
-project's shared folder, so sign-off's lock check compared the locked limits,
-testbenches and test cases at both levels. The run was not moved forward.
+18:36 to 20:56 UTC on 2026-12-27 (2 h 19 min). The clone stood where
+sign-off's lock check finds the locked files, so it compared the locked
+limits, testbenches and test cases at both levels. The run was not moved forward.
 The commits after 630f9b7 up to the one whose message begins "Release 1.1"
 add records, documents and ``scripts/path_excerpts.tcl``, which writes the
 path tables below from the run's reports and is read by no build, sign-off
@@ -164,8 +164,8 @@ those that it printed) are compared with release-11 here.
 
 The partitions are the same: release-9 and release-11 wrote equal final
 netlists, DEF, LEF and timing views (equal checksums). The sign-off counts
-differ by the lock check alone, which release-9's clone could not run
-because no shared folder stood beside it.
+differ by the lock check alone, which release-9's clone could not run,
+because it stood where the lock check finds no locked files.
 
 The tops differ, and the difference starts in the detailed route. Release-9
 and release-11 read equal inputs (the partition's views by checksum, the same
