@@ -141,8 +141,10 @@ full load and raises the ratio. Timed flat with top-17's top netlist and
 checks-15's activity (an estimate, since the top was not rebuilt and the
 activity comes from the earlier netlists), the standard-cell power is
 7.675 mW idle and 47.14 mW at full load, 16.28% against 17.94%. The change
-is not kept. A next attempt limits it to the clocks that run in the idle
-window, here ``rx_clk``, and must hold the partition's setup.
+was not kept on its own. Attempt 2 carries it with the link-side gate, where
+the partition's setup held (+1.322 ns); limiting it to the clocks that run
+in the idle window, here ``rx_clk``, would also spare the full load's
+``core_clk`` leaves.
 
 Attempt 2: a regional gate on each partition's link side (link-idle-2)
 ----------------------------------------------------------------------
