@@ -3,12 +3,10 @@
   "files": [
     "rtl/common/mvr_clock_gate.v",
     "rtl/common/mvr_clock_mux.v",
-    "rtl/common/mvr_region_gate.v",
     "rtl/common/mvr_reset_sync.v",
     "rtl/common/mvr_sram_1p_2048x64.v",
     "rtl/common/mvr_sram_2p_256x32.v",
     "rtl/common/mvr_sync2.v",
-    "rtl/common/mvr_wake_hold.v",
     "rtl/link/mvr_link.v",
     "rtl/link/mvr_link_config.v",
     "rtl/link/mvr_link_core_config.v",
@@ -32,7 +30,9 @@
     "rtl/top/mvr_pixel_fifo.v",
     "rtl/top/mvr_raster.v",
     "rtl/top/mvr_reader.v",
+    "rtl/top/mvr_region_gate.v",
     "rtl/top/mvr_top.v",
+    "rtl/top/mvr_wake_hold.v",
     "rtl/top/mvr_writer_queue.v"
   ],
   "inc": [],

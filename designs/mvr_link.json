@@ -1,12 +1,9 @@
 {
   "top": "mvr_link",
   "files": [
-    "rtl/common/mvr_clock_gate.v",
-    "rtl/common/mvr_region_gate.v",
     "rtl/common/mvr_reset_sync.v",
     "rtl/common/mvr_sync2.v",
     "rtl/common/mvr_sram_2p_256x32.v",
-    "rtl/common/mvr_wake_hold.v",
     "rtl/link/mvr_link.v",
     "rtl/link/mvr_link_config.v",
     "rtl/link/mvr_link_core_config.v",

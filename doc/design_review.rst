@@ -12,9 +12,7 @@ to C9 come from a review of the constraints, clock scripts and closure stages
 of the first full pass to GDS (runs signoff-link-3 and signoff-top-2), read
 against the requirements and the run records. Their fix and test columns
 give the state at commit 630f9b7. Rows D1 to D3 come from a review of the
-signed-off layouts at commit 630f9b7, before release 1.1. Row I1 records a change
-of the partition's clock structure made after release 1.1 for the idle
-power, with the probe that gives its reason; it has not been reviewed.
+signed-off layouts at commit 630f9b7, before release 1.1.
 
 Partition bench runs are named by their plusargs (``test=NAME``) in the
 partition's design file, and top bench runs likewise in the top's. The
@@ -491,23 +489,3 @@ Runs named without ``test=`` are layout runs, recorded in ``runs/``.
      - minor
      - None in release 1.1; no change is made in this release.
      - release-11 (``make signoff`` at 630f9b7)
-   * - I1
-     - In the sustained workload's idle window every clock gate is closed,
-       yet each partition draws 1.30 mW on ``rx_clk`` in cells that never
-       stop: 0.467 mW in the tree branch to its 233 ungated registers,
-       0.294 mW in the branch ahead of its 51 synthesised gates and the
-       FIFO SRAMs' write clocks, and 0.437 mW in those registers
-       (idle-probe-17, on top-17 and link-final-s15). The idle ratio is
-       17.94% against 18%, with 15% as the next target.
-     - moderate
-     - A regional gate in each partition (``u_pipeline_gate``, the top's
-       enable register and a hold of 16 edges) stops ``rx_clk`` to the
-       frame pipeline between frames. It opens at the second edge after an
-       SOF reaches the port registers and stays open for every data word,
-       the pack stage's own work, a flush and the crop acknowledge. Port
-       registers, decoder, synchronisers, handshakes and ``wake_rx`` stay
-       on the ungated clock (Link-side gate section of the specification).
-     - every partition and top testbench run, the long reset sweep; the
-       idle-power check on link-idle-2's routed partition with top-17's top
-       reads 10.14% (an estimate, since the top is not rebuilt); the
-       partition's mutant draw is 25 of 30 (listed in ``signoff/pending``)

@@ -581,69 +581,8 @@ partition's size. ``pix_clk`` is built in the spine's east end (2.7 ns at
 most, skew 0.5 ns).
 
 With links sending idles and no window enabled, only the roots, the ungated
-trunks, each link's input, ordered-set detector and synchronisers, and the
-raster counters are clocked.
-
-Link-side gate
-~~~~~~~~~~~~~~
-
-Inside each partition a regional gate, ``u_pipeline_gate``, stops
-``rx_clk`` to the frame pipeline between FC frames. It is the top's gate
-with its enable register and 16-cycle hold, on the partition's own clock.
-Only the registers that must see every word, or follow the other domain,
-stay on the ungated clock.
-
-================ ======================================================================= ========
-Group            Registers                                                               Clock
-================ ======================================================================= ========
-input            port registers, ordered-set flags and data word of the decoder          ungated
-synchronisers    link reset, ``crop_req``, flush request, taken toggle, and the core     ungated
-                 side's read and frame pointers
-handshakes       reset flag and acknowledge, the packet buffer's held flag and ready     ungated
-                 toggle, ``wake_rx``, the gate's enable register and hold
-frame pipeline   frame checker and CRC, parser and settings, ``crop_ack``, crop, lanes,  gated
-                 pack with the FIFO and frame queue pointers, the FIFO SRAMs' write
-                 clock, the packet buffer's words
-================ ======================================================================= ========
-
-In the partition's synthesis 82 registers, and two synthesised gates with 37
-registers, stay on the ungated clock. Behind the link-side gate are 152
-registers and 50 synthesised gates with 3,759 registers.
-
-The port registers take an SOF at edge 1 and the decoder flags it at edge 2,
-so the frame checker first needs its clock at edge 3. The enable register
-takes the SOF class from the port registers at edge 2, and the gate passes
-edge 3. For a frame that the checker closes at edge C, the last data word
-is in the decoder from edge C - 2, the last events reach the frame queue's
-Gray pointer at edge C + 8, and the hold keeps the gate open up to edge
-C + 16.
-
-======================== ===============================================================
-Wake term                Covers
-======================== ===============================================================
-SOF in the port          the frame checker's first edge
-registers
-data word in the         the frame, and through the hold its drain through parse, crop,
-decoder                  lanes and pack
-pack stage busy          a row tail, queued words, the fill after the source's last line
-                         and the end of a window frame, which need no input
-``flushing``             the link reset and every flush, whose clear is synchronous
-``crop_ack`` high        its fall when ``crop_req`` is seen low between frames
-======================== ===============================================================
-
-The enable register resets to open and the hold to 16 cycles, so the
-pipeline is clocked through the link reset and its flush. Unlike the top's
-gates, two terms come from registers behind the gate. Each holds while the
-gate is closed and keeps it open while it is set. The pointer synchronisers
-stay on the ungated clock, so the pack stage never sees a stale core
-pointer, and ``wake_rx`` falls as soon as the core side has read the FIFO.
-A flush that the core side starts while the gate is closed clears the pack
-stage one edge later than an ungated clock would, at the second edge of the
-synchronised request. The core side ignores the link pointers from its
-request until the flush ends, so nothing that it reads changes. The enable
-register is an ordinary sink of the partition's tree and the gate stands at
-its root, so the enable path loses the tree's insertion, about 2 ns of the
-18.82 ns period.
+trunks, each link's input and ordered-set detector, and the raster counters
+are clocked.
 
 Clock power
 ~~~~~~~~~~~
@@ -672,29 +611,13 @@ levels.
   0.02 pJ and 3.7 fF, and a leaf drives about 30 fF. The upper levels keep
   the builder's size, because with them resized as well a trial on the
   partition needed 514 balancing cells and left 0.55 ns of ``rx_clk`` skew
-  at the tree stage. Buffers behind a synthesised gate keep the builder's
-  size too. The tree below each partition's link-side gate is sized like the
-  always-on tree, because it runs through every frame.
+  at the tree stage. Buffers behind a gate keep the builder's size too.
 
 In the partition of runs link-route-18 and link-final-s15 (the same
 figures) the first step replaced 7 runs of 21 buffers on ``rx_clk`` by 11 delay cells and 2 runs of 8 buffers on
 ``core_clk`` by 4, and the second gave 42 leaf buffers size 4. The balancing
 that follows then added 259 delay cells, nearly all behind the clock gates
 (12 in release-3).
-
-In the idle window of run top-17 with link-final-s15 every clock gate was
-closed, and each partition drew 1.30 mW on ``rx_clk`` in cells that never
-stop: 0.467 mW in the branch of its tree that fed the 233 ungated
-registers, 0.294 mW in the branch ahead of its 51 synthesised gates and the
-FIFO SRAMs' write clocks, and 0.437 mW in those registers. The link-side
-gate stops the second branch, most of the first, and 152 of the registers
-between frames. By that run's figures per cell, this saves about 0.8 mW per
-partition in the idle window and changes little at full load, where the gate
-is open. The idle-power check on the first partition built with the gate
-(run link-idle-2, its routed netlist with top-17's top) reads 0.332 mW per
-``rx_clk`` domain in the idle window, 0.97 mW less than before, and an
-idle ratio of 10.14%; the top's part of that figure is an estimate, because
-the top was not rebuilt.
 
 
 Resets

@@ -280,36 +280,14 @@ proc always_on_buffers {net} {
     return $found
 }
 
-# A leaf net: every load is a register, latch, macro, clock gate or dummy load, none a buffer, inverter or
-# delay cell that drives anything
+# A leaf net: every load is a register, latch, macro or clock gate, none a buffer, inverter or delay cell
 proc drives_sinks_only {net} {
     foreach iterm [$net getITerms] {
         if {![$iterm isInputSignal] || [$iterm isOutputSignal]} {
             continue
         }
-        set inst [$iterm getInst]
-        set name [[$inst getMaster] getName]
-        if {([string match sg13g2_buf_* $name] || [string match sg13g2_inv_* $name] || [string match sg13g2_dlygate* $name])
-            && ![is_dummy_load $inst]} {
-            return 0
-        }
-    }
-    return 1
-}
-
-# A dummy load: a buffer or inverter that the tree builder hangs on a leaf net to even out loads, whose
-# output drives nothing
-proc is_dummy_load {inst} {
-    set name [[$inst getMaster] getName]
-    if {![string match sg13g2_buf_* $name] && ![string match sg13g2_inv_* $name]} {
-        return 0
-    }
-    set output [net_driver_output $inst]
-    if {$output eq "NULL"} {
-        return 1
-    }
-    foreach iterm [$output getITerms] {
-        if {[$iterm isInputSignal] && ![$iterm isOutputSignal]} {
+        set name [[[$iterm getInst] getMaster] getName]
+        if {[string match sg13g2_buf_* $name] || [string match sg13g2_inv_* $name] || [string match sg13g2_dlygate* $name]} {
             return 0
         }
     }
@@ -346,7 +324,7 @@ proc load_slews_within {net pin_limit tree_limit} {
 # four clock gates 570 um apart, estimated within 120 ps and extracted at 152 to 155 ps at typical.
 proc downsize_always_on {roots pin_limit tree_limit {max_span 0}} {
     set db [ord::get_db]
-    set sizes {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+    set sizes {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
     set candidates {}
     foreach root $roots {
         foreach inst [always_on_buffers $root] {
@@ -358,27 +336,6 @@ proc downsize_always_on {roots pin_limit tree_limit {max_span 0}} {
         }
     }
     set candidates [lsort -unique $candidates]
-
-    # Remove the dummy loads of these leaves. They switch with every edge of the clock and only even out
-    # the builder's loads, and the balancing that follows takes up the delays.
-    set dummies {}
-    foreach inst $candidates {
-        foreach iterm [[net_driver_output $inst] getITerms] {
-            set load [$iterm getInst]
-            if {[$iterm isInputSignal] && ![$iterm isOutputSignal] && [is_dummy_load $load]} {
-                lappend dummies $load
-            }
-        }
-    }
-    set dummies [lsort -unique $dummies]
-    foreach load $dummies {
-        set output [net_driver_output $load]
-        odb::dbInst_destroy $load
-        if {$output ne "NULL" && [llength [$output getITerms]] == 0 && [llength [$output getBTerms]] == 0} {
-            odb::dbNet_destroy $output
-        }
-    }
-    puts "FLOW always-on clock buffers: [llength $dummies] dummy loads removed"
     estimate_parasitics -placement
     sta::worst_slack_cmd max
     set changed [dict create]

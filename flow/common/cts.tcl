@@ -88,13 +88,6 @@ if {![file exists $block_dir/cts.tcl]} {
             lappend roots [$port getNet]
         }
     }
-    # The partition's link-side gate is open through every frame, so the tree below it is sized like the
-    # always-on tree above it, as that tree was before the gate, to keep the full-load power
-    foreach inst [[ord::get_db_block] getInsts] {
-        if {[string match *.u_gate.u_gate [$inst getName]] && [string match sg13g2_slgcp_* [[$inst getMaster] getName]]} {
-            lappend roots [driven_net $inst]
-        }
-    }
     # Targets inside the 150 ps clock-pin limit at typical and the tree's 0.23 ns at slow (clock_slew.tcl)
     downsize_always_on $roots 0.120 0.200
     detailed_placement

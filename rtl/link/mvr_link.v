@@ -29,9 +29,9 @@ module mvr_link #(
     input  wire [1:0]  crop_span,
     output reg         wake_rx,
     input  wire        scan_mode,
-    input  wire        scan_en,
     /* verilator lint_off UNUSEDSIGNAL */
     // The scan inputs are wired only when the chains are stitched after synthesis.
+    input  wire        scan_en,
     input  wire [7:0]  scan_in,
     /* verilator lint_on UNUSEDSIGNAL */
     output wire [7:0]  scan_out
@@ -85,7 +85,6 @@ module mvr_link #(
     wire        end_frame;
     wire        end_last;
     wire        other;
-    wire        start_next;
 
     mvr_link_decode u_decode (
         .clk(rx_clk),
@@ -98,43 +97,7 @@ module mvr_link #(
         .start_initial(start_initial),
         .end_frame(end_frame),
         .end_last(end_last),
-        .other(other),
-        .start_next(start_next)
-    );
-
-    // gate the link clock of the frame pipeline
-    // An SOF in the port registers opens the gate for the second edge after
-    // it, the first at which the frame checker needs a clock, and every data
-    // word in the decoder keeps it open. The hold then runs 16 edges, and a
-    // frame's last events reach the FIFO pointers 10 edges after its last data
-    // word. The pack stage's own work and the crop acknowledge come from
-    // registers behind the gate, which hold while it is closed and keep it
-    // open while they are set. A flush that the core side starts while the
-    // gate is closed clears the pack stage one edge late, while the core side
-    // still ignores its pointers.
-    wire pipeline_clk;
-    wire pack_busy;
-    wire flushing;
-    wire pipeline_wake;
-    wire pipeline_hold;
-
-    assign pipeline_wake = start_next | word_valid | pack_busy | flushing | crop_ack;
-
-    mvr_wake_hold u_pipeline_hold (
-        .clk(rx_clk),
-        .rst_n(rx_reset_n),
-        .wake(pipeline_wake),
-        .hold_wake(pipeline_hold)
-    );
-
-    mvr_region_gate #(
-        .RESET_OPEN(1'b1)
-    ) u_pipeline_gate (
-        .clk(rx_clk),
-        .rst_n(rx_reset_n),
-        .wake(pipeline_hold),
-        .scan_en(scan_en),
-        .gated_clk(pipeline_clk)
+        .other(other)
     );
 
     // check frames
@@ -150,7 +113,7 @@ module mvr_link #(
     wire [9:0]  frame_length;
 
     mvr_link_frame u_frame (
-        .clk(pipeline_clk),
+        .clk(rx_clk),
         .rst_n(rx_reset_n),
         .word_data(word_data),
         .word_valid(word_valid),
@@ -203,7 +166,7 @@ module mvr_link #(
     mvr_link_parse #(
         .SPAN_LOG2(SPAN_LOG2)
     ) u_parse (
-        .clk(pipeline_clk),
+        .clk(rx_clk),
         .rst_n(rx_reset_n),
         .frame_word(frame_word),
         .frame_data(frame_data),
@@ -258,7 +221,7 @@ module mvr_link #(
     mvr_link_crop #(
         .BOX_WIDTH(BOX_WIDTH)
     ) u_crop (
-        .clk(pipeline_clk),
+        .clk(rx_clk),
         .rst_n(rx_reset_n),
         .setting_span(setting_span),
         .setting_y0(setting_y0),
@@ -289,7 +252,7 @@ module mvr_link #(
                 .BOX_WIDTH(BOX_WIDTH),
                 .SUM_WIDTH(SUM_WIDTH)
             ) u_lane (
-                .clk(pipeline_clk),
+                .clk(rx_clk),
                 .rst_n(rx_reset_n),
                 .length(setting_lane_lengths[6*lane +: 6]),
                 .valid(box_valid[lane]),
@@ -307,6 +270,7 @@ module mvr_link #(
     wire flush_reset_flag;
     wire flush_acknowledge;
     wire flush_clear;
+    wire flushing;
     wire core_running;
     wire core_go;
 
@@ -347,8 +311,7 @@ module mvr_link #(
     mvr_link_pack #(
         .SUM_WIDTH(SUM_WIDTH)
     ) u_pack (
-        .clk(pipeline_clk),
-        .sync_clk(rx_clk),
+        .clk(rx_clk),
         .rst_n(rx_reset_n),
         .flushing(flushing),
         .clear(flush_clear),
@@ -371,8 +334,7 @@ module mvr_link #(
         .start_positions(start_positions),
         .end_positions(end_positions),
         .end_goods(end_goods),
-        .unread(unread),
-        .busy(pack_busy)
+        .unread(unread)
     );
 
     // carry the words across in two SRAMs
@@ -381,7 +343,7 @@ module mvr_link #(
     wire [63:0] sram_read_data;
 
     mvr_sram_2p_256x32 u_fifo_low (
-        .write_clk(pipeline_clk),
+        .write_clk(rx_clk),
         .write_enable(sram_write),
         .write_addr(sram_write_address),
         .write_data(sram_write_data[31:0]),
@@ -392,7 +354,7 @@ module mvr_link #(
     );
 
     mvr_sram_2p_256x32 u_fifo_high (
-        .write_clk(pipeline_clk),
+        .write_clk(rx_clk),
         .write_enable(sram_write),
         .write_addr(sram_write_address),
         .write_data(sram_write_data[63:32]),
@@ -436,7 +398,6 @@ module mvr_link #(
 
     mvr_link_config u_config (
         .clk(rx_clk),
-        .word_clk(pipeline_clk),
         .flushing(flushing),
         .clear(flush_clear),
         .packet_write(packet_write),

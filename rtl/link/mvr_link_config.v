@@ -2,7 +2,6 @@
 
 module mvr_link_config (
     input  wire         clk,
-    input  wire         word_clk,
     input  wire         flushing,
     input  wire         clear,
     input  wire         packet_write,
@@ -22,7 +21,7 @@ module mvr_link_config (
     wire         taken_sync;
 
     // stage the words until the frame's CRC is known
-    always @(posedge word_clk) begin
+    always @(posedge clk) begin
         for (integer k = 0; k < 8; k = k + 1) begin
             if (packet_write & (packet_index == k[2:0])) begin
                 staged_words[32*k +: 32] <= packet_data;
@@ -59,7 +58,7 @@ module mvr_link_config (
         end
     end
 
-    always @(posedge word_clk) begin
+    always @(posedge clk) begin
         if (accept) begin
             held_words <= staged_words;
             held_count <= packet_count;

@@ -11,8 +11,7 @@ module mvr_link_decode (
     output reg         start_initial,
     output reg         end_frame,
     output reg         end_last,
-    output reg         other,
-    output wire        start_next
+    output reg         other
 );
 
     // classify the word
@@ -26,8 +25,6 @@ module mvr_link_decode (
     wire eof_last = ordered & end_lead & (port_data[15:0] == 16'h7575);
     wire known = plain | sof_initial | sof_normal | eof_normal | eof_last;
 
-    assign start_next = sof_initial | sof_normal;
-
     // register the class
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -39,7 +36,7 @@ module mvr_link_decode (
             other <= 1'b0;
         end else begin
             word_valid <= plain;
-            start_frame <= start_next;
+            start_frame <= sof_initial | sof_normal;
             start_initial <= sof_initial;
             end_frame <= eof_normal | eof_last;
             end_last <= eof_last;

@@ -4,7 +4,6 @@ module mvr_link_pack #(
     parameter SUM_WIDTH = 14
 ) (
     input  wire                   clk,
-    input  wire                   sync_clk,
     input  wire                   rst_n,
     input  wire                   flushing,
     input  wire                   clear,
@@ -27,8 +26,7 @@ module mvr_link_pack #(
     output reg  [35:0]            start_positions,
     output reg  [35:0]            end_positions,
     output reg  [3:0]             end_goods,
-    output wire                   unread,
-    output wire                   busy
+    output wire                   unread
 );
 
     localparam [1:0] IDLE = 2'd0;
@@ -187,14 +185,12 @@ module mvr_link_pack #(
 
     // bring the core pointers over
     // These synchronisers have no reset, so a link reset cannot make the FIFO
-    // or the frame queue look free while the core side still reads them. They
-    // run on the ungated link clock, so that the pointers they show are never
-    // stale, not even while the frame pipeline's clock is stopped.
+    // or the frame queue look free while the core side still reads them.
     genvar g;
     generate
         for (g = 0; g < 9; g = g + 1) begin : g_read_sync
             mvr_sync2 u_sync (
-                .clk(sync_clk),
+                .clk(clk),
                 .rst_n(1'b1),
                 .d(read_gray[g]),
                 .q(read_sync[g])
@@ -202,7 +198,7 @@ module mvr_link_pack #(
         end
         for (g = 0; g < 3; g = g + 1) begin : g_frame_sync
             mvr_sync2 u_sync (
-                .clk(sync_clk),
+                .clk(clk),
                 .rst_n(1'b1),
                 .d(frame_gray[g]),
                 .q(frame_sync[g])
@@ -211,12 +207,6 @@ module mvr_link_pack #(
     endgenerate
 
     assign unread = (write_gray != read_sync) | (start_gray != frame_sync);
-
-    // The window frame keeps its clock running while it has work that needs
-    // no input: a row tail, queued words, the fill after the source's last
-    // line, or its end once the last word is written. Every other change here
-    // follows an input event.
-    assign busy = (state == FILL) | (state == DONE) | tail_active | tail_first | (queue_count != 2'd0);
 
     // step the window frame
     always @(posedge clk or negedge rst_n) begin
