@@ -110,7 +110,7 @@ reason = "scan_mode is static and low in functional mode, the only mode that the
 [[coverage.exclude]]
 module = "mvr_link_core_read"
 text = ["if (read_pointer == head_start) begin"]
-reason = "the link side writes the FIFO only inside an open window frame, so each frame starts at the position where the one before it ended, or at 0 after a flush clears both pointers; the reader never has words to skip before a frame start"
+reason = "the link side writes the FIFO only inside an open window frame, so each frame starts at the position where the one before it ended, or at 0 after a flush clears both pointers, and the core side starts reading only after a complete flush, since it raises the request only once it has sampled the acknowledge low; the reader never has words to skip before a frame start"
 
 # Rows that end inside a word, at every position and at spans 1 and 2
 [[extra_bench]]

@@ -123,7 +123,7 @@ reason = "scan_mode is static and low in functional mode, the only mode that the
 [[coverage.exclude]]
 module = "mvr_link_core_read"
 text = ["if (read_pointer == head_start) begin"]
-reason = "the link side writes the FIFO only inside an open window frame, so each frame starts at the position where the one before it ended, or at 0 after a flush clears both pointers; the reader never has words to skip before a frame start"
+reason = "the link side writes the FIFO only inside an open window frame, so each frame starts at the position where the one before it ended, or at 0 after a flush clears both pointers, and the core side starts reading only after a complete flush, since it raises the request only once it has sampled the acknowledge low; the reader never has words to skip before a frame start"
 
 [[coverage.exclude]]
 module = "mvr_config_decoder"
@@ -132,8 +132,8 @@ reason = "the state register holds one of its three codes, so the fourth code th
 
 [[coverage.exclude]]
 module = "mvr_pixel_fifo"
-text = ["default: read_state <= REQUEST;"]
-reason = "the read state register holds one of its three codes, so the fourth code that this default serves never occurs"
+text = ["default: read_state <= WAIT;"]
+reason = "the read state register holds one of its four codes, so the other four codes that this default serves never occur"
 
 # Directed runs: crop after a core reset, containers cut in mid-window, frame start bar
 [[extra_bench]]

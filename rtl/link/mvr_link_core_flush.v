@@ -10,11 +10,12 @@ module mvr_link_core_flush (
     output wire go
 );
 
-    localparam [1:0] RUN = 2'b00;
-    localparam [1:0] REQUEST = 2'b01;
-    localparam [1:0] DROP = 2'b10;
+    localparam [2:0] RUN = 3'b000;
+    localparam [2:0] REQUEST = 3'b001;
+    localparam [2:0] DROP = 3'b010;
+    localparam [2:0] WAIT = 3'b100;
 
-    reg  [1:0] state;
+    reg  [2:0] state;
     wire       reset_flag_sync;
     wire       acknowledge_sync;
 
@@ -25,19 +26,30 @@ module mvr_link_core_flush (
         .q(reset_flag_sync)
     );
 
-    mvr_sync2 u_acknowledge_sync (
+    // The acknowledge powers up at random and stands still while the link
+    // clock is stopped or its reset is held, so this synchroniser resets to
+    // high and only a sampled low lets the request rise.
+    mvr_sync2 #(
+        .RESET_VALUE(1'b1)
+    ) u_acknowledge_sync (
         .clk(clk),
         .rst_n(rst_n),
         .d(acknowledge),
         .q(acknowledge_sync)
     );
 
-    // request from reset, and again when the link side reports its own reset
+    // request once the acknowledge is seen low after reset, and again when
+    // the link side reports its own reset
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            state <= REQUEST;
+            state <= WAIT;
         end else begin
             case (state)
+                WAIT: begin
+                    if (!acknowledge_sync) begin
+                        state <= REQUEST;
+                    end
+                end
                 RUN: begin
                     if (reset_flag_sync) begin
                         state <= REQUEST;

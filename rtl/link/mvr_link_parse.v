@@ -62,6 +62,7 @@ module mvr_link_parse #(
     reg [11:0] window_last;
     reg [12:0] column_start;
     reg        derive_late;
+    reg        initial_last;
 
     // hold the fields of the current SOFi3 frame
     reg        current_initial;
@@ -97,7 +98,7 @@ module mvr_link_parse #(
 
     // judge the frame that ends
     wire [9:0]  initial_total = 10'd29 + {5'd0, ancillary_words};
-    wire        initial_good = current_initial & frame_eof & ~frame_eof_last & frame_crc_ok & ancillary_ok & (frame_length == initial_total);
+    wire        initial_good = current_initial & frame_eof & frame_crc_ok & ancillary_ok & (frame_length == initial_total);
     wire        fits_payload = ~header_two | (header_width <= 11'd1056);
     wire        container_ok = frame_end & initial_good & width_ok & height_ok & header_lines_ok & fits_payload;
     wire        video_end = frame_end & current_video;
@@ -105,8 +106,8 @@ module mvr_link_parse #(
     wire        ends_last = video_end & frame_eof & frame_eof_last;
     wire        closes = ends_last & current_last;
     wire        early_last = ends_last & ~current_last;
-    wire        truncate = (frame_start & frame_initial & container_open) | early_last;
-    wire        open_after_end = container_open & frames_left & ~(video_end & current_last);
+    wire        truncate = (frame_start & frame_initial & container_open) | early_last | initial_last;
+    wire        open_after_end = container_open & frames_left & ~(video_end & current_last) & ~initial_last;
     wire        start_video = frame_start & ~frame_initial & open_after_end;
 
     // take new crop settings at container start
@@ -148,7 +149,7 @@ module mvr_link_parse #(
     wire [10:0] line_step = lines_two ? 11'd2 : 11'd1;
 
     // count video words
-    wire        video_now = frame_word & current_video & past_header & (remaining != 10'd0);
+    wire        video_now = frame_word & current_video & sequence_ok & past_header & (remaining != 10'd0);
     wire        line_done = (word_in_line == line_words_last);
 
     // hand the packet words to the buffer
@@ -220,7 +221,12 @@ module mvr_link_parse #(
             window_last <= 12'd0;
             column_start <= 13'd0;
             crop_ack <= 1'b0;
+            initial_last <= 1'b0;
         end else begin
+            // A SOFi3 frame that ends with EOFt starts its container, which
+            // is then truncated in the next cycle
+            initial_last <= container_ok & frame_eof_last;
+
             if (container_ok) begin
                 container_open <= 1'b1;
             end else if (closes | truncate) begin
