@@ -31,22 +31,15 @@ view (25 of 25 read-backs pass; the timing read back lies within 3.1 ps of sign-
 and clock pins are in `runs/release-1.1.rst`, and the history of runs and
 fixes that led here is in `runs/history.rst`.
 
-**Main after release 1.1** is not signed off. It works toward an idle
-ratio of 15% (`runs/idle-probe.rst`). Every clock gate is closed in the
-idle window on top-17, so the always-on trees and ungated registers draw
-the idle power. Main's partition now has a regional clock gate on its link
-side (`u_pipeline_gate`, the Link-side gate section of
-`doc/specification.rst`, review row I1), and the clock tree stage downsizes
-the always-on leaf buffers that also drive a dummy load. Every testbench
-run and the long reset sweep pass on main's RTL. The partition built from
-it (link-idle-2) reads an idle ratio of 10.14% with top-17's top (4.793 mW
-over 47.255 mW, an estimate, since the top is not rebuilt), but its route
-is not closed (its detailed route took four times release-11's, and its
-ECO left 2 shorts near the upper FIFO SRAM's south-east corner) and the top
-is not rebuilt on it. The
-partition's mutant draw is 25 of 30 against 85%, which stands in
-`signoff/pending`. The targets table and everything below give release
-1.1.
+**Main after release 1.1** is not signed off yet. It carries release
+1.1's RTL and flow with three repairs of the link partition (a flush that a
+link clock starting after the core's reset never completed, a video frame
+after a SEQ_CNT gap packed into the missing frame's window lines, and a
+container whose SOFi3 frame ends with EOFt never starting) and the same
+flush repair in the top's pixel FIFO. The partition's link-side clock gate,
+a step toward an idle ratio of 15% whose route did not close, was taken off
+main and is kept on branch `link-gate` (`runs/idle-probe.rst`). The targets
+table and everything below give release 1.1.
 
 ## Targets
 
@@ -175,10 +168,10 @@ origins among them. These weaknesses are known and not mended:
   not downsized (the downsizing step counts the dummy as a tree cell): in
   each partition 28 `rx_clk` leaf buffers of size 16 stay, at 2 to 7
   registers each (probe of top-17 and link-final-s15,
-  `runs/idle-probe.rst`). Main's tree stage downsizes them; on release-11's
-  placement that alone cost the partition 0.479 ns of setup after its ECO
-  (link-idle-1), because the stage's legalisation moves logic by over
-  100 um when the tree changes.
+  `runs/idle-probe.rst`). Downsizing them on release-11's placement
+  alone cost the partition 0.479 ns of setup after its ECO (link-idle-1),
+  because the stage's legalisation moves logic by over 100 um when the
+  tree changes.
 - The top's detailed route does not repeat at a pinned thread count.
   Release-9 and release-11 had equal inputs and equal logs up to the first
   detailed-route iteration, which left 8,278 and 8,285 markers, so the two
@@ -237,8 +230,6 @@ catches it or found unable to change any output under legal inputs:
 | partition | 0: `mvr_link_core_read.v:149`, the ACTIVE case match stuck at 1 for `end_good` | No effect at the ports. `end_good` is read only with `end_known`, which rises in ACTIVE only, in the cycle that writes `end_good` correctly; the extra writes in IDLE and ABORT come while `end_known` is low and are overwritten. |
 | partition | 3: `mvr_link_parse.v:161`, `current_initial` never reset | No effect at the ports. Every use is qualified by `frame_word` or `frame_end`, which cannot rise after a link reset before a frame start, and the frame start loads `current_initial` a cycle earlier. |
 | partition | 8: `mvr_link_pack.v:150`, `mean_count[0]` stuck at 1 in one slot's compare | The mutation writes one slot beyond the means that arrive when their count is even. Applied by hand to each slot of a copy of the RTL, it is caught in slots 4, 5, 7 and 8 by the existing runs and in 2, 6, 9 and 10 only by `test=partial_rows`. Sign-off's mutant survives the extra run, so it lies in slot 0, 1 or 3. No legal crop reaches those: a write at the current slot is always overwritten by the next mean, and slot 3 needs a row that starts on an odd slot with two means a beat and ends at slot 3, which a source width that is a multiple of 8 rules out at span 2, while span 1 writes slot 4 or above and spans 4 and 8 give one mean a beat. |
-| partition (main after release 1.1) | 10: `mvr_wake_hold.v:18`, `remaining != 0` inverted in `u_pipeline_hold` | Power only: the hold never counts down, so the link-side gate stays open. Listed in `signoff/pending`, with mutant 15, because they take the draw to 25 of 30. |
-| partition (main after release 1.1) | 15: `mvr_region_gate.v:17`, `u_pipeline_gate.enable` stuck at 1 | Power only: the link-side gate never closes. |
 | top | 4: `u_link3` read pointer synchroniser bit 4 stuck at 0 | No effect at the top's ports. It changes only link 3's FIFO-full and unread flags: a false full needs more than 224 words in the FIFO, where the reset sweep saw at most 2 with four links at full rate, and a false empty only drops the wake flag while the core side is still clocked. The partition's own bench, which holds credits back, covers the same logic. |
 | top | 5: `u_link2` lane 1, bit 377 of `rotated` stuck at 0 | Caught by `test=crop_core_reset` (span 8 over 848 columns, so that lane 1 uses its entry 26 with sums above 8,191). |
 | top | 26: `g_link[1].u_hold`, the countdown condition inverted | Power only: the hold never counts down, so link 1's gate stays open. |
