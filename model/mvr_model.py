@@ -210,7 +210,8 @@ def container_pieces(source, seq_start=0, anc=(), anc_bytes=None, errors=(), gap
     ('code', k, w) code error flag on payload word w; ('sync', k, w, n) sync low
     on n words from payload word w; ('cut', k, w) the container stops at
     payload word w of frame k (the next SOFi3 truncates it); ('eoft', k) frame
-    k ends with EOFt; ('sof', k) frame k starts with an unknown ordered set;
+    k ends with EOFt; ('sof', k) frame k starts with an unknown ordered set,
+    or with the ordered set word of ('sof', k, word);
     ('sofdata', k) its SOF loses the K flag; ('seq', k) wrong SEQ_CNT;
     ('short', k) one payload word missing; ('eofalt', k) the other EOF
     running disparity form.
@@ -252,7 +253,7 @@ def container_pieces(source, seq_start=0, anc=(), anc_bytes=None, errors=(), gap
         if "short" in kinds:
             count -= 1
         if "sof" in kinds:
-            sof = ("w", UNKNOWN_ORDERED, ORDERED_CTRL)
+            sof = ("w", kinds["sof"][2] if len(kinds["sof"]) > 2 else UNKNOWN_ORDERED, ORDERED_CTRL)
         elif "sofdata" in kinds:
             sof = ("w", SOFN3, DATA_CTRL)
         else:
@@ -367,6 +368,7 @@ class _Container:
         self.pixels = bytearray(width * height)
         self.fill_end = None
         self.lines_seen = 0
+        self.sequence_wrong = set()
 
     @property
     def frames(self):
@@ -474,7 +476,10 @@ class Receiver:
             data = struct.pack(">%dI" % len(payload), *payload)[:size]
             container.pixels[offset:offset + len(data)] = data
         container.status[place] = good
-        if place <= container.frames:
+        # count no line of a frame whose SEQ_CNT is wrong, since its place is unknown
+        if seq is not None and seq != (container.seq + place) & 0xFFFF:
+            container.sequence_wrong.add(place)
+        elif place <= container.frames:
             received = min(len(payload), container.width * container.lines // 4)
             touched = min(container.lines, (4 * received + container.width - 1) // container.width)
             container.lines_seen = max(container.lines_seen, (place - 1) * container.lines + touched)
@@ -489,7 +494,7 @@ class Receiver:
                 self._end_window(container, False, cycle, "EOFt early")
 
     def _end_sofi(self, frame, eof, crc_ok, payload, seq, cycle):
-        if eof not in EOF_NORMAL or not crc_ok or len(payload) < HEADER_WORDS:
+        if eof is None or not crc_ok or len(payload) < HEADER_WORDS:
             return
         anc_bytes = payload[7]
         width = payload[16] & 0xFFFF
@@ -503,7 +508,8 @@ class Receiver:
             self._finish_fill(cycle)
         window = WindowFrame(len(self.windows), self.crop, frame["cycle"], cycle, width, height, lines)
         self.windows.append(window)
-        self.active = _Container(window, seq, width, height, lines)
+        container = _Container(window, seq, width, height, lines)
+        self.active = container
         anc = payload[HEADER_WORDS:]
         if anc:
             tag = anc[0] >> 16
@@ -519,6 +525,11 @@ class Receiver:
             window.first_frame = y0 // lines + 1
         last_line = y0 + WINDOW_HEIGHT * span - 1
         window.last_frame = last_line // lines + 1 if last_line < height else None
+
+        # truncate at once a container whose SOFi3 frame ends with EOFt
+        if eof in EOF_TERMINATE:
+            self.active = None
+            self._end_window(container, False, cycle, "EOFt on the SOFi3 frame")
 
     def _window_places(self, container, upto):
         window = container.window
@@ -580,7 +591,8 @@ class Receiver:
             safe_lines = max(0, min(WINDOW_HEIGHT, (line - y0) // span)) if line > y0 else 0
             window.safe = WORDS_PER_LINE * safe_lines
             # no window row can be sent before one of its lines has arrived
-            seen = min(container.lines_seen, first_bad * container.lines)
+            arrived = first_bad - 1 if first_bad in container.sequence_wrong else first_bad
+            seen = min(container.lines_seen, arrived * container.lines)
             rows = max(0, min(WINDOW_HEIGHT, (seen - y0 + span - 1) // span)) if seen > y0 else 0
             window.upper = WORDS_PER_LINE * rows
 
