@@ -786,6 +786,38 @@ def reset_edge():
     return case
 
 
+def sequence_gap():
+    case = Case("sequence_gap")
+    case.label("good container, which takes the settings x0=0, y0=0, S=1 sent again after the reset")
+    case.add(picture(1201, 160, 160, 1), seq_start=0x4100)
+    case.label("SOFn3 of frame 120 (the window's last line) replaced by BC B5 57 57, so frame 121 follows a gap")
+    case.add(picture(1202, 160, 160, 1), errors=[("sof", 120, 0xBCB55757)], seq_start=0x4200)
+    case.label("good container after the gap")
+    case.add(picture(1203, 160, 160, 1), seq_start=0x4300)
+    return case
+
+
+def initial_eoft():
+    case = Case("initial_eoft")
+    initial_words = 1 + m.FC_HEADER_WORDS + m.HEADER_WORDS + 3 + 2
+    plan = [
+        ("BC 95 75 75", [("eoft", 0)], (8, 4, 0)),
+        ("BC B5 75 75", [("eoft", 0), ("eofalt", 0)], (0, 20, 1)),
+    ]
+    case.label("good container, which takes the settings sent again after the reset")
+    case.add(picture(1300, 160, 160, 2), seq_start=0x4F00, end_gap=400)
+    for number, (text, errors, settings) in enumerate(plan):
+        case.label("SOFi3 frame with a packet ended by EOFt (%s), no video frames, crop request standing" % text)
+        case.pieces.append(crop_piece(*settings))
+        case.idle(200)
+        case.add(picture(1301 + number, 160, 120, 1), anc=m.packet(registers(40 + number, 2)), errors=errors,
+                 seq_start=0x5000 + 0x100 * number, cut=initial_words)
+        case.idle(400)
+        case.label("next container with the new settings")
+        case.add(picture(1311 + number, 160, 160, 2), seq_start=0x5800 + 0x100 * number, end_gap=400)
+    return case
+
+
 CASES = [
     workload,
     r2_sources,
@@ -799,6 +831,8 @@ CASES = [
     lambda: sweep("sweep_rx", [EVENT_RX_RESET]),
     lambda: sweep("sweep_core", [EVENT_CORE_RESET, EVENT_BOTH_RESET]),
     reset_edge,
+    sequence_gap,
+    initial_eoft,
 ]
 
 

@@ -112,9 +112,9 @@ module = "mvr_link_core_read"
 text = ["if (read_pointer == head_start) begin"]
 reason = "the link side writes the FIFO only inside an open window frame, so each frame starts at the position where the one before it ended, or at 0 after a flush clears both pointers, and the core side starts reading only after a complete flush, since it raises the request only once it has sampled the acknowledge low; the reader never has words to skip before a frame start"
 
-# Rows that end inside a word, at every position and at spans 1 and 2
+# Rows that end inside a word, at every position and at spans 1 and 2, a frame after a SEQ_CNT gap, and SOFi3 frames ended by EOFt
 [[extra_bench]]
 top = "mvr_link_tb"
 files = ["tb/link/mvr_link_tb.sv"]
 timescale = "1ns/1ps"
-plusargs = ["+test=partial_rows"]
+plusargs = ["+test=partial_rows", "+test=sequence_gap", "+test=initial_eoft"]

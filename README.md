@@ -203,6 +203,8 @@ and mutants:
 | Bench | Runs | What it checks |
 |---|---|---|
 | partition bench, extra run | `test=partial_rows` | rows that end inside a 64-bit word at every position 1 to 7, at spans 1 and 2, with even and odd x0 (cases written by `tb/link/gen_partial_rows.py`) |
+| | `test=sequence_gap` | a video frame whose SOFn3 is replaced by an ordered set outside the profile at the window's last line, so the next frame arrives with the wrong SEQ_CNT and its words must not fill the missing lines |
+| | `test=initial_eoft` | SOFi3 frames with a packet that end with EOFt, in both forms, and carry no video frames: the container starts, takes the standing crop request and forwards the packet, and its window frame ends bad in one beat |
 | top directed bench (`tb/top/mvr_top_directed_tb.sv`) | `test=crop_core_reset` | the crop that links take after a core reset (review row P3), and span 8 over 848 columns on link 2 |
 | | `test=truncate_in_window` | containers cut in mid-window at spans 1 and 2: the cut frame is never shown and the next one is shown whole |
 | | `test=frame_start_bar` | a frame that completes after output frame start is shown one frame later in windows at line 0 and at once lower down (review row P5) |
