@@ -132,8 +132,8 @@ reason = "the state register holds one of its three codes, so the fourth code th
 
 [[coverage.exclude]]
 module = "mvr_pixel_fifo"
-text = ["default: read_state <= WAIT;"]
-reason = "the read state register holds one of its four codes, so the other four codes that this default serves never occur"
+text = ["default: read_state <= REQUEST;"]
+reason = "the read state register holds one of its three codes, so the fourth code that this default serves never occurs"
 
 # Directed runs: crop after a core reset, containers cut in mid-window, frame start bar
 [[extra_bench]]

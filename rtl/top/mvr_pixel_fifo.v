@@ -17,10 +17,9 @@ module mvr_pixel_fifo (
     output wire        read_running
 );
 
-    localparam [2:0] RUN = 3'b000;
-    localparam [2:0] REQUEST = 3'b001;
-    localparam [2:0] RELEASE = 3'b010;
-    localparam [2:0] WAIT = 3'b100;
+    localparam [1:0] RUN = 2'd0;
+    localparam [1:0] REQUEST = 2'd1;
+    localparam [1:0] RELEASE = 2'd2;
 
     reg  [64:0] storage [0:7];
     reg  [3:0]  write_pointer;
@@ -30,7 +29,7 @@ module mvr_pixel_fifo (
     wire [3:0]  read_gray_sync;
     wire [3:0]  read_binary_sync;
 
-    reg  [2:0]  read_state;
+    reg  [1:0]  read_state;
     reg  [3:0]  read_pointer;
     reg  [3:0]  read_gray;
     wire [3:0]  write_gray_sync;
@@ -131,12 +130,7 @@ module mvr_pixel_fifo (
         .q(reset_flag_sync)
     );
 
-    // The acknowledge powers up at random and stands still while the write
-    // clock is stopped or its reset is held, so this synchroniser resets to
-    // high and only a sampled low lets the request rise.
-    mvr_sync2 #(
-        .RESET_VALUE(1'b1)
-    ) u_acknowledge_sync (
+    mvr_sync2 u_acknowledge_sync (
         .clk(read_clk),
         .rst_n(read_rst_n),
         .d(write_acknowledge),
@@ -145,14 +139,9 @@ module mvr_pixel_fifo (
 
     always @(posedge read_clk or negedge read_rst_n) begin
         if (!read_rst_n) begin
-            read_state <= WAIT;
+            read_state <= REQUEST;
         end else begin
             case (read_state)
-                WAIT: begin
-                    if (!acknowledge_sync) begin
-                        read_state <= REQUEST;
-                    end
-                end
                 RUN: begin
                     if (reset_flag_sync) begin
                         read_state <= REQUEST;
@@ -168,7 +157,7 @@ module mvr_pixel_fifo (
                         read_state <= RUN;
                     end
                 end
-                default: read_state <= WAIT;
+                default: read_state <= REQUEST;
             endcase
         end
     end
