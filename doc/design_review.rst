@@ -171,7 +171,9 @@ Runs named without ``test=`` are layout runs, recorded in ``runs/``.
        frame is marked COMPLETE with a wrong picture.
      - serious
      - The partition checks that SEQ_CNT is continuous from the container's
-       first frame, and a gap marks the window frame bad.
+       first frame. After a gap every later frame of the container fails
+       that check, so a gap before the window's last line ends the window
+       frame bad.
      - ``test=errors_container`` (damaged SOFn) and ``test=errors_frame``
        (wrong SEQ_CNT) (partition), ``test=errors`` (top)
    * - S6

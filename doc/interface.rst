@@ -167,7 +167,9 @@ Port                 Dir Width   Clock        Description
 ``core_rst_n``       in  1       async        core reset
 ``wr_valid``         out 1       ``core_clk`` write beat
 ``wr_data``          out 64      ``core_clk`` eight pixels, pixel i in bits [8i+7:8i]
-``wr_index``         out 12      ``core_clk`` word index in the window frame, 0 to 2399
+``wr_index``         out 12      ``core_clk`` word index in the window frame, 0 to 2399, and 2400
+                                              on the bad last beat of a frame that fails after its
+                                              last word
 ``wr_first``         out 1       ``core_clk`` first beat of a window frame
 ``wr_last``          out 1       ``core_clk`` last beat of a window frame
 ``wr_good``          out 1       ``core_clk`` with ``wr_last``: the frame is good
@@ -202,8 +204,10 @@ A beat is one cycle with ``wr_valid`` high. The partition holds a credit
 count that is 4 after ``core_rst_n``, sends a beat only when the count is
 above zero, subtracts one per beat and adds one for each cycle with
 ``wr_credit`` high. The top returns one credit for each beat, in a later
-cycle. A flush of the link crossing leaves the count as it is, because the
-top can still hold beats of that link and returns their credits later.
+cycle. If credits come back more slowly than the window words arrive, the
+FIFO (256 words) fills and the window frame in flight ends bad. A flush of the
+link crossing leaves the count as it is, because the top can still hold beats
+of that link and returns their credits later.
 
 The beats of a window frame come in index order. The first has ``wr_first``
 and index 0. A good frame has exactly 2,400 beats and its last beat has index
@@ -288,10 +292,11 @@ EOFt      95 75 75 or B5 75 75  end of the last FC frame of a container
 ========= ===================== ===============================================
 
 Any other ordered set outside a frame is ignored like an idle. Inside a frame
-an unknown ordered set, a K flag in any other pattern, a word with the code
-error flag, or a word with sync low aborts the FC frame, which then counts as
-bad. Words after an abort are ignored until the next SOF. Data words outside a
-frame are ignored.
+an Idle, an unknown ordered set, a K flag in any other pattern, a word with
+the code error flag, or a word with sync low aborts the FC frame, which then
+counts as bad. Words after an abort are ignored until the next SOF. Data words
+outside a frame are ignored. A word with the code error flag or with sync low
+is never an ordered set, so a SOF that carries either opens no frame.
 
 FC frame
 ~~~~~~~~
@@ -303,8 +308,9 @@ payload bytes in the order in which they arrive, byte [31:24] of each word
 first. In Python it is ``zlib.crc32(bytes)``.
 
 Of the header only SEQ_CNT (header word 3, bits [15:0]) is read. Within a
-container, the SOFi3 frame carries some value s, and the k-th following frame
-must carry s + k (modulo 2^16).
+container, the SOFi3 frame carries some value s, and the k-th frame to arrive
+after the SOFi3 frame must carry s + k (modulo 2^16), so after a missing frame
+every later frame of the container is bad.
 
 A frame is good when its CRC matches, its payload has the expected length,
 its SEQ_CNT is the expected one, and it was not aborted. A frame that ends
@@ -316,19 +322,19 @@ Container
 The SOFi3 frame carries the container header (22 words) and then the
 ancillary object. The receiver reads three header words.
 
-============ ========== ======================================================
+============ ========== ========================================================
 Header word  Bits       Field
-============ ========== ======================================================
+============ ========== ========================================================
 7            [31:0]     ancillary object size in bytes, a multiple of 4, 0 to 64
 16           [15:0]     pixels per line W, a multiple of 8, 160 to 1280
 16           [31:16]    lines per frame H, 120 to 1024
-17           [7:0]      lines per FC frame L, 1 or 2
-============ ========== ======================================================
+17           [7:0]      lines per FC frame L, 1 or 2. H must be a multiple of L.
+============ ========== ========================================================
 
-The other header words are ignored. The SOFi3 frame's payload must be 22 plus
-the ancillary size in words. A container starts when its SOFi3 frame is good
-and its header fields are in range. A container whose SOFi3 frame is bad is
-ignored until the next SOFi3.
+The other header words, and bits [31:8] of word 17, are ignored. The SOFi3
+frame's payload must be 22 plus the ancillary size in words. A container
+starts when its SOFi3 frame is good and its header fields are in range. A
+container whose SOFi3 frame is bad is ignored until the next SOFi3.
 
 The H / L video frames follow, each with SOFn3 and exactly W/4 · L payload
 words, the last with EOFt. W·L must not exceed 2,112 bytes. Each word holds
@@ -361,7 +367,8 @@ that starts while that fill is still running ends the window frame bad.
 A window frame is good when every FC frame that carries a source line of the
 window (lines y0 to y0 + 120·S - 1 that lie inside the source) is good, no
 such frame is missing from the sequence, and the container is not truncated
-before the window's last line. An error in frames that carry only lines
+before the window's last line. A missing frame before the window's last line
+ends the window frame bad. Any other error in frames that carry only lines
 before or after the window leaves the window frame good. A window frame ends
 as soon as its last word is packed, which can be long before the container
 ends.
@@ -389,12 +396,13 @@ N. Words after the packet are ignored.
 Registers
 ---------
 
-Packets write these registers. An unknown address is ignored. A packet is
-staged whole and committed in one cycle after its last word, so every write
-of a packet takes effect together. Where two packets write one register, the
-packet committed later stands. The decoder takes whole packets from the links
-in round-robin order, so the order between links is free but a packet is
-never mixed with another.
+Packets write these registers. An unknown address, and value bits above a
+register's fields, are ignored. A packet is staged whole and committed in one
+cycle after its last word, so every write of a packet takes effect together.
+Where one packet writes a register twice, the later word stands. Where two
+packets write one register, the packet committed later stands. The decoder
+takes whole packets from the links in round-robin order, so the order between
+links is free but a packet is never mixed with another.
 
 ============ ======== ======================================================= =======
 Address      Name     Fields                                                  Reset
