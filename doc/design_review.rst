@@ -196,7 +196,7 @@ Runs named without ``test=`` are layout runs, recorded in ``runs/``.
        an entry a cycle after it is written, and are cleared only while the
        reading side's request stands. The reading side stops using them in
        the cycle it sees the flag. The reset's minimum length is derived
-       from the power-up clear.
+       in the Minimum reset length section of the specification.
      - fixed. ``test=reset_rx``, ``test=sweep_rx``, ``test=reset_edge`` and
        ``test=reset_min`` (partition) and ``test=link_reset``,
        ``test=core_reset``, ``test=pix_reset`` and ``test=resets_together``

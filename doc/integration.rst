@@ -534,18 +534,17 @@ Pin              Domain     Effect
 ================ ========== ================================================================
 
 Every low pulse on a reset pin must last at least 160 ns, which is four
-periods of ``pix_clk``. A shorter pulse, a glitch included, can start a flush
-that the far side of a crossing does not see, so filter each reset at its
+periods of ``pix_clk``. A shorter pulse, a glitch included, can reset one
+domain without another domain seeing it, so filter each reset at its
 source. The derivation is in the Minimum reset length section of the
 Specification, and the effect of each reset alone in the Clocks and resets
 section of the Interface.
 
 At power-up, hold every reset low until ``core_clk`` and ``pix_clk`` run,
-and for at least 160 ns after that. A link reset may be released before its
-recovered clock runs, for example with no camera connected. You may release
-the domains in any order and at any time, and any reset may later be pulsed
-alone. No order is needed because each crossing completes its own flush
-after the later of its two resets is released.
+and for at least 160 ns after that. The order in which the resets are
+released, and when each link's recovered clock starts (for example once a
+camera is connected), are free, as given in the Crossings section of the
+Interface. Any reset may later be pulsed alone.
 
 After release, each link writes from its next container start, each window
 shows the background until its first good frame is complete, and the raster

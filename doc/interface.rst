@@ -27,8 +27,8 @@ two-stage synchroniser in its own domain: ``core_rst_n``, ``rx_rst_n_N``
 Every reset must be held low for at least 160 ns, which is four periods of
 ``pix_clk``, the slowest functional clock. This lets every synchroniser that
 samples a reset in another domain see it. No handshake needs a longer reset,
-because a reset leaves a request standing that the crossing completes after
-release (see Crossings).
+because each crossing completes its flush after the reset's release (see
+Crossings).
 
 Each register is cleared only by the reset of its own domain. A crossing
 learns of a reset on the other side through a synchronised request and then
@@ -76,9 +76,10 @@ reading side never samples a pointer that a reset is changing.
 
 1. The writing side's reset sets its reset flag at once. While the flag is
    set the writing side writes nothing.
-2. The reading side raises its request when its own reset asserts, and when it
-   sees the reset flag while it is running. From then on it ignores the
-   writing side's pointers, stops reading and clears its own side.
+2. The reading side raises its request when it sees the reset flag while it
+   is running, and after its own reset once it has sampled the acknowledge
+   low. From its reset or its request on, it ignores the writing side's
+   pointers, stops reading and clears its own side.
 3. The writing side, once it sees the request, clears its pointers and
    toggles on its clock, clears its reset flag and raises its acknowledge.
 4. The reading side drops its request once it sees the acknowledge.
@@ -94,12 +95,14 @@ against the pixel FIFO. The raster clears it from the second ``pix_clk``
 edge after its request rises until the flush ends, and the core side takes
 no change of it while the flush runs.
 
-A link clock may stop, for example when the PHY loses lock. A flush that
-needs the link side then waits until ``rx_clk`` runs again, and the core
-side sends nothing from that link meanwhile. After a link reset that the
-core side has already answered, with nothing left to send, ``wake_rx``
-falls within eight ``rx_clk`` edges of the reset's release. The writing side's clock must run during its reset, and
-the reset's minimum length gives it time to clear them.
+A link clock may start at any time, before or after the release of any
+reset, and may stop, for example when the PHY loses lock. Each crossing
+completes its own flush after the later of its two resets is released and
+both of its clocks run, so the resets may be released in any order. While a
+flush waits for ``rx_clk``, the core side sends nothing from that link. After
+a link reset that the core side has already answered, with nothing left to
+send, ``wake_rx`` falls within eight ``rx_clk`` edges of the reset's
+release.
 
 A frame or packet that was in flight when the flush began is discarded. After
 a flush the link side of a partition starts writing at its next container
@@ -310,7 +313,8 @@ first. In Python it is ``zlib.crc32(bytes)``.
 Of the header only SEQ_CNT (header word 3, bits [15:0]) is read. Within a
 container, the SOFi3 frame carries some value s, and the k-th frame to arrive
 after the SOFi3 frame must carry s + k (modulo 2^16), so after a missing frame
-every later frame of the container is bad.
+every later frame of the container is bad. A video frame whose SEQ_CNT is not
+the expected one writes none of its words to the window frame.
 
 A frame is good when its CRC matches, its payload has the expected length,
 its SEQ_CNT is the expected one, and it was not aborted. A frame that ends
@@ -333,8 +337,9 @@ Header word  Bits       Field
 
 The other header words, and bits [31:8] of word 17, are ignored. The SOFi3
 frame's payload must be 22 plus the ancillary size in words. A container
-starts when its SOFi3 frame is good and its header fields are in range. A
-container whose SOFi3 frame is bad is ignored until the next SOFi3.
+starts when its SOFi3 frame is good and its header fields are in range. A good
+SOFi3 frame may end with EOFn or EOFt. A container whose SOFi3 frame is bad is
+ignored until the next SOFi3.
 
 The H / L video frames follow, each with SOFn3 and exactly W/4 · L payload
 words, the last with EOFt. W·L must not exceed 2,112 bytes. Each word holds
@@ -345,7 +350,10 @@ the payload.
 
 The container is truncated if a SOFi3 arrives before the last video frame's
 EOFt, or an EOFt ends an earlier frame. A truncated container ends its
-window frame bad.
+window frame bad. A container whose SOFi3 frame ends with EOFt starts and is
+truncated at once. Its packet is forwarded and crop settings are taken as at
+any container start, and its window frame is one beat with ``wr_first`` and
+``wr_last`` high and ``wr_good`` low.
 
 Window frame
 ~~~~~~~~~~~~

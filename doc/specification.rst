@@ -676,13 +676,13 @@ a corrupt value.
   frame toggle runs against the pixel FIFO, from the raster to the core
   side, so the raster clears it from the second ``pix_clk`` edge of its own
   request, by when the core side has seen the request and takes no change.
-* The reading side clears its own pointers when it raises its request, and
-  that jump can reach the writing side before the request does. It can only
-  make the FIFO look fuller or emptier than it is, and everything written
-  before the flush is discarded. The link side's synchronisers of the core
-  side's pointers and toggle have no reset, so a link reset never makes the
-  FIFO, the frame queue or the packet buffer look free while the core side
-  still reads them. The pixel FIFO's write side is reset together with the
+* The reading side clears its own pointers at its reset and when it raises
+  its request, and that jump can reach the writing side before the request
+  does. It can only make the FIFO look fuller or emptier than it is, and
+  everything written before the flush is discarded. The link side's
+  synchronisers of the core side's pointers and toggle have no reset, so a
+  link reset never makes the FIFO, the frame queue or the packet buffer look
+  free while the core side still reads them. The pixel FIFO's write side is reset together with the
   reader that uses its level.
 * The quasi-static crop settings change only while the crop handshake is
   idle. The settings that a link may sample during a core reset belong to a
@@ -705,8 +705,8 @@ Crossings while one side is in reset
        ends the frame in flight with a bad last beat and requests. The link
        clears its pointers while the request stands, in reset or after it,
        and writes from its next container start after the flush.
-     - The core side sends no beat and requests at once. The link side
-       keeps filling the FIFO until it sees the request, then clears its
+     - The core side sends no beat, and requests after its release. The link
+       side keeps filling the FIFO until it sees the request, then clears its
        pointers and acknowledges. It writes again from its next container
        start after the flush.
    * - configuration buffer (rx to core)
@@ -732,8 +732,9 @@ Crossings while one side is in reset
        once the request has gone and the reset has ended it drops the
        acknowledge. The raster then gives output frame start.
      - The raster holds at line 480 with both valid outputs low, and
-       requests at once. The reader stops when the FIFO is full, then
-       discards its line and its reads in flight when it sees the request.
+       requests after its release. The reader stops when the FIFO is full,
+       then discards its line and its reads in flight when it sees the
+       request.
        Both restart at the output frame start that follows the flush.
    * - output frame start (pix to core)
      - The toggle has no reset, so the reset does not move it. A flip at the
@@ -762,13 +763,17 @@ Minimum reset length
 
 No handshake of the crossings needs a long reset. A writing side's reset
 flag stays set after release until the flush has cleared its pointers, and a
-reading side's request stays high until the writing side acknowledges. The
-registers without reset are a different matter. After power-up they hold
-any value until a writing side first sees a request, and a reading side can
-drop its request on an acknowledge that is itself still random. So the
-writing side must clear them while every reset is still held, and the clock
-on the writing side must run during the reset. The cases that set the length
-are below, with t_su the setup time of the first synchroniser stage.
+reading side requests its flush after its own release. The acknowledge has no
+reset, so it powers up at random, and it stands still while the writing
+side's clock is stopped or its reset is held. The reading side's synchroniser
+of the acknowledge therefore resets high, and after its reset the reading side
+raises its request only once it has sampled the acknowledge low. A random or
+held acknowledge then cannot end a flush that the writing side has not seen,
+and each flush clears the writing side's registers without reset before the
+reading side uses them, once both its clocks run. The output frame toggle
+must still be cleared while the resets are held at power-up, which needs
+``pix_clk`` (first row below). The cases that set the length are below, with
+t_su the setup time of the first synchroniser stage.
 
 .. list-table::
    :header-rows: 1
@@ -778,19 +783,6 @@ are below, with t_su the setup time of the first synchroniser stage.
      - Far side must
      - Time
      - Need
-   * - every reset at power-up, link crossings
-     - see the core side's request and clear the pointers, toggle and
-       acknowledge, in four ``rx_clk`` edges (one lost in the setup window,
-       two synchroniser stages, the clear)
-     - 3 · 18.82 ns + t_su
-     - 57 ns
-   * - every reset at power-up, pixel FIFO
-     - see the raster's request and clear the pointers, the settings toggle
-       and the acknowledge, in four ``core_clk`` edges (one lost in the
-       setup window, two synchroniser stages, the clear), on the spine and
-       on the reader's clock, which its gate keeps running in reset
-     - 3 · 11.43 ns + t_su
-     - 35 ns
    * - every reset at power-up, output frame toggle
      - clear the toggle in three ``pix_clk`` edges after the raster stops
        (one lost in the setup window, the stop register, the clear)
@@ -805,7 +797,7 @@ are below, with t_su the setup time of the first synchroniser stage.
      - 0
      - 0
    * - ``core_rst_n`` or ``pix_rst_n`` alone, as the reading side
-     - nothing, because the request stands until it is acknowledged
+     - nothing, because the request is raised after the release
      - 0
      - 0
 
