@@ -171,7 +171,9 @@ Runs named without ``test=`` are layout runs, recorded in ``runs/``.
        frame is marked COMPLETE with a wrong picture.
      - serious
      - The partition checks that SEQ_CNT is continuous from the container's
-       first frame, and a gap marks the window frame bad.
+       first frame. After a gap every later frame of the container fails
+       that check, so a gap before the window's last line ends the window
+       frame bad.
      - ``test=errors_container`` (damaged SOFn) and ``test=errors_frame``
        (wrong SEQ_CNT) (partition), ``test=errors`` (top)
    * - S6
@@ -194,7 +196,7 @@ Runs named without ``test=`` are layout runs, recorded in ``runs/``.
        an entry a cycle after it is written, and are cleared only while the
        reading side's request stands. The reading side stops using them in
        the cycle it sees the flag. The reset's minimum length is derived
-       from the power-up clear.
+       in the Minimum reset length section of the specification.
      - fixed. ``test=reset_rx``, ``test=sweep_rx``, ``test=reset_edge`` and
        ``test=reset_min`` (partition) and ``test=link_reset``,
        ``test=core_reset``, ``test=pix_reset`` and ``test=resets_together``
