@@ -77,9 +77,11 @@ reading side never samples a pointer that a reset is changing.
 1. The writing side's reset sets its reset flag at once. While the flag is
    set the writing side writes nothing.
 2. The reading side raises its request when it sees the reset flag while it
-   is running, and after its own reset once it has sampled the acknowledge
-   low. From its reset or its request on, it ignores the writing side's
-   pointers, stops reading and clears its own side.
+   is running, and after its own reset. The raster requests from its reset
+   on. A partition's core side requests after its release, once it has
+   sampled the acknowledge low. From its reset or its request on, the
+   reading side ignores the writing side's pointers, stops reading and
+   clears its own side.
 3. The writing side, once it sees the request, clears its pointers and
    toggles on its clock, clears its reset flag and raises its acknowledge.
 4. The reading side drops its request once it sees the acknowledge.
@@ -98,7 +100,11 @@ no change of it while the flush runs.
 A link clock may start at any time, before or after the release of any
 reset, and may stop, for example when the PHY loses lock. Each crossing
 completes its own flush after the later of its two resets is released and
-both of its clocks run, so the resets may be released in any order. While a
+both of its clocks run, so the resets may be released in any order. The
+acknowledge powers up at random and holds while the link clock is stopped,
+which is why a partition's core side waits until it has sampled it low.
+``core_clk`` and ``pix_clk`` both run during the power-up reset, so the
+raster's request clears the pixel FIFO's acknowledge before any reset ends. While a
 flush waits for ``rx_clk``, the core side sends nothing from that link. After
 a link reset that the core side has already answered, with nothing left to
 send, ``wake_rx`` falls within eight ``rx_clk`` edges of the reset's

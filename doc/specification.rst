@@ -705,9 +705,10 @@ Crossings while one side is in reset
        ends the frame in flight with a bad last beat and requests. The link
        clears its pointers while the request stands, in reset or after it,
        and writes from its next container start after the flush.
-     - The core side sends no beat, and requests after its release. The link
-       side keeps filling the FIFO until it sees the request, then clears its
-       pointers and acknowledges. It writes again from its next container
+     - The core side sends no beat, and requests after its release, once
+       it has sampled the acknowledge low. The link side keeps filling the
+       FIFO until it sees the request, then clears its pointers and
+       acknowledges. It writes again from its next container
        start after the flush.
    * - configuration buffer (rx to core)
      - The ready toggle holds, so no packet is shown or withdrawn. A packet
@@ -732,9 +733,8 @@ Crossings while one side is in reset
        once the request has gone and the reset has ended it drops the
        acknowledge. The raster then gives output frame start.
      - The raster holds at line 480 with both valid outputs low, and
-       requests after its release. The reader stops when the FIFO is full,
-       then discards its line and its reads in flight when it sees the
-       request.
+       requests at once. The reader stops when the FIFO is full, then
+       discards its line and its reads in flight when it sees the request.
        Both restart at the output frame start that follows the flush.
    * - output frame start (pix to core)
      - The toggle has no reset, so the reset does not move it. A flip at the
@@ -763,17 +763,24 @@ Minimum reset length
 
 No handshake of the crossings needs a long reset. A writing side's reset
 flag stays set after release until the flush has cleared its pointers, and a
-reading side requests its flush after its own release. The acknowledge has no
-reset, so it powers up at random, and it stands still while the writing
-side's clock is stopped or its reset is held. The reading side's synchroniser
-of the acknowledge therefore resets high, and after its reset the reading side
-raises its request only once it has sampled the acknowledge low. A random or
-held acknowledge then cannot end a flush that the writing side has not seen,
-and each flush clears the writing side's registers without reset before the
-reading side uses them, once both its clocks run. The output frame toggle
-must still be cleared while the resets are held at power-up, which needs
-``pix_clk`` (first row below). The cases that set the length are below, with
-t_su the setup time of the first synchroniser stage.
+reading side's request stays high until the writing side acknowledges. The
+registers without reset power up at random and hold any value until the
+writing side first sees a request, and the acknowledge is one of them.
+
+A link clock may start at any time, so a partition's acknowledge can stand
+at its power-up value, or high from before a link reset, when the core side
+leaves its reset. The core side's synchroniser of the acknowledge therefore
+resets high, and the core side raises its request only after its release,
+once it has sampled the acknowledge low. A random or held acknowledge then
+cannot end a flush that the link side has not seen, and the flush clears the
+link side's registers without reset once ``rx_clk`` runs and the link reset
+has ended.
+
+``core_clk`` and ``pix_clk`` both run during the power-up reset, and the
+raster requests from its reset on. The write side then clears the pixel
+FIFO's pointers, settings toggle and acknowledge, and the raster clears the
+output frame toggle, while every reset is still held. The cases that set the
+length are below, with t_su the setup time of the first synchroniser stage.
 
 .. list-table::
    :header-rows: 1
@@ -783,6 +790,13 @@ t_su the setup time of the first synchroniser stage.
      - Far side must
      - Time
      - Need
+   * - every reset at power-up, pixel FIFO
+     - see the raster's request and clear the pointers, the settings toggle
+       and the acknowledge, in four ``core_clk`` edges (one lost in the
+       setup window, two synchroniser stages, the clear), on the spine and
+       on the reader's clock, which its gate keeps running in reset
+     - 3 · 11.43 ns + t_su
+     - 35 ns
    * - every reset at power-up, output frame toggle
      - clear the toggle in three ``pix_clk`` edges after the raster stops
        (one lost in the setup window, the stop register, the clear)
@@ -797,7 +811,8 @@ t_su the setup time of the first synchroniser stage.
      - 0
      - 0
    * - ``core_rst_n`` or ``pix_rst_n`` alone, as the reading side
-     - nothing, because the request is raised after the release
+     - nothing, because the raster's request stands until it is
+       acknowledged, and a core side requests after its release
      - 0
      - 0
 
