@@ -11,6 +11,7 @@ module mvr_link_rx_flush (
 );
 
     wire request_sync;
+    reg  released;
 
     // A link reset must not hide a standing request, so this synchroniser
     // has no reset.
@@ -30,10 +31,20 @@ module mvr_link_rx_flush (
         end
     end
 
+    // note the first edge after the reset
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            released <= 1'b0;
+        end else begin
+            released <= 1'b1;
+        end
+    end
+
     // The acknowledge has no reset, so a reset never moves it. It rises with
-    // the clear and falls only out of reset, after the request has gone.
+    // the clear and is held through the reset. From the second edge after the
+    // release it follows the request, so one that powered up high falls there.
     always @(posedge clk) begin
-        acknowledge <= request_sync | (acknowledge & reset_flag);
+        acknowledge <= request_sync | (acknowledge & ~released);
     end
 
     // clear the link side while the request stands
