@@ -32,8 +32,15 @@ top:top_toggle_no_clear.patch:settings_toggle"
 sweep_short="rtl:1 late:2"
 sweep_long="rtl:1 rtl:2 rtl:3 late:4 late:5 late:6"
 
-# Sweep self-test cases: patch in tests/cases/reset, monitor that must fault
-sweep_selftest_cases="sweep_pointer_reset.patch:write_pointer"
+# Power-up runs: the link variant's 32 partitions on inputs A and B, each
+# from its own random start state
+power_link_short="1 2"
+power_link_long=$(seq 1 8)
+
+# Sweep self-test cases: variant, patch in tests/cases/reset, run, seeds, and
+# the words that an error of the failing runs must contain
+sweep_selftest_cases="late:sweep_pointer_reset.patch:short:1:write_pointer
+link:link_flush_no_wait.patch:power:1_2:before_the_first_container"
 
 fail() {
     echo "reset_sim: $*"
@@ -240,22 +247,28 @@ prepare_sweep() {
 }
 
 # Build the sweep bench on one RTL tree. The late variant replaces the RTL's
-# synchroniser with the late-capture model.
+# synchroniser with the late-capture model, and the link variant builds the
+# partition's power-up bench.
 build_sweep() {
-    local rtl=$1 variant=$2 work=$3 sync
+    local rtl=$1 variant=$2 work=$3 sync top sources
     sync=$rtl/common/mvr_sync2.v
     [ "$variant" = late ] && sync=$root/tb/reset/mvr_sync2_late.v
+    top=mvr_reset_sweep_tb
+    sources="$root/tb/scan/sg13g2_slgcp_1.v $root/tb/reset/sg13g2_mux2_2.v $rtl/top/*.v
+        $root/tb/top/mvr_link_source.sv $root/tb/top/mvr_display_check.sv
+        $root/tb/reset/mvr_crossing_monitor.sv $root/tb/reset/mvr_reset_sweep_tb.sv"
+    if [ "$variant" = link ]; then
+        top=mvr_link_power_tb
+        sources="$root/tb/top/mvr_link_source.sv $root/tb/reset/mvr_link_power_tb.sv"
+    fi
     mkdir -p "$work"
     echo "reset_sweep $variant: building on $rtl"
     # shellcheck disable=SC2046,SC2086
     if ! verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT \
         -Wno-MODDUP -Wno-TIMESCALEMOD -Wno-ZERODLY -DFUNCTIONAL --x-initial unique --x-assign unique \
         --output-groups "$jobs" --output-split-cfuncs 1000 -j "$jobs" -MAKEFLAGS "OPT_FAST=-O1 OPT_GLOBAL=-O1" \
-        --Mdir "$work/obj" --top-module mvr_reset_sweep_tb -o bench -I"$root/tb/top" \
-        $sweep_models "$root/tb/scan/sg13g2_slgcp_1.v" "$root/tb/reset/sg13g2_mux2_2.v" \
-        $(ls "$rtl"/common/*.v | grep -v '/mvr_sync2\.v$') "$sync" "$rtl"/link/*.v "$rtl"/top/*.v \
-        "$root/tb/top/mvr_link_source.sv" "$root/tb/top/mvr_display_check.sv" \
-        "$root/tb/reset/mvr_crossing_monitor.sv" "$root/tb/reset/mvr_reset_sweep_tb.sv" > "$work/build.log" 2>&1; then
+        --Mdir "$work/obj" --top-module $top -o bench -I"$root/tb/top" $sweep_models \
+        $(ls "$rtl"/common/*.v | grep -v '/mvr_sync2\.v$') "$sync" "$rtl"/link/*.v $sources > "$work/build.log" 2>&1; then
         grep -m 5 "%Error" "$work/build.log"
         echo "reset_sweep $variant: build failed (see $work/build.log)"
         return 2
@@ -265,62 +278,102 @@ build_sweep() {
 
 # Run one seed. Returns 0 on SWEEP PASS, 1 on SWEEP FAIL, 2 with no verdict.
 run_sweep() {
-    local work=$1 variant=$2 seed=$3 length=$4 log extra=""
-    log=$work/${length}_seed_$seed.log
+    local work=$1 variant=$2 seed=$3 run=$4 log extra="" prefix
+    log=$work/${run}_seed_$seed.log
+    prefix="reset_sweep $variant $run seed $seed: "
     [ "$variant" = late ] && extra=+late_capture
     # shellcheck disable=SC2086
-    "$work/obj/bench" +verilator+rand+reset+2 +verilator+seed+"$seed" +sweep="$length" $extra > "$log" 2>&1
+    "$work/obj/bench" +verilator+rand+reset+2 +verilator+seed+"$seed" +sweep="$run" $extra > "$log" 2>&1
     if ! grep -qE "^SWEEP (PASS|FAIL)" "$log"; then
         tail -5 "$log"
-        echo "reset_sweep $variant seed $seed: no verdict (see $log)"
+        echo "${prefix}no verdict (see $log)"
         return 2
     fi
-    grep -E "^(reset sweep|output frame start|display|link FIFO)" "$log" | sed "s/^/reset_sweep $variant seed $seed: /"
-    grep -E "^ERROR|^monitor .* [1-9][0-9]* faults" "$log" | head -10 | sed "s/^/reset_sweep $variant seed $seed: /"
-    grep -E "^SWEEP (PASS|FAIL)" "$log" | sed "s/^/reset_sweep $variant seed $seed: /"
+    case $run in
+        short | long)
+            grep -E "^(reset sweep|output frame start|display|link FIFO)" "$log" | sed "s/^/$prefix/"
+            ;;
+        *)
+            grep -E "^(power-up:|display)" "$log" | sed "s/^/$prefix/"
+            ;;
+    esac
+    grep -E "^ERROR|^monitor .* [1-9][0-9]* faults" "$log" | head -10 | sed "s/^/$prefix/"
+    grep -E "^SWEEP (PASS|FAIL)" "$log" | sed "s/^/$prefix/"
     grep -q "^SWEEP PASS" "$log"
+}
+
+# Start one run in the background once fewer than JOBS are running
+start_run() {
+    local variant=$1 seed=$2 run=$3 summary
+    summary=$out/$variant/${run}_seed_$seed.summary
+    while [ "$(jobs -rp | wc -l)" -ge "$jobs" ]; do
+        sleep 1
+    done
+    run_sweep "$out/$variant" "$variant" "$seed" "$run" > "$summary" 2>&1 &
+    pids="$pids $!:$summary"
+}
+
+# Collect the runs in the order they were started, and count the failures
+collect_runs() {
+    local entry pid summary
+    failures=0
+    for entry in $pids; do
+        IFS=: read -r pid summary <<< "$entry"
+        wait "$pid" || failures=$((failures + 1))
+        cat "$summary"
+    done
+    pids=""
 }
 
 # Build each variant once, then run its seeds, JOBS at a time
 sweep() {
-    local length=$1 plan entry variant seed failed=0 started pids="" result
+    local length=$1 plan power_link entry variant seed failed=0 started
     case $length in
-        short) plan=$sweep_short ;;
-        long) plan=$sweep_long ;;
+        short)
+            plan=$sweep_short
+            power_link=$power_link_short
+            ;;
+        long)
+            plan=$sweep_long
+            power_link=$power_link_long
+            ;;
         *) fail "unknown sweep length $length (short or long)" ;;
     esac
     started=$(date +%s)
-    for variant in rtl late; do
+    for variant in rtl late link; do
         build_sweep "$root/rtl" "$variant" "$out/$variant" || return 2
     done
+
+    echo "reset_sweep: running the $length sweep on $(echo $plan | wc -w) start states"
+    pids=""
     for entry in $plan; do
         IFS=: read -r variant seed <<< "$entry"
-        echo "reset_sweep $variant seed $seed: running the $length sweep"
-        run_sweep "$out/$variant" "$variant" "$seed" "$length" > "$out/$variant/${length}_seed_$seed.summary" 2>&1 &
-        pids="$pids $!:$variant:$seed"
-        while [ "$(jobs -rp | wc -l)" -ge "$jobs" ]; do
-            sleep 2
-        done
+        start_run "$variant" "$seed" "$length"
     done
-    for entry in $pids; do
-        IFS=: read -r pid variant seed <<< "$entry"
-        wait "$pid"
-        result=$?
-        cat "$out/$variant/${length}_seed_$seed.summary"
-        [ "$result" -eq 0 ] || failed=1
+    collect_runs
+    [ "$failures" -eq 0 ] || failed=1
+
+    echo "reset_sweep: running the partition's power-up bench on $(echo $power_link | wc -w) seeds"
+    for seed in $power_link; do
+        start_run link "$seed" power
     done
+    collect_runs
+    echo "reset_sweep: the partition's power-up bench failed on $failures of $(echo $power_link | wc -w) seeds"
+    [ "$failures" -eq 0 ] || failed=1
+
     echo "reset_sweep: $length sweep took $(( $(date +%s) - started )) s"
     return $failed
 }
 
-# Apply each patch to a copy of the RTL. The short sweep on the late variant
-# must fail on the copy, with a fault from the named monitor.
+# Apply each patch to a copy of the RTL and run the variant's seeds on it.
+# Some run must fail with an error that contains the expected words, and
+# every run must reach a verdict.
 sweep_selftest() {
-    local entry patch expect copy failed=0 result
+    local entry variant patch run seeds expect copy failed=0 result caught broken
     for entry in $sweep_selftest_cases; do
-        IFS=: read -r patch expect <<< "$entry"
+        IFS=: read -r variant patch run seeds expect <<< "$entry"
         copy=$out/selftest/${patch%.patch}
-        echo "reset_sweep selftest: $patch, expecting a ${expect//_/ } fault"
+        echo "reset_sweep selftest: $patch, $run run of the $variant variant, expecting an error on '${expect//_/ }'"
         rm -rf "$copy"
         mkdir -p "$copy"
         cp -r rtl "$copy/rtl" || fail "cannot copy the RTL"
@@ -329,14 +382,24 @@ sweep_selftest() {
             failed=1
             continue
         fi
-        if ! build_sweep "$copy/rtl" late "$copy/late"; then
+        if ! build_sweep "$copy/rtl" "$variant" "$copy/$variant"; then
             failed=1
             continue
         fi
-        run_sweep "$copy/late" late 1 short | tee "$copy/run.log"
-        result=${PIPESTATUS[0]}
-        if [ "$result" -eq 1 ] && grep -q "^ERROR .*${expect//_/ }" "$copy/late/short_seed_1.log"; then
-            echo "reset_sweep selftest: $patch caught by the ${expect//_/ } monitor"
+        caught=0
+        broken=0
+        for seed in ${seeds//_/ }; do
+            run_sweep "$copy/$variant" "$variant" "$seed" "$run" > "$copy/$variant/${run}_seed_$seed.summary"
+            result=$?
+            [ "$result" -eq 2 ] && broken=1
+            if [ "$result" -eq 1 ] && grep -q "^ERROR .*${expect//_/ }" "$copy/$variant/${run}_seed_$seed.log"; then
+                caught=$((caught + 1))
+                grep -m 3 "^ERROR .*${expect//_/ }" "$copy/$variant/${run}_seed_$seed.log" \
+                    | sed "s/^/reset_sweep selftest: seed $seed: /"
+            fi
+        done
+        if [ "$caught" -gt 0 ] && [ "$broken" -eq 0 ]; then
+            echo "reset_sweep selftest: $patch caught on $caught of $(echo ${seeds//_/ } | wc -w) seeds"
         else
             echo "reset_sweep selftest: $patch NOT caught as expected"
             failed=1
