@@ -32,15 +32,20 @@ top:top_toggle_no_clear.patch:settings_toggle"
 sweep_short="rtl:1 late:2"
 sweep_long="rtl:1 rtl:2 rtl:3 late:4 late:5 late:6"
 
-# Power-up runs: the link variant's 32 partitions on inputs A and B, each
-# from its own random start state
+# Power-up runs, one random start state per seed: the top with its core clock
+# stopped at first and links 0 and 1 started late, to the first good window
+# frame of every link (to the first output frame with windows in the long
+# sweep), and the link variant's 32 partitions on inputs A and B.
+power_top_short=$(seq 1 32)
+power_top_long=$(seq 1 32)
 power_link_short="1 2"
 power_link_long=$(seq 1 8)
 
 # Sweep self-test cases: variant, patch in tests/cases/reset, run, seeds, and
 # the words that an error of the failing runs must contain
 sweep_selftest_cases="late:sweep_pointer_reset.patch:short:1:write_pointer
-link:link_flush_no_wait.patch:power:1_2:before_the_first_container"
+link:link_flush_no_wait.patch:power:1_2:before_the_first_container
+rtl:pixel_flush_no_wait.patch:power:$(echo $power_top_short | tr ' ' _):pixel_write_pointer"
 
 fail() {
     echo "reset_sim: $*"
@@ -327,15 +332,19 @@ collect_runs() {
 
 # Build each variant once, then run its seeds, JOBS at a time
 sweep() {
-    local length=$1 plan power_link entry variant seed failed=0 started
+    local length=$1 plan power_top power_link top_run entry variant seed failed=0 started
     case $length in
         short)
             plan=$sweep_short
+            power_top=$power_top_short
             power_link=$power_link_short
+            top_run=power
             ;;
         long)
             plan=$sweep_long
+            power_top=$power_top_long
             power_link=$power_link_long
+            top_run=power-long
             ;;
         *) fail "unknown sweep length $length (short or long)" ;;
     esac
@@ -351,6 +360,14 @@ sweep() {
         start_run "$variant" "$seed" "$length"
     done
     collect_runs
+    [ "$failures" -eq 0 ] || failed=1
+
+    echo "reset_sweep: running the top's $top_run run on $(echo $power_top | wc -w) start states"
+    for seed in $power_top; do
+        start_run rtl "$seed" "$top_run"
+    done
+    collect_runs
+    echo "reset_sweep: the top's $top_run run failed on $failures of $(echo $power_top | wc -w) start states"
     [ "$failures" -eq 0 ] || failed=1
 
     echo "reset_sweep: running the partition's power-up bench on $(echo $power_link | wc -w) seeds"

@@ -19,16 +19,20 @@ module mvr_reset_sweep_tb;
     localparam realtime FRAME_DUE_NS = 900.0e3;
     localparam realtime PACKETS_NS = 250.0e3;
     localparam real EDGE_OFFSET_NS = 0.1;
+    localparam realtime CORE_START_NS = RESET_NS + 2000.0;
+    localparam realtime LINK_START_NS = CORE_START_NS + RESET_NS + 2000.0;
+    localparam realtime IDLES_NS = 30000.0;
 
     // DUT ports
     reg core_clk = 1'b0;
-    reg core_rst_n = 1'b0;
+    reg core_rst_n = 1'b1;
     reg [3:0] rx_clk = 4'b0000;
-    reg [3:0] rx_rst_n = 4'b0000;
+    reg [3:0] rx_rst_n = 4'b1111;
     wire [31:0] rx_data [4];
     wire [5:0] rx_ctrl [4];
     reg pix_clk = 1'b0;
-    reg pix_rst_n = 1'b0;
+    reg pix_rst_n = 1'b1;
+    reg scan_mode = 1'b1;
     wire [7:0] pix_data;
     wire pix_line_valid;
     wire pix_frame_valid;
@@ -59,7 +63,7 @@ module mvr_reset_sweep_tb;
         .pix_line_valid(pix_line_valid),
         .pix_frame_valid(pix_frame_valid),
         .scan_clk(1'b0),
-        .scan_mode(1'b0),
+        .scan_mode(scan_mode),
         .scan_en(1'b0),
         .scan_in(44'd0),
         .scan_out(scan_out)
@@ -79,6 +83,28 @@ module mvr_reset_sweep_tb;
 
     int errors = 0;
     bit monitors_on = 1'b0;
+    string sweep;
+    bit power_up;
+
+    // read the run's length
+    initial begin
+        if (!$value$plusargs("sweep=%s", sweep))
+            sweep = "short";
+        power_up = sweep == "power" || sweep == "power-long";
+    end
+
+    // Assert every reset from power-up. The pins pass straight through the
+    // reset synchronisers for the first picoseconds, so that every register
+    // with a reset is cleared at once, as a low reset pin does in silicon
+    // while its clock is stopped.
+    initial begin
+        #(0.001);
+        core_rst_n = 1'b0;
+        pix_rst_n = 1'b0;
+        rx_rst_n = 4'b0000;
+        #(0.001);
+        scan_mode = 1'b0;
+    end
 
     function automatic void fail(string text);
         errors++;
@@ -134,10 +160,10 @@ module mvr_reset_sweep_tb;
     initial begin
         #0.01;
         fork
-            run_clock(CORE_PERIOD, core_phase_ns, 0);
+            run_clock(CORE_PERIOD, core_phase_ns + (power_up ? CORE_START_NS : 0.0), 0);
             run_clock(PIX_PERIOD, pix_phase_ns, 1);
-            run_clock(RX_PERIOD, rx_phase_ns[0], 2);
-            run_clock(RX_PERIOD, rx_phase_ns[1], 3);
+            run_clock(RX_PERIOD, rx_phase_ns[0] + (power_up ? LINK_START_NS : 0.0), 2);
+            run_clock(RX_PERIOD, rx_phase_ns[1] + (power_up ? LINK_START_NS : 0.0), 3);
             run_clock(RX_PERIOD, rx_phase_ns[2], 4);
             run_clock(RX_PERIOD, rx_phase_ns[3], 5);
         join_none
@@ -744,14 +770,11 @@ module mvr_reset_sweep_tb;
 
     // Run
     initial begin
-        string sweep;
         int commit_trials;
         int number;
         realtime started;
         bit together;
         real release_ns [6];
-        if (!$value$plusargs("sweep=%s", sweep))
-            sweep = "short";
         if ($test$plusargs("late_capture"))
             late_limit = 5;
         for (int t = 0; t < TRANSFERS; t++)
@@ -766,6 +789,19 @@ module mvr_reset_sweep_tb;
         together = ($urandom % 2) == 0;
         for (int r = 0; r < 6; r++)
             release_ns[r] = together ? RESET_NS : RESET_NS + real'($urandom % 400);
+
+        // The power-up run starts the core clock 2 us after power-up, so the
+        // pixel side and links 1 to 3 leave reset while it is stopped, and
+        // the core reset ends 160 ns after it starts. The clocks of links 0
+        // and 1 start 2 us after that. Link 0 leaves reset 2 us after its
+        // clock starts (hot plug), link 1 before. Both carry idles until 30 us
+        // after the last release.
+        if (power_up) begin
+            release_ns = '{LINK_START_NS + 2000.0, RESET_NS, RESET_NS, RESET_NS, CORE_START_NS + RESET_NS, RESET_NS};
+            together = 1'b0;
+            traffic_on[0] = 1'b0;
+            traffic_on[1] = 1'b0;
+        end
         fork
             begin
                 #(release_ns[4] - 0.02);
@@ -775,6 +811,8 @@ module mvr_reset_sweep_tb;
             begin
                 #(release_ns[5] - 0.02);
                 pix_rst_n = 1'b1;
+                if (power_up)
+                    monitors_on = 1'b1;
             end
             for (int n = 0; n < 4; n++) begin
                 fork
@@ -797,7 +835,27 @@ module mvr_reset_sweep_tb;
 
         number = 0;
         started = $realtime;
-        if (sweep == "long") begin
+        if (power_up) begin
+            bit delivered;
+            $display("%0.3f ns: power-up: core clock from %0.0f ns, link 0 and 1 clocks from %0.0f ns",
+                     $realtime, CORE_START_NS, LINK_START_NS);
+            #(IDLES_NS);
+            traffic_on[0] = 1'b1;
+            traffic_on[1] = 1'b1;
+
+            // wait for a good window frame of every link
+            delivered = 1'b0;
+            while (!delivered && $realtime < started + FRAME_DUE_NS + 10000.0) begin
+                #(1000.0);
+                delivered = frame_due_ns[0] == 0.0 && frame_due_ns[1] == 0.0 && frame_due_ns[2] == 0.0
+                    && frame_due_ns[3] == 0.0;
+            end
+            if (!dut.u_pixel_fifo.read_running)
+                fail("the pixel FIFO does not run after power-up");
+            if (delivered)
+                $display("%0.3f ns: power-up: every link has sent a good window frame", $realtime);
+            commit_trials = 0;
+        end else if (sweep == "long") begin
             for (int t = 0; t < TRANSFERS; t++)
                 for (int change = 1; change <= transfer_changes(t); change++)
                     for (int kind = 0; kind < KINDS; kind++)
@@ -817,13 +875,15 @@ module mvr_reset_sweep_tb;
         // Commit trials change the background between two levels. They aim
         // at 0 to 7 core cycles after the restart's output frame start, or
         // at -4 to 11 in the long sweep.
-        display.backgrounds[0] = int'(ALTERNATE);
-        for (int k = 0; k < commit_trials; k++)
-            commit_trial(commit_trials == 8 ? k : k - 4, k);
-        link0_background = BACKGROUND;
+        if (commit_trials > 0) begin
+            display.backgrounds[0] = int'(ALTERNATE);
+            for (int k = 0; k < commit_trials; k++)
+                commit_trial(commit_trials == 8 ? k : k - 4, k);
+            link0_background = BACKGROUND;
 
-        // let the last trial's flushes and frames finish
-        #(FRAME_DUE_NS);
+            // let the last trial's flushes and frames finish
+            #(FRAME_DUE_NS);
+        end
 
         // The long sweep ends with two whole output frames, in which every
         // window must show a picture of its source.
@@ -839,6 +899,22 @@ module mvr_reset_sweep_tb;
                     if (!display.complete[r] || display.shown[r][w] < 0)
                         fail($sformatf("frame record %0d: window %0d shows no picture of its source at the end", r, w));
             $display("%0.3f ns: the last two frames show every window's picture", $realtime);
+        end
+
+        // The long power-up run goes on to the first output frame that
+        // shows the windows, which must show a picture of each source.
+        if (sweep == "power-long") begin
+            bit shown;
+            while (display.frames < 2)
+                @(display.frame_done);
+            shown = 1'b1;
+            for (int w = 0; w < 4; w++)
+                if (!display.complete[1] || display.shown[1][w] < 0) begin
+                    fail($sformatf("frame record 1: window %0d shows no picture of its source", w));
+                    shown = 1'b0;
+                end
+            if (shown)
+                $display("%0.3f ns: the first output frame with windows shows every window's picture", $realtime);
         end
 
         $display("reset sweep %s: %0d trials and %0d commit trials in %0.3f ms, %0d resets", sweep, trials_run,
@@ -861,7 +937,7 @@ module mvr_reset_sweep_tb;
         $display("display: %0d frames judged, %0d errors", display.frames, display.errors);
         $display("link FIFO fill at most %0d, %0d, %0d and %0d words", fifo_deepest[0], fifo_deepest[1], fifo_deepest[2],
                  fifo_deepest[3]);
-        if (commits_between == 0)
+        if (commit_trials > 0 && commits_between == 0)
             fail("no commit trial placed a packet between the raster's output frame start and the copy");
         errors += display.errors;
         `define LINK_FAULTS(N) \
