@@ -216,6 +216,23 @@ takes a bit changing within 1 ns of an edge one edge late, and a self-test
 reintroduces fault P1 (link pointers cleared by the link reset), which must
 fail.
 
+The sweep also powers up with clocks that start late, each run from its own
+random start state. The top's core clock starts 2 us after power-up, so the
+pixel side and links 1 to 3 leave reset while it is stopped. The clocks of
+links 0 and 1 start 2 us after the core reset's release, and link 0 leaves
+reset 2 us after its clock starts, link 1 before it. Every link must then
+send a good window frame, and in the long sweep the first output frame with
+windows must show a picture in each (32 start states). The partition's
+power-up bench (`tb/reset/mvr_link_power_tb.sv`) holds 32 partitions, each
+from its own start state, at `SPAN_MAX` 4 and 8. Their link clock starts
+2 us after the core reset's release, and the link reset is released 2 us
+after that (hot plug) or with the core reset. Nothing may appear on `wr_` or
+`cfg_` before the first container, whose window frame must be written whole
+and whose packet must be the only one (2 seeds, 8 in the long sweep). The
+self-test also starts the requesting side of the partition's flush and of
+the pixel FIFO's flush with the request raised from reset and the
+acknowledge synchroniser cleared, and both must fail.
+
 | Check | Scope | Result |
 |---|---|---|
 | benches, coverage and mutants | both levels (sign-off's bench, coverage and mutants checks) | every run passes; coverage partition 100% of lines and branches, top 99.76% of lines and 99.33% of branches; mutants partition 27 of 30 (20 of 20 in control logic), top 27 of 30 (15 of 20 in control logic) |
