@@ -88,16 +88,28 @@ module mvr_link_reset_tb;
     mvr_reset_watch #(.GROUP("control"), .NAME("crop_ack")) u_crop_ack (rx_clk, armed, report, crop_ack);
     mvr_reset_watch #(.GROUP("control"), .NAME("wake_rx")) u_wake_rx (rx_clk, armed, report, wake_rx);
 
+    // The link side's pointers, ready toggle and acknowledge have no reset,
+    // and the first flush after release clears them, so watch them from the
+    // first cycle in which the core side runs.
+    reg  core_ran = 1'b0;
+    wire flushed = armed & core_ran;
+
+    always @(posedge core_clk) begin
+        if (armed && dut.core_go === 1'b1) begin
+            core_ran <= 1'b1;
+        end
+    end
+
     // watch the crossing flags and pointers behind those outputs
     mvr_reset_watch #(.GROUP("internal"), .NAME("flush_reset_flag")) u_flush_reset_flag (rx_clk, armed, report, dut.flush_reset_flag);
-    mvr_reset_watch #(.GROUP("internal"), .NAME("flush_acknowledge")) u_flush_acknowledge (rx_clk, armed, report, dut.flush_acknowledge);
+    mvr_reset_watch #(.GROUP("internal"), .NAME("flush_acknowledge")) u_flush_acknowledge (rx_clk, flushed, report, dut.flush_acknowledge);
     mvr_reset_watch #(.GROUP("internal"), .NAME("flushing")) u_flushing (rx_clk, armed, report, dut.flushing);
     mvr_reset_watch #(.GROUP("internal"), .NAME("flush_request")) u_flush_request (core_clk, armed, report, dut.flush_request);
     mvr_reset_watch #(.GROUP("internal"), .NAME("core_go")) u_core_go (core_clk, armed, report, dut.core_go);
-    mvr_reset_watch #(.GROUP("internal"), .NAME("write_gray"), .WIDTH(9)) u_write_gray (rx_clk, armed, report, dut.write_gray);
-    mvr_reset_watch #(.GROUP("internal"), .NAME("start_gray"), .WIDTH(3)) u_start_gray (rx_clk, armed, report, dut.start_gray);
-    mvr_reset_watch #(.GROUP("internal"), .NAME("end_gray"), .WIDTH(3)) u_end_gray (rx_clk, armed, report, dut.end_gray);
-    mvr_reset_watch #(.GROUP("internal"), .NAME("held_toggle")) u_held_toggle (rx_clk, armed, report, dut.held_toggle);
+    mvr_reset_watch #(.GROUP("internal"), .NAME("write_gray"), .WIDTH(9)) u_write_gray (rx_clk, flushed, report, dut.write_gray);
+    mvr_reset_watch #(.GROUP("internal"), .NAME("start_gray"), .WIDTH(3)) u_start_gray (rx_clk, flushed, report, dut.start_gray);
+    mvr_reset_watch #(.GROUP("internal"), .NAME("end_gray"), .WIDTH(3)) u_end_gray (rx_clk, flushed, report, dut.end_gray);
+    mvr_reset_watch #(.GROUP("internal"), .NAME("held_toggle")) u_held_toggle (rx_clk, flushed, report, dut.held_toggle);
     mvr_reset_watch #(.GROUP("internal"), .NAME("read_gray"), .WIDTH(9)) u_read_gray (core_clk, armed, report, dut.read_gray);
     mvr_reset_watch #(.GROUP("internal"), .NAME("frame_gray"), .WIDTH(3)) u_frame_gray (core_clk, armed, report, dut.frame_gray);
     mvr_reset_watch #(.GROUP("internal"), .NAME("taken_toggle")) u_taken_toggle (core_clk, armed, report, dut.taken_toggle);

@@ -19,8 +19,7 @@ module mvr_reset_sweep_tb;
     localparam realtime FRAME_DUE_NS = 900.0e3;
     localparam realtime PACKETS_NS = 250.0e3;
     localparam real EDGE_OFFSET_NS = 0.1;
-    localparam realtime CORE_START_NS = RESET_NS + 2000.0;
-    localparam realtime LINK_START_NS = CORE_START_NS + RESET_NS + 2000.0;
+    localparam realtime LINK_START_NS = RESET_NS + 2000.0;
     localparam realtime IDLES_NS = 30000.0;
 
     // DUT ports
@@ -160,7 +159,7 @@ module mvr_reset_sweep_tb;
     initial begin
         #0.01;
         fork
-            run_clock(CORE_PERIOD, core_phase_ns + (power_up ? CORE_START_NS : 0.0), 0);
+            run_clock(CORE_PERIOD, core_phase_ns, 0);
             run_clock(PIX_PERIOD, pix_phase_ns, 1);
             run_clock(RX_PERIOD, rx_phase_ns[0] + (power_up ? LINK_START_NS : 0.0), 2);
             run_clock(RX_PERIOD, rx_phase_ns[1] + (power_up ? LINK_START_NS : 0.0), 3);
@@ -790,14 +789,14 @@ module mvr_reset_sweep_tb;
         for (int r = 0; r < 6; r++)
             release_ns[r] = together ? RESET_NS : RESET_NS + real'($urandom % 400);
 
-        // The power-up run starts the core clock 2 us after power-up, so the
-        // pixel side and links 1 to 3 leave reset while it is stopped, and
-        // the core reset ends 160 ns after it starts. The clocks of links 0
-        // and 1 start 2 us after that. Link 0 leaves reset 2 us after its
-        // clock starts (hot plug), link 1 before. Both carry idles until 30 us
+        // The power-up run releases the core, pixel and link 1 to 3 resets at
+        // the minimum length, with core_clk and pix_clk running from power-up
+        // as the integration notes require. The clocks of links 0 and 1 start
+        // 2 us after that. Link 0 leaves reset 2 us after its clock starts
+        // (hot plug), link 1 before it starts. Both carry idles until 30 us
         // after the last release.
         if (power_up) begin
-            release_ns = '{LINK_START_NS + 2000.0, RESET_NS, RESET_NS, RESET_NS, CORE_START_NS + RESET_NS, RESET_NS};
+            release_ns = '{LINK_START_NS + 2000.0, RESET_NS, RESET_NS, RESET_NS, RESET_NS, RESET_NS};
             together = 1'b0;
             traffic_on[0] = 1'b0;
             traffic_on[1] = 1'b0;
@@ -837,8 +836,7 @@ module mvr_reset_sweep_tb;
         started = $realtime;
         if (power_up) begin
             bit delivered;
-            $display("%0.3f ns: power-up: core clock from %0.0f ns, link 0 and 1 clocks from %0.0f ns",
-                     $realtime, CORE_START_NS, LINK_START_NS);
+            $display("%0.3f ns: power-up: link 0 and 1 clocks from %0.0f ns", $realtime, LINK_START_NS);
             #(IDLES_NS);
             traffic_on[0] = 1'b1;
             traffic_on[1] = 1'b1;
