@@ -35,8 +35,7 @@ fixes that led here is in `runs/history.rst`.
 1.1's RTL and flow with three repairs of the link partition (a flush that a
 link clock starting after the core's reset never completed, a video frame
 after a SEQ_CNT gap packed into the missing frame's window lines, and a
-container whose SOFi3 frame ends with EOFt never starting) and the same
-flush repair in the top's pixel FIFO. The partition's link-side clock gate,
+container whose SOFi3 frame ends with EOFt never starting). The partition's link-side clock gate,
 a step toward an idle ratio of 15% whose route did not close, was taken off
 main and is kept on branch `link-gate` (`runs/idle-probe.rst`). The targets
 table and everything below give release 1.1.
@@ -212,9 +211,10 @@ reintroduces fault P1 (link pointers cleared by the link reset), which must
 fail.
 
 The sweep also powers up with clocks that start late, each run from its own
-random start state. The top's core clock starts 2 us after power-up, so the
-pixel side and links 1 to 3 leave reset while it is stopped. The clocks of
-links 0 and 1 start 2 us after the core reset's release, and link 0 leaves
+random start state. In the top's power-up run `core_clk` and `pix_clk` run
+from power-up, as the integration notes require, and every reset but link
+0's is released at 160 ns. The clocks of links 0 and 1 start 2 us after the
+core reset's release, and link 0 leaves
 reset 2 us after its clock starts, link 1 before it. Every link must then
 send a good window frame, and in the long sweep the first output frame with
 windows must show a picture in each (32 start states). The partition's
@@ -224,9 +224,9 @@ from its own start state, at `SPAN_MAX` 4 and 8. Their link clock starts
 after that (hot plug) or with the core reset. Nothing may appear on `wr_` or
 `cfg_` before the first container, whose window frame must be written whole
 and whose packet must be the only one (2 seeds, 8 in the long sweep). The
-self-test also starts the requesting side of the partition's flush and of
-the pixel FIFO's flush with the request raised from reset and the
-acknowledge synchroniser cleared, and both must fail.
+self-test also starts the core side of the partition's flush with the
+request raised from reset and the acknowledge synchroniser cleared, and the
+partition's power-up bench must then fail.
 
 | Check | Scope | Result |
 |---|---|---|
