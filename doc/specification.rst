@@ -771,10 +771,12 @@ A link clock may start at any time, so a partition's acknowledge can stand
 at its power-up value, or high from before a link reset, when the core side
 leaves its reset. The core side's synchroniser of the acknowledge therefore
 resets high, and the core side raises its request only after its release,
-once it has sampled the acknowledge low. A random or held acknowledge then
-cannot end a flush that the link side has not seen, and the flush clears the
-link side's registers without reset once ``rx_clk`` runs and the link reset
-has ended.
+once it has sampled the acknowledge low. The link side holds its acknowledge
+through its reset and lets it follow the request from the second ``rx_clk``
+edge after the release, so an acknowledge that powered up high falls there.
+A random or held acknowledge then cannot end a flush that the link side has
+not seen, and the flush clears the link side's registers without reset once
+``rx_clk`` runs and the link reset has ended.
 
 ``core_clk`` and ``pix_clk`` both run during the power-up reset, and the
 raster requests from its reset on. The write side then clears the pixel
