@@ -12,12 +12,15 @@ to C9 come from a review of the constraints, clock scripts and closure stages
 of the first full pass to GDS (runs signoff-link-3 and signoff-top-2), read
 against the requirements and the run records. Their fix and test columns
 give the state at commit 630f9b7. Rows D1 to D3 come from a review of the
-signed-off layouts at commit 630f9b7, before release 1.1.
+signed-off layouts at commit 630f9b7, before release 1.1. Rows E1 to E3 are
+faults of release 1.1's partition shown by directed inputs after the
+release, with their repair.
 
 Partition bench runs are named by their plusargs (``test=NAME``) in the
 partition's design file, and top bench runs likewise in the top's. The
-partition run ``test=partial_rows`` and the runs of the top's directed bench
-are extra benches of the two sign-off configurations. The reset sweep of the
+partition runs ``test=partial_rows``, ``test=sequence_gap`` and
+``test=initial_eoft`` and the runs of the top's directed bench are extra
+benches of the two sign-off configurations. The reset sweep of the
 top is ``make reset-sweep``, and ``RESET_SWEEP=long`` runs all of its trials.
 Runs named without ``test=`` are layout runs, recorded in ``runs/``.
 
@@ -491,3 +494,41 @@ Runs named without ``test=`` are layout runs, recorded in ``runs/``.
      - minor
      - None in release 1.1; no change is made in this release.
      - release-11 (``make signoff`` at 630f9b7)
+   * - E1
+     - Power-up with ``rx_clk`` stopped, ``core_rst_n`` released and
+       ``rx_rst_n`` released later (or before the clock starts): the flush
+       acknowledge has no reset and powers up at random, so the core side
+       can take a random high as the answer to its request and read link
+       pointers, frame queue pointers and a ready toggle that no flush has
+       cleared. Random write beats, window frames that no container started
+       and packets with ``cfg_good`` high follow once the clock starts.
+     - serious
+     - The core side resets to a wait state and raises its request only
+       once its synchroniser of the acknowledge, which resets high, shows
+       it low. The link side's acknowledge follows the request from the
+       second edge after the link reset's release, so one that powered up
+       high falls there. The pixel FIFO keeps its request from reset,
+       because ``core_clk`` and ``pix_clk`` both run during the power-up
+       reset (Minimum reset length section of the specification).
+     - the partition's power-up bench and the top's power-up run in the
+       reset sweep (inputs A and B from random start states), ``make
+       reset-sim``
+   * - E2
+     - A SOFn3 frame that never opens (its SOF replaced by an ordered set
+       outside the profile) is followed by a frame whose SEQ_CNT is one
+       ahead. The parser packed that frame into the missing frame's lines,
+       so 20 words of source line 120 were written as window line 119
+       before the bad last beat.
+     - moderate
+     - A video frame whose SEQ_CNT is not the expected one writes none of
+       its words.
+     - ``test=sequence_gap`` (partition, extra run), ``test=errors_frame``
+       and ``test=errors_container`` with their bounds tightened
+   * - E3
+     - A good SOFi3 frame that ends with EOFt and carries no video frames
+       never started its container, so its packet was dropped, a standing
+       crop request was not taken and no window frame was sent.
+     - moderate
+     - A good SOFi3 frame starts its container whichever EOF ends it, and
+       one ended by EOFt truncates the container in the next cycle.
+     - ``test=initial_eoft`` (partition, extra run)
