@@ -289,8 +289,9 @@ module mvr_reset_sweep_tb;
 
     // Every link must deliver a good window frame soon after each reset of
     // either side of its crossing
-    // The deepest fill of each link FIFO, seen from the link side, is kept
-    // for the record.
+    // The deepest fill of each link FIFO, seen from the link side while the
+    // core side reads, is kept for the record. While the core side waits for
+    // its flush the link side sees a read pointer that its reset cleared.
     int fifo_deepest [4];
 
     function automatic int gray_value(logic [8:0] gray);
@@ -304,7 +305,7 @@ module mvr_reset_sweep_tb;
     `define LINK_PROBES(N) \
         wire link``N``_go = dut.u_link``N.u_core_read.go; \
         always @(posedge dut.u_link``N.rx_clk) begin \
-            if (monitors_on && !dut.u_link``N.u_pack.flushing) begin \
+            if (monitors_on && !dut.u_link``N.u_pack.flushing && link``N``_go) begin \
                 automatic int fill = (int'(dut.u_link``N.u_pack.write_pointer) - gray_value(dut.u_link``N.u_pack.read_sync)) & 511; \
                 if (fill > fifo_deepest[N]) \
                     fifo_deepest[N] = fill; \
