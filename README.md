@@ -31,14 +31,12 @@ view (25 of 25 read-backs pass; the timing read back lies within 3.1 ps of sign-
 and clock pins are in `runs/release-1.1.rst`, and the history of runs and
 fixes that led here is in `runs/history.rst`.
 
-**Main after release 1.1** is not signed off yet. It carries release
-1.1's RTL and flow with three repairs of the link partition (a flush that a
-link clock starting after the core's reset never completed, a video frame
-after a SEQ_CNT gap packed into the missing frame's window lines, and a
-container whose SOFi3 frame ends with EOFt never starting). The partition's link-side clock gate,
-a step toward an idle ratio of 15% whose route did not close, was taken off
-main and is kept on branch `link-gate` (`runs/idle-probe.rst`). The targets
-table and everything below give release 1.1.
+**Main after release 1.1** (commit edec84d and later) carries three repairs of the
+link partition (review rows E1 to E3). Run repairs-1 (`make signoff --record` at b8d5f8b)
+signs off both levels (partition setup +0.539 ns, hold +0.040 ns; top setup +0.193 ns,
+hold +0.064 ns), and every project check passes except the idle ratio, 18.12% against
+18%, listed in `signoff/pending` (`runs/link-repairs.rst`). CI and `make handoff` were not
+run on it. The targets table below gives release 1.1.
 
 ## Targets
 
