@@ -280,14 +280,36 @@ proc always_on_buffers {net} {
     return $found
 }
 
-# A leaf net: every load is a register, latch, macro or clock gate, none a buffer, inverter or delay cell
+# A leaf net: every load is a register, latch, macro, clock gate or dummy load, none a buffer, inverter or
+# delay cell that drives anything
 proc drives_sinks_only {net} {
     foreach iterm [$net getITerms] {
         if {![$iterm isInputSignal] || [$iterm isOutputSignal]} {
             continue
         }
-        set name [[[$iterm getInst] getMaster] getName]
-        if {[string match sg13g2_buf_* $name] || [string match sg13g2_inv_* $name] || [string match sg13g2_dlygate* $name]} {
+        set inst [$iterm getInst]
+        set name [[$inst getMaster] getName]
+        if {([string match sg13g2_buf_* $name] || [string match sg13g2_inv_* $name] || [string match sg13g2_dlygate* $name])
+            && ![is_dummy_load $inst]} {
+            return 0
+        }
+    }
+    return 1
+}
+
+# A dummy load: a buffer or inverter that the tree builder hangs on a leaf net to even out loads, whose
+# output drives nothing
+proc is_dummy_load {inst} {
+    set name [[$inst getMaster] getName]
+    if {![string match sg13g2_buf_* $name] && ![string match sg13g2_inv_* $name]} {
+        return 0
+    }
+    set output [net_driver_output $inst]
+    if {$output eq "NULL"} {
+        return 1
+    }
+    foreach iterm [$output getITerms] {
+        if {[$iterm isInputSignal] && ![$iterm isOutputSignal]} {
             return 0
         }
     }
@@ -336,6 +358,27 @@ proc downsize_always_on {roots pin_limit tree_limit {max_span 0}} {
         }
     }
     set candidates [lsort -unique $candidates]
+
+    # Remove the dummy loads of these leaves. They switch with every edge of the clock and only even out
+    # the builder's loads, and the balancing that follows takes up the delays.
+    set dummies {}
+    foreach inst $candidates {
+        foreach iterm [[net_driver_output $inst] getITerms] {
+            set load [$iterm getInst]
+            if {[$iterm isInputSignal] && ![$iterm isOutputSignal] && [is_dummy_load $load]} {
+                lappend dummies $load
+            }
+        }
+    }
+    set dummies [lsort -unique $dummies]
+    foreach load $dummies {
+        set output [net_driver_output $load]
+        odb::dbInst_destroy $load
+        if {$output ne "NULL" && [llength [$output getITerms]] == 0 && [llength [$output getBTerms]] == 0} {
+            odb::dbNet_destroy $output
+        }
+    }
+    puts "FLOW always-on clock buffers: [llength $dummies] dummy loads removed"
     estimate_parasitics -placement
     sta::worst_slack_cmd max
     set changed [dict create]
