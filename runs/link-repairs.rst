@@ -116,3 +116,65 @@ reset sweep with the power-up runs) except the idle-power check: 18.12%
 (8.642 mW over 47.690 mW) against 18%, listed in ``signoff/pending``. The
 full-load clock tree fell by 0.794 mW against release 1.1 while the idle
 power fell by 0.032 mW. ``make handoff`` and CI were not run on this commit.
+
+Clock tree stage: leaves with a dummy load (run repairs-2)
+----------------------------------------------------------
+
+Run repairs-1 missed only the idle ratio, by 0.12 points. The full-load
+clock tree power had fallen by 0.794 mW, the idle power by only 0.032 mW.
+The always-on downsizing of the clock tree stage
+(``flow/common/clock_slew.tcl``) took any leaf buffer that also drives the
+tree builder's dummy load for an inner node of the tree and left it at the
+builder's size, ``sg13g2_buf_16``. On repairs-1's layouts, 26 ``rx_clk``
+leaf buffers of each partition (3 on ``core_clk``) and 10 always-on leaves
+of the top (4 on ``core_clk``, 6 on ``pix_clk``) drove registers and one
+dummy each. Those buffers switch in the idle window. The stage now counts a
+dummy load as a sink when it tests for a leaf, and removes the dummy loads of
+the leaves that it resizes. The sizes it may choose are unchanged
+(``sg13g2_buf_4`` and larger) (f3ed962).
+
+Both levels were built again from the tree stage on (the partition from its
+placement, the top from its floorplan because the partition's views
+changed), at 8 threads. ``make signoff THREADS=8 SIGNOFF_FLAGS=--record`` at
+14634be, 15:25 to 18:14 UTC on 2026-12-28 (ended 'every build,
+sign-off and check passed'):
+
+- Partition: the stage resized 73 of 74 always-on buffers to
+  ``sg13g2_buf_4`` (44 of 45 on repairs-1) and removed 29 dummy loads.
+  Balancing added 12 delay cells (9). Detailed route took 459 s with 0
+  violations, and the ECO left 0. SIGNOFF PASS, 29 checks: setup
+  +0.770 ns at slow, hold +0.031 ns at fast (func and shift), 10.354 mW
+  (10.620), 19,437 cells placed (19,451), IR drop 0.040%, worst clock-pin slew
+  89 ps at typical, mutants 27 of 30 (20 of 20 in control logic),
+  coverage 100%.
+- Top: the stage resized 32 always-on buffers (22) and removed 10 dummy
+  loads. At the start of its ECO stage the routed top read -1.378 ns at
+  slow, on the read pointer of link 3's queue to ``u_frame_store.bank_data``
+  through an ``sg13g2_a22oi_1`` placed 600 to 750 um from its neighbours on
+  the path, which drives 0.20 pF (review row D1). The ECO repaired it
+  (+0.148 ns), and its route left 28 markers next to ``u_link3``'s pins and on a
+  TopMetal1 scan input wire. The finishing ECO's route cleared them (0
+  violations). After the closing ECO the flow read setup +0.194 ns and hold
+  +0.078 ns. SIGNOFF PASS, 30 checks: setup +0.194 ns at slow, hold
+  +0.078 ns at fast (func and shift), 48.83 mW (50.2), 26,824 cells placed,
+  IR drop 0.069%, worst clock-pin slew 103 ps, mutants 28 of 30 (16 of 20 in
+  control logic; survivors 4, 26, 94, 95, 99 and 101 as on repairs-1).
+- Project checks, every one passes: idle ratio 16.52% (7.701 mW idle over
+  46.602 mW at full load; repairs-1 18.12%, 8.642 over 47.690), the clock
+  tree's idle power 5.149 mW (6.080 mW on repairs-1); clock checks with taps
+  -0.225 to -0.085 ns against the plan (repairs-1 -0.176 to +0.064), block
+  skew 0.554 ns, regions at most 0.421 ns, ``pix_clk`` skew 0.401 ns,
+  ``rx_clk`` from the top's pins 1.683 to 2.028 ns (skew 0.334 ns),
+  partition ``core_clk`` 1.034 to 1.291 ns; gate-enable timing (top setup
+  +0.194 ns at slow); flat timing (setup +0.194 ns at slow, hold +0.031 ns at
+  fast in both modes); scan shift; TopMetal2 spacing; the reset simulation
+  and the long reset sweep.
+- ``make handoff HANDOFF_RUN=repairs-2`` at ec0d688 (clean tree, the
+  commit that records the run): 25 of 25 read-backs pass, every worst slack
+  within 1.1 ps of sign-off.
+
+The partition's setup is 0.231 ns better than on repairs-1 and the top's
+equal. Every tap now lies early of its plan, the earliest by 0.225 ns against
+the tolerance of 0.3 ns (repairs-1: -0.176 to +0.064 ns). The shift was not
+traced: the taps' padding offset (0.18 ns) was fitted on an earlier run, and
+the top was placed and routed again here.

@@ -12,62 +12,64 @@ the links' ancillary data.
 
 <img src="doc/images/mvr_top_routed.png" width="480" alt="mvr_top routed: ten banks in two rows, the spine between them, four partitions along the south edge">
 
-The routed top of release 1.1 (run release-11), streamed with its routed
+The routed top of main (run repairs-2), streamed with its routed
 partition: bank row B at the top, the spine, bank row A, the strip of port
 buffers and the four partitions in link order 2, 0, 3, 1 along the south
 edge. The routed partition (`doc/images/mvr_link_routed.png`, same run) has
 its two FIFO SRAMs on its north and south edges, their pin edges facing the
 logic between them.
 
-**Release 1.1** is the current release. It is built from commit 630f9b7
-and recorded by the commit whose message begins "Release 1.1". Every figure
-on this page comes from run release-11 unless a row says otherwise: `make signoff
-THREADS=8 SIGNOFF_FLAGS=--release` from a clean clone of 630f9b7 with an
-empty HOME and an empty build folder (18:36 to 20:56 UTC, 2 h 19 min on 2026-12-27). Both
-levels are SIGNOFF PASS with the release bars (partition 30
-passed, top 31 passed), every project check in `make signoff`'s
-list passes on the same files, and `make handoff` wrote and read back every
-view (25 of 25 read-backs pass; the timing read back lies within 3.1 ps of sign-off). `signoff/pending` was empty at the release. The run's worst paths, taps
-and clock pins are in `runs/release-1.1.rst`, and the history of runs and
-fixes that led here is in `runs/history.rst`.
+**Main** (commit ec0d688 and later) is release 1.1 with three repairs of the
+link partition (review rows E1 to E3) and one change to the clock tree
+stage: an always-on leaf buffer that also drives the tree builder's dummy
+load is now downsized like any other leaf, and its dummy is removed. Every
+figure on this page comes from run repairs-2 unless a row says otherwise:
+`make signoff THREADS=8 SIGNOFF_FLAGS=--record` at 14634be (15:25 to 18:14
+UTC on 2026-12-28), on both levels built at 8 threads from that commit's
+files. The partition was rebuilt from the tree stage on, on repairs-1's
+placement, whose inputs are unchanged, and the top from its floorplan on. Both levels
+are SIGNOFF PASS (partition 29 passed, top 30 passed), every project check
+in `make signoff`'s list passes on the same files, the figures are recorded
+in `runs/signoff.csv` (commit ec0d688), and `make handoff
+HANDOFF_RUN=repairs-2` at ec0d688 wrote and read back every view (25 of
+25; timing within 1.1 ps of sign-off). `signoff/pending` is empty. The
+repairs, their runs and this run are in `runs/link-repairs.rst`.
 
-**Main after release 1.1** (commit edec84d and later) carries three repairs of the
-link partition (review rows E1 to E3). Run repairs-1 (`make signoff --record` at b8d5f8b)
-signs off both levels (partition setup +0.539 ns, hold +0.040 ns; top setup +0.193 ns,
-hold +0.064 ns), and every project check passes except the idle ratio, 18.12% against
-18%, listed in `signoff/pending` (`runs/link-repairs.rst`). CI and `make handoff` were not
-run on it. The targets table below gives release 1.1.
+**Release 1.1** is the current release, built from commit 630f9b7 (run
+release-11, recorded by the commit whose message begins "Release 1.1").
+Its figures are in `runs/release-1.1.rst`, and the history of runs and
+fixes that led to it is in `runs/history.rst`. Main has not been released.
 
 ## Targets
 
 Margins are against the specification's bar. Figures are at the slow corner
 unless the row gives another.
 
-| Target (specification) | Bar | Release 1.1 | Margin |
+| Target (specification) | Bar | Main (repairs-2) | Margin |
 |---|---|---|---|
 | Link words taken | one per link cycle | every word taken, 100% of link cycles (partition bench) | functional, met |
-| Crossbar | four writes and one read per core cycle | 5.000 accesses per cycle on five banks (`make ci-xbar`) | functional, met |
+| Crossbar | four writes and one read per core cycle | 5.000 accesses per cycle on five banks (`make ci-xbar`, in CI; the top's RTL is release 1.1's) | functional, met |
 | Pixel output | no underrun | 0 pixel underruns (top bench) | functional, met |
-| `core_clk` 87.5 MHz, setup | 0 ns at the slow corner | partition +0.262 ns, top +0.148 ns; met in both modes at every corner | 0.148 ns |
-| `rx_clk` 53.125 MHz, `pix_clk` 25.175 MHz | met | met in both modes at every corner; across the levels `rx_clk_N` +6.433 ns, `pix_clk` +18.489 ns at slow | 6.433 ns |
-| Hold, both modes, slow and fast corners | 0 ns, with 50 ps uncertainty | partition +0.043 ns (func) and +0.057 ns (shift) at fast; top +0.080 ns (func) and +0.068 ns (shift) at fast | 0.043 ns |
-| Hold across the levels (flat timing) | 0 ns | +0.057 ns (func) and +0.018 ns (shift) at fast; setup +0.148 ns at slow | 0.018 ns |
+| `core_clk` 87.5 MHz, setup | 0 ns at the slow corner | partition +0.770 ns, top +0.194 ns; met in both modes at every corner | 0.194 ns |
+| `rx_clk` 53.125 MHz, `pix_clk` 25.175 MHz | met | met in both modes at every corner; across the levels `rx_clk_N` +6.452 ns, `pix_clk` +17.826 ns at slow | 6.452 ns |
+| Hold, both modes, slow and fast corners | 0 ns, with 50 ps uncertainty | partition +0.031 ns (func and shift) at fast; top +0.078 ns (func and shift) at fast | 0.031 ns |
+| Hold across the levels (flat timing) | 0 ns | +0.031 ns (func and shift) at fast; setup +0.194 ns at slow | 0.031 ns |
 | Setup uncertainty, hold uncertainty, derates | 3% of each period, 50 ps, 5% | in every SDC; sign-off's sdc check passes at both levels | met |
 | Link input delay | 8.5 ns from the `rx_clk` pin | constrained against the pin | met |
 | Pixel output delay | 16 ns to the `pix_clk` pin | constrained against the pin | met |
-| Clock-pin slew | 150 ps at typical | partition 66 ps, top 101 ps (sign-off); the project's check holds every register, latch, SRAM, gate and partition clock pin to it at typical in both modes (partition 87 ps, top 101 ps) | 49 ps |
-| `core_clk` insertion | 5.1 ns at every sink | partition 1.078 to 1.361 ns from its pin; top 3.687 to 4.315 ns | 0.785 ns |
-| `core_clk` skew | 0.6 ns in a partition or region, 0.8 ns across | partition 0.283 ns; regions 0.123 to 0.437 ns; block 0.628 ns | 0.163 ns |
-| `rx_clk` insertion and skew | 4.6 ns, 0.5 ns | partition 1.468 to 1.837 ns, skew 0.369 ns; from the top's pin 1.734 to 2.126 ns, skew 0.369 ns on each link | 0.131 ns (skew) |
-| `pix_clk` insertion and skew | 2.7 ns, 0.5 ns | 1.449 to 1.916 ns, skew 0.467 ns | 0.033 ns (skew) |
-| Trunk taps | within 0.3 ns of plan | all 16 within -0.138 to +0.051 ns | 0.162 ns |
-| Idle power | 18% of full load at most | 17.94% (8.674 mW idle over 48.354 mW at full load, final netlists, SRAMs left out; by kind and domain in `doc/idle_power.rst`) | 0.06 points |
-| Starting utilization in partitions | 52% | 51.5% (`make link-check`) | 0.5 points |
+| Clock-pin slew | 150 ps at typical | partition 89 ps, top 103 ps (sign-off); the project's check holds every register, latch, SRAM, gate and partition clock pin to it at typical in both modes (partition 89 ps, top 103 ps) | 47 ps |
+| `core_clk` insertion | 5.1 ns at every sink | partition 1.034 to 1.291 ns from its pin; top 3.599 to 4.153 ns | 0.947 ns |
+| `core_clk` skew | 0.6 ns in a partition or region, 0.8 ns across | partition 0.257 ns; regions 0.112 to 0.421 ns; block 0.554 ns | 0.179 ns |
+| `rx_clk` insertion and skew | 4.6 ns, 0.5 ns | partition 1.414 to 1.748 ns, skew 0.334 ns; from the top's pin 1.683 to 2.028 ns, skew 0.334 ns on each link | 0.166 ns (skew) |
+| `pix_clk` insertion and skew | 2.7 ns, 0.5 ns | 1.605 to 2.006 ns, skew 0.401 ns | 0.099 ns (skew) |
+| Trunk taps | within 0.3 ns of plan | all 16 within -0.225 to -0.085 ns (`doc/trunk_taps.rst`) | 0.075 ns |
+| Idle power | 18% of full load at most | 16.52% (7.701 mW idle over 46.602 mW at full load, final netlists, SRAMs left out; by kind and domain in `doc/idle_power.rst`) | 1.48 points |
+| Starting utilization in partitions | 52% | 51.6% (`make link-check` on repairs-1's placement, which repairs-2 keeps) | 0.4 points |
 | Die area | partition 850,000 um², top 12,000,000 um² | 849,139 um², 11,985,081 um² | 861 um², 14,919 um² |
-| Channels between partitions | 40 um at most | 39.84 um (partitions at x = 50.40, 1,050.24, 2,050.08 and 3,049.92 um; `make top-check`) | 0.16 um |
-| Static IR drop | 3% per rail, shared as 1.0% in the partition and 2.0% at the top | 0.028% and 0.059% (ideal supplies at the grid pins) | 0.97 and 1.94 points |
+| Channels between partitions | 40 um at most | 39.84 um (partitions at x = 50.40, 1,050.24, 2,050.08 and 3,049.92 um; `make top-check`, floorplan unchanged since release 1.1) | 0.16 um |
+| Static IR drop | 3% per rail, shared as 1.0% in the partition and 2.0% at the top | 0.040% and 0.069% (ideal supplies at the grid pins) | 0.96 and 1.93 points |
 | TopMetal2 spacing of wide lines | 5 um where a line over 5 um wide runs beside another for over 50 um | no such pair in the final GDS, partitions included (`make tm2-spacing`) | met |
-| Cells | about 80,000 placed in all (estimate) | 4 x 19,583 + 26,653 = 104,985 | 31% over the estimate |
+| Cells | about 80,000 placed in all (estimate) | 4 x 19,437 + 26,824 = 104,572 | 31% over the estimate |
 
 Sign-off's clock figures and the project's clock check read the same
 extraction. The flow's slow extraction equals sign-off's below its header
@@ -75,44 +77,58 @@ extraction. The flow's slow extraction equals sign-off's below its header
 
 ### Thin margins
 
-These figures stand closest to their bars. None is tuned in this release.
+These figures stand closest to their bars on repairs-2. None is tuned.
 
-| Figure | Release 1.1 | Bar | Margin | What moves it |
+| Figure | Repairs-2 | Bar | Margin | What moves it |
 |---|---|---|---|---|
-| Idle ratio | 17.94% | 18% | 0.06 points | The always-on clock buffers, which the tree stage sizes and the balancing adds to, draw most of the idle power (6.1 of 8.7 mW on top-17). Any change to the trees, the gates or the routes moves it; the workload and its windows are fixed. |
-| Top hold in shift mode, fast corner | +0.068 ns | 0 ns | 0.068 ns | The detailed route of the shift-mode hold cells and scan feed. The worst path is `rx_rst_n_1` to `g_link[1].u_running_sync.stage1` through a 1,129 um net, 819 um of it on Metal2. Top-17, with the same placement and tree, read +0.014 ns on a pixel-to-core synchroniser. |
-| Hold across the levels in shift mode, fast corner | +0.018 ns | 0 ns | 0.018 ns | The skew between `rx_clk` and `core_clk` at the partition pins in shift mode, set by the scan feed's padding target (-0.11 ns, fitted on one run). |
-| Partition hold, fast corner | +0.043 ns | 0 ns | 0.043 ns | The path from the `cfg_take` port to `cfg_pending`, held by the partition's hold repair (a margin of 0.03 ns at the ECO, on the estimate of the rerouted wires) against a minimum input delay of 0 ns on the core side. The partition's route moves it. |
-| `pix_clk` skew | 0.467 ns | 0.5 ns | 0.033 ns | The pixel tree's balancing, from `pix_data[0]` (earliest) to the raster's registers (latest). |
-| Top gate-enable setup, slow corner | +0.350 ns | 0 ns | 0.350 ns | A regional enable launched from a late leaf and captured at its gate near the root; the trunk's latency moves it. |
+| Partition hold, fast corner (alone and across the levels, both modes) | +0.031 ns | 0 ns | 0.031 ns | The path from `sram_write_data[34]` to the upper FIFO SRAM's `A_DIN[2]`, held by the partition's hold repair (a margin of 0.03 ns at the ECO, on the estimate of the rerouted wires). The partition's route moves it; release 1.1 read +0.043 ns on another path. |
+| Trunk taps | -0.225 ns (S1 and C) | 0.3 ns from plan | 0.075 ns | Every tap lies early of its plan (-0.225 to -0.085 ns; release 1.1 -0.138 to +0.051 ns). The taps' padding offset (0.18 ns) was fitted on one earlier run's extraction and no stage pads the taps again on the extracted wires. Why repairs-2 moved them all early was not traced. |
+| Top hold, fast corner, both modes | +0.078 ns | 0 ns | 0.078 ns | The path from `pair_data[10]` to `u_reader.collect[10]`, held by the top's hold repair. |
+| `pix_clk` skew | 0.401 ns | 0.5 ns | 0.099 ns | The pixel tree's balancing, which the downsized always-on leaves of the pixel tree now feed. |
+| `core_clk` skew in a region | 0.421 ns (B3) | 0.6 ns | 0.179 ns | The regional trees' balancing below the taps. |
+| Top setup, slow corner, and gate-enable setup | +0.194 ns | 0 ns | 0.194 ns | The enable of a regional clock gate (`_14848_/GATE`) from `g_link[2].u_queue.read_pointer[0]`: launched from a late leaf and captured at its gate near the root, so the trunk's latency moves it. The datapath from the queues' read pointers to `u_frame_store.bank_data` (review row D1) read -1.378 ns at the start of the top's ECO stage before the ECO repaired it. |
 
 ## What is closed and what is open
 
-Closed in release 1.1, on the files of release-11:
-- Both levels are signed off with the release bars, and each record check
-  passes against `runs/signoff.csv`.
-- The four misses that release 1.0 listed are closed: hold across the
-  levels in shift mode (-0.296 ns in release 1.0, +0.018 ns now), the
-  top's clock check (tap P1 +0.360 ns, region S3 0.822 ns and block
-  0.913 ns in release 1.0), the idle ratio (19.66% in release 1.0) and the
-  stricter antenna deck (two gates over 220 in release 1.0).
-- The hand-off views of both levels are built and read back from the
-  release run's databases, and `doc/integration.rst` gives release 1.1's
-  pins, clocks, budgets and chains.
+Closed on main, on the files of repairs-2:
+- Both levels are signed off (SIGNOFF PASS, figures recorded in
+  `runs/signoff.csv`), every project check in `make signoff`'s list passes,
+  and `make handoff` reads back 25 of 25 views. `signoff/pending` is empty.
+- The three partition faults found after release 1.1 (review rows E1 to E3:
+  a flush that a link clock starting after the core reset's release never
+  saw, a frame after a SEQ_CNT gap packed into the missing frame's lines, a
+  container whose SOFi3 frame ends with EOFt never started) are repaired at
+  their causes, each with a testbench run that fails on release 1.1's RTL
+  and passes now (`runs/link-repairs.rst`).
+- The idle ratio, which the repaired layout missed on its first run
+  (repairs-1, 18.12%), is 16.52%: the clock tree stage now downsizes the
+  always-on leaf buffers that also drive the tree builder's dummy load
+  (26 `rx_clk` leaves of size 16 in each partition on repairs-1), and
+  removes those dummies. The clock trees' idle power fell from 6.080 to
+  5.149 mW.
 
-Open at release 1.1: nothing against a target; `signoff/pending` was empty. One project
-check outside `make signoff`'s list misses: `make top-check` fails 8 of its
-items on release-11's placement (and on top-15's), because the rows that the
+Closed in release 1.1 (release-11): both levels signed off with the
+release bars; release 1.0's four misses (hold across the levels in shift
+mode, the top's clock check, the idle ratio, the stricter antenna deck);
+the hand-off views built and read back.
+
+Open: nothing against a target. One project check outside `make signoff`'s
+list misses: `make top-check` fails 8 of its items on release-11's,
+repairs-1's and repairs-2's placements (the floorplan is release 1.1's),
+because the rows that the
 floorplan leaves above each partition's `core_clk` pin for the trunk's leg
 buffer lie inside the 20 um halo that the check keeps free of rows around
 the four partitions and the four bank-row-A SRAMs above them. Those rows
 are blocked to the placer until the clock tree stage places the leg
 buffers there. Every other item of the check passes, the partitions'
 origins among them. These weaknesses are known and not mended:
-- The top's worst setup path (`g_link[3].u_queue.read_pointer[0]` to `u_frame_store.bank_data[11]`, +0.148 ns) spends 3.88 ns in a chain
+- On release-11 the top's worst setup path (`g_link[3].u_queue.read_pointer[0]` to `u_frame_store.bank_data[11]`, +0.148 ns) spent 3.88 ns in a chain
   of nine fanout buffers (one `sg13g2_buf_2`, then eight `sg13g2_buf_1` that take 3.41 ns), fanout 6 to 8 each (`place7190` to
   `place7198`), on one select net: placement's fanout repair builds linear
-  chains of the smallest buffer. The core reset's distribution has the same
+  chains of the smallest buffer. On repairs-2 the same datapath read
+  -1.378 ns at the start of the top's ECO stage, through an
+  `sg13g2_a22oi_1` placed 600 to 750 um from its neighbours and driving
+  0.20 pF; the ECO repaired it. The core reset's distribution has the same
   form, with a `sg13g2_buf_1` stage driving 210.7 fF at 1.33 ns of slew
   (review row D1).
 - The `core_clk` port net into the root multiplexer is unbuffered: 210 fF
@@ -161,14 +177,12 @@ origins among them. These weaknesses are known and not mended:
 - The clock tree stage finds the floorplan's row blockages by position
   (above the partitions, below bank row A) and fails unless it finds
   four.
-- In release 1.1 the always-on clock buffers that drive a dummy load are
-  not downsized (the downsizing step counts the dummy as a tree cell): in
-  each partition 28 `rx_clk` leaf buffers of size 16 stay, at 2 to 7
-  registers each (probe of top-17 and link-final-s15,
-  `runs/idle-probe.rst`). Downsizing them on release-11's placement
-  alone cost the partition 0.479 ns of setup after its ECO (link-idle-1),
-  because the stage's legalisation moves logic by over 100 um when the
-  tree changes.
+- The always-on downsizing keeps `sg13g2_buf_4` as its smallest size and
+  leaves the trees' upper levels at the builder's size; the idle-power
+  probe (`runs/idle-probe.rst`) lists what further steps would save.
+  Downsizing the leaves with `sg13g2_buf_2` as well, on release-11's
+  placement, cost the partition 0.479 ns of setup after its ECO
+  (link-idle-1).
 - The top's detailed route does not repeat at a pinned thread count.
   Release-9 and release-11 had equal inputs and equal logs up to the first
   detailed-route iteration, which left 8,278 and 8,285 markers, so the two
@@ -228,24 +242,26 @@ partition's power-up bench must then fail.
 
 | Check | Scope | Result |
 |---|---|---|
-| benches, coverage and mutants | both levels (sign-off's bench, coverage and mutants checks) | every run passes; coverage partition 100% of lines and branches, top 99.76% of lines and 99.33% of branches; mutants partition 27 of 30 (20 of 20 in control logic), top 27 of 30 (15 of 20 in control logic) |
+| benches, coverage and mutants | both levels (sign-off's bench, coverage and mutants checks) | every run passes; coverage partition 100% of lines and branches, top 99.76% of lines and 99.33% of branches; mutants partition 27 of 30 (20 of 20 in control logic), top 28 of 30 (16 of 20 in control logic) (repairs-2) |
 | `make reset-sweep` (CI) | 20 trials and 8 commit trials on each of 2 start states | passes; the self-test's fault is caught |
-| `make reset-sweep RESET_SWEEP=long` | 700 trials and 16 commit trials on each of 6 start states | passes on all six (release-11): 1,262 resets each, 0 monitor faults |
-| `make scan-sim` | every chain of both levels, shifted with routed delays at fast and slow | passes (release-11) |
+| `make reset-sweep RESET_SWEEP=long` | 700 trials and 16 commit trials on each of 6 start states | passes on all six (repairs-2): 1,262 resets each, 0 monitor faults; the top's power-up run passes on 32 start states and the partition's power-up bench on 8 seeds of 32 cases; the self-test's faults are caught |
+| `make scan-sim` | every chain of both levels, shifted with routed delays at fast and slow | passes (repairs-2; the self-test catches 9 of 9 faults) |
 | Murphi model of the buffer handshake (`make model`) | ownership, data, order, deadlock | passes on its recorded run (model-1); outside CI, not run again for this release |
 
 ### Surviving mutants
 
-At release 1.1 the mutant bars are met at both levels; on main the partition's draw is 25 of 30 (two rows below). With the extra benches the top
-catches 28 of 30 and 16 of 20 in control logic, and the partition 27 of 30
-and 20 of 20 (`signoff run ... --only mutants` on the sign-off
+On repairs-2 the mutant bars are met at both levels. By each level's own
+bench alone both draws catch 90%, and the control draws 100% (partition) and
+80% (top). With the extra benches the top catches 28 of 30 and 16 of 20 in
+control logic, and the partition 27 of 30 and 20 of 20 (sign-off's mutants
+check on the sign-off
 configurations). Each survivor was either answered with a bench run that
 catches it or found unable to change any output under legal inputs:
 
 | Level | Mutant | Answer |
 |---|---|---|
 | partition | 0: `mvr_link_core_read.v:149`, the ACTIVE case match stuck at 1 for `end_good` | No effect at the ports. `end_good` is read only with `end_known`, which rises in ACTIVE only, in the cycle that writes `end_good` correctly; the extra writes in IDLE and ABORT come while `end_known` is low and are overwritten. |
-| partition | 3: `mvr_link_parse.v:161`, `current_initial` never reset | No effect at the ports. Every use is qualified by `frame_word` or `frame_end`, which cannot rise after a link reset before a frame start, and the frame start loads `current_initial` a cycle earlier. |
+| partition | 3: `mvr_link_parse.v:162`, `current_initial` never reset | No effect at the ports. Every use is qualified by `frame_word` or `frame_end`, which cannot rise after a link reset before a frame start, and the frame start loads `current_initial` a cycle earlier. |
 | partition | 8: `mvr_link_pack.v:150`, `mean_count[0]` stuck at 1 in one slot's compare | The mutation writes one slot beyond the means that arrive when their count is even. Applied by hand to each slot of a copy of the RTL, it is caught in slots 4, 5, 7 and 8 by the existing runs and in 2, 6, 9 and 10 only by `test=partial_rows`. Sign-off's mutant survives the extra run, so it lies in slot 0, 1 or 3. No legal crop reaches those: a write at the current slot is always overwritten by the next mean, and slot 3 needs a row that starts on an odd slot with two means a beat and ends at slot 3, which a source width that is a multiple of 8 rules out at span 2, while span 1 writes slot 4 or above and spans 4 and 8 give one mean a beat. |
 | top | 4: `u_link3` read pointer synchroniser bit 4 stuck at 0 | No effect at the top's ports. It changes only link 3's FIFO-full and unread flags: a false full needs more than 224 words in the FIFO, where the reset sweep saw at most 2 with four links at full rate, and a false empty only drops the wake flag while the core side is still clocked. The partition's own bench, which holds credits back, covers the same logic. |
 | top | 5: `u_link2` lane 1, bit 377 of `rotated` stuck at 0 | Caught by `test=crop_core_reset` (span 8 over 848 columns, so that lane 1 uses its entry 26 with sums above 8,191). |
@@ -254,7 +270,6 @@ catches it or found unable to change any output under legal inputs:
 | top, control | 95: `u_link2` `event_start` stuck at 1 for `setting_columns` | No effect: the column count follows its inputs one cycle before the container start's event, and they change only at container start, at least 30 link cycles after the last use by the previous window. |
 | top, control | 99: `~link_running[2]` stuck at 0 in the partition's wake term | No effect: `wake_rx` rises with the link reset asynchronously and stays high until the flush ends, so the gate opens in the same cycle without the reset term. |
 | top, control | 101: `u_link0` `container_ok` inverted for `frame_words` | No effect: the register follows the header fields instead of loading them at container start, and those change only inside a SOFi3 frame, which closes any open container first. |
-| top, control | 110: `u_link1` `frame_word & current_video` stuck at 1 in `video_now` | Caught by `test=truncate_in_window` (a cut at span 2 leaves `remaining` above 0, and the next SOFi3 frame's words then enter the crop as video). |
 
 Open in verification: review row R8 (enable-register timing) is covered by
 the gate-enable timing check, not by a testbench; the reset sweep runs at
