@@ -84,9 +84,9 @@ These figures stand closest to their bars on repairs-2. None is tuned.
 | Partition hold, fast corner (alone and across the levels, both modes) | +0.031 ns | 0 ns | 0.031 ns | The path from `sram_write_data[34]` to the upper FIFO SRAM's `A_DIN[2]`, held by the partition's hold repair (a margin of 0.03 ns at the ECO, on the estimate of the rerouted wires). The partition's route moves it; release 1.1 read +0.043 ns on another path. |
 | Trunk taps | -0.225 ns (S1 and C) | 0.3 ns from plan | 0.075 ns | Every tap lies early of its plan (-0.225 to -0.085 ns; release 1.1 -0.138 to +0.051 ns). The taps' padding offset (0.18 ns) was fitted on one earlier run's extraction and no stage pads the taps again on the extracted wires. Why repairs-2 moved them all early was not traced. |
 | Top hold, fast corner, both modes | +0.078 ns | 0 ns | 0.078 ns | The path from `pair_data[10]` to `u_reader.collect[10]`, held by the top's hold repair. |
-| `pix_clk` skew | 0.401 ns | 0.5 ns | 0.099 ns | The pixel tree's balancing, which the downsized always-on leaves of the pixel tree now feed. |
+| `pix_clk` skew | 0.401 ns | 0.5 ns | 0.099 ns | The pixel tree's balancing. |
 | `core_clk` skew in a region | 0.421 ns (B3) | 0.6 ns | 0.179 ns | The regional trees' balancing below the taps. |
-| Top setup, slow corner, and gate-enable setup | +0.194 ns | 0 ns | 0.194 ns | The enable of a regional clock gate (`_14848_/GATE`) from `g_link[2].u_queue.read_pointer[0]`: launched from a late leaf and captured at its gate near the root, so the trunk's latency moves it. The datapath from the queues' read pointers to `u_frame_store.bank_data` (review row D1) read -1.378 ns at the start of the top's ECO stage before the ECO repaired it. |
+| Top setup, slow corner, and gate-enable setup | +0.194 ns | 0 ns | 0.194 ns | The enable of a synthesised clock gate of region S2 (`_14848_`, `sg13g2_slgcp_1`) from `g_link[2].u_queue.read_pointer[0]`: 9.04 ns of cell delay and 0.18 ns of wire, its longest net 943 um, most of it on Metal5 (`runs/repairs-2-paths.rst`). The placement of the queues' select logic and the trees' balancing move it. The datapath from the queues' read pointers to `u_frame_store.bank_data` (review row D1) read -1.378 ns at the start of the top's ECO stage before the ECO repaired it. |
 
 ## What is closed and what is open
 
