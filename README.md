@@ -280,25 +280,25 @@ exclusion (`read_pointer == head_start`) rests on reading the RTL.
 ## Size
 
 Cells counted by `scripts/cell_growth.tcl` in each stage's database, fill
-cells left out, in the databases of release-11.
+cells left out, in the databases of repairs-2.
 
 | Stage | Partition | Top | What the stage adds |
 |---|---|---|---|
-| synthesis (floorplan) | 13,821 | 13,190 | |
-| scan | 13,821 | 13,190 | scan flops replace flops one for one, lockup latches at the top |
-| placement | 17,541 | 19,905 | tie cells split to the fanout limit of 8, fanout buffers of scan enable, resets and selects, placement hold repair |
-| clock tree | 19,147 | 23,659 | clock buffers, dummy loads, balancing delay cells, the top's trunk and its diodes, the clock-gate pins' buffers |
-| global route | 19,280 | 25,438 | edge diodes, repair, antenna diodes |
-| detailed route | 19,548 | 26,306 | shift-mode hold cells |
-| ECO | 19,583 | 26,607 | ECO repair and antenna diodes |
-| finishing ECO (top only) | | 26,629 | shift-mode hold cells, antenna diodes; resized drivers count once |
-| closing ECO (top only) | | 26,653 | setup, slew and hold repair, buffers after overloaded delay cells, diodes at bank inputs |
+| synthesis (floorplan) | 13,925 | 13,190 | |
+| scan | 13,925 | 13,190 | scan flops replace flops one for one, lockup latches at the top |
+| placement | 17,677 | 19,885 | tie cells split to the fanout limit of 8, fanout buffers of scan enable, resets and selects, placement hold repair |
+| clock tree | 19,007 | 23,707 | clock buffers, dummy loads, balancing delay cells, the top's trunk and its diodes, the clock-gate pins' buffers |
+| global route | 19,200 | 25,486 | edge diodes, repair, antenna diodes |
+| detailed route | 19,410 | 26,554 | shift-mode hold cells |
+| ECO | 19,437 | 26,790 | ECO repair and antenna diodes |
+| finishing ECO (top only) | | 26,801 | shift-mode hold cells, antenna diodes; resized drivers count once |
+| closing ECO (top only) | | 26,824 | setup, slew and hold repair, buffers after overloaded delay cells, diodes at bank inputs |
 
 Scan itself adds no cells but takes area, since each scan flop is larger
-than its plain twin. The growth from synthesis to the final layout is 42%
-in the partition: repair and fanout buffers 20 points, the clock tree 11,
-ties 5, hold cells 5 and diodes 1. At the top it is 102%: repair and
-fanout buffers 33 points, hold cells 23 (most of them for shift mode,
+than its plain twin. The growth from synthesis to the final layout is 40%
+in the partition: repair and fanout buffers 21 points, the clock tree 8,
+ties 5, hold cells 4 and diodes 1. At the top it is 103%: repair and
+fanout buffers 33 points, hold cells 24 (most of them for shift mode,
 whose crossings between the former clock domains see the skew of separate
 trees), the trunk and trees 20, diodes 14 and ties 12. The function is
 neither padded nor cut.
