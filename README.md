@@ -174,6 +174,12 @@ origins among them. These weaknesses are known and not mended:
   holds each pin's `ANTENNAMAXAREACAR`, and runs the antenna checker
   verbosely over every net (an 82 MB report). Buffering a driver that has
   no larger size belongs inside the upsizing procedure.
+- The clock tree stage takes a buffer or inverter on a leaf net whose
+  output drives no cell input for a dummy load and removes it. Its test
+  does not look at the output net's ports, so a clock buffer that drove
+  only an output port would be removed too. Neither level has one (both
+  sign-off benches and LVS pass on repairs-2); the test reads the design's
+  structure, not the tree builder's record of what it added.
 - The clock tree stage finds the floorplan's row blockages by position
   (above the partitions, below bank row A) and fails unless it finds
   four.
