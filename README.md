@@ -177,9 +177,11 @@ origins among them. These weaknesses are known and not mended:
 - The clock tree stage takes a buffer or inverter on a leaf net whose
   output drives no cell input for a dummy load and removes it. Its test
   does not look at the output net's ports, so a clock buffer that drove
-  only an output port would be removed too. Neither level has one (both
-  sign-off benches and LVS pass on repairs-2); the test reads the design's
-  structure, not the tree builder's record of what it added.
+  only an output port would be removed too. Neither level has one: the
+  buffers that drive only ports are the same in number on repairs-1 and
+  repairs-2 (126 in the partition, 54 at the top), none of them fed by a
+  clock net. The test reads the design's structure, not the tree builder's
+  record of what it added.
 - The clock tree stage finds the floorplan's row blockages by position
   (above the partitions, below bank row A) and fails unless it finds
   four.
